@@ -1,0 +1,191 @@
+SUTTON-RDC interface
+====================
+
+The block has one core clock, a register clock divided from it, and five
+interfaces: the ADC and PHY on the west edge, the LDPC decoder on the east
+edge, AXI4-Lite on the north edge and scan on the south edge. Every input is
+sampled on a rising clock edge and every output is driven from a register.
+
+Ports
+-----
+
+=====================  ====  =====  =========  ===================================
+port                   dir   bits   clock      function
+=====================  ====  =====  =========  ===================================
+``clk``                in    1      (clock)    core clock, 900 MHz
+``rst_n``              in    1      core       core reset, active low, synchronous
+``reg_clk_phase``      in    1      core       register clock phase from the
+                                               chip's divider
+``adc_sample0``        in    6      core       earlier sample of the pair, signed
+``adc_sample1``        in    6      core       later sample of the pair, signed
+``adc_read_gate``      in    1      core       read gate, high for the samples of
+                                               a sector
+``phy_phase``          out   8      core       sampling phase code, 1/256 bit
+``phy_gain``           out   6      core       gain code, 2**(1/24) a step
+``ldpc_valid``         out   1      core       a decision pair is on the stream
+``ldpc_last``          out   1      core       last pair of a frame
+``ldpc_abort``         out   1      core       the open frame is dropped
+``ldpc_decision``      out   2      core       bit 0 the earlier decision
+``ldpc_reliability``   out   8      core       bits 3:0 earlier, 7:4 later
+``axi_aresetn``        in    1      reg        register reset, active low,
+                                               synchronous
+``axi_awvalid``        in    1      reg        write address valid
+``axi_awready``        out   1      reg        write address ready
+``axi_awaddr``         in    12     reg        write byte address
+``axi_wvalid``         in    1      reg        write data valid
+``axi_wready``         out   1      reg        write data ready
+``axi_wdata``          in    32     reg        write data
+``axi_wstrb``          in    4      reg        byte strobes
+``axi_bvalid``         out   1      reg        write response valid
+``axi_bready``         in    1      reg        write response ready
+``axi_bresp``          out   2      reg        always OKAY (0)
+``axi_arvalid``        in    1      reg        read address valid
+``axi_arready``        out   1      reg        read address ready
+``axi_araddr``         in    12     reg        read byte address
+``axi_rvalid``         out   1      reg        read data valid
+``axi_rready``         in    1      reg        read data ready
+``axi_rdata``          out   32     reg        read data
+``axi_rresp``          out   2      reg        always OKAY (0)
+``test_mode``          in    1      static     forces every clock gate open
+``scan_en``            in    1      core       scan shift enable
+``scan_in``            in    8      core       scan chain inputs
+``scan_out``           out   8      core       scan chain outputs
+=====================  ====  =====  =========  ===================================
+
+In functional use ``test_mode`` and ``scan_en`` are held low. ``scan_out`` is
+driven by the last flip-flop of each chain once the chains are stitched.
+
+Register clock
+--------------
+
+``reg_clk`` is ``clk`` gated by ``reg_clk_phase`` registered once (``phase_q``).
+The gate opens for the core cycle after a core edge at which ``phase_q`` is 1,
+so::
+
+    reg_clk_phase = 1 at core edge k   ->   phase_q = 1 after edge k
+                                       ->   reg_clk rises at core edge k + 1
+
+The chip's divider must drive ``reg_clk_phase`` high for one core cycle out of
+two, in the cycle before each rising edge of the AXI master's 450 MHz clock.
+The AXI inputs then arrive on the master's edge and are captured at the next
+``reg_clk`` edge, 2.222 ns later. ``reg_clk`` runs through both resets.
+If ``reg_clk_phase`` stays high, ``reg_clk`` follows ``clk``, which the block
+is not timed for.
+
+ADC and PHY
+-----------
+
+A sample pair and the read gate are captured together at a core edge (edge 1
+of the pipeline). The gate must be held high for the samples of a sector,
+preamble included. The block answers a pair captured at edge 1 on
+``phy_phase`` and ``phy_gain`` at edge 12, and on the ``ldpc_*`` outputs at
+edge 21.
+
+``phy_phase`` and ``phy_gain`` change every cycle in which the loops update.
+They hold between sectors and during a replay. After ``rst_n`` they are 0 and
+32.
+
+LDPC stream
+-----------
+
+The stream has no back-pressure: the decoder takes a pair in every cycle with
+``ldpc_valid`` high.
+
+- A frame is a run of cycles with ``ldpc_valid`` high, closed by
+  ``ldpc_last``, which is high with the last pair of the frame. Each read gate
+  of ``G`` cycles gives one frame of ``G`` pairs, and each replay of it another
+  frame of ``G`` pairs.
+- ``ldpc_abort`` is high for exactly one cycle, with ``ldpc_valid`` low, when
+  a core reset cuts an open frame. The decoder drops that frame. The next
+  frame starts clean.
+- Decisions are bits (1 for a positive NRZ symbol). A reliability of 15 is the
+  most reliable and 0 the least.
+
+AXI4-Lite
+---------
+
+The slave accepts one write and one read at a time. A write is accepted in the
+cycle when ``axi_awvalid`` and ``axi_wvalid`` are both high and no write
+response is pending, and ``axi_awready`` and ``axi_wready`` are then high
+together for that one cycle. ``axi_bvalid`` rises in the next cycle and stays
+high until ``axi_bready``. A read is accepted with ``axi_arready`` when
+``axi_arvalid`` is high and no read response is pending, and ``axi_rvalid``
+with the data rises in the next cycle and stays high until ``axi_rready``.
+``axi_bresp`` and ``axi_rresp`` are always OKAY. Unmapped addresses read as
+zero and ignore writes. Byte strobes are honoured for every register.
+
+Where requests meet:
+
+- A read and a write of the same register accepted at the same edge: the read
+  returns the value before the write.
+- An AXI write of a tap and an LMS update of the same tap in one core cycle:
+  the AXI write wins and that update is lost. The LMS update of every other tap
+  goes ahead.
+- A register is written at the ``reg_clk`` edge that completes the write
+  handshake, and the core domain uses the new value from the next core edge.
+  A tap write reaches the tap accumulator at the second core edge after that
+  handshake. No setting is held back to a sector boundary, so the order of a
+  write and a sector is free.
+- CONTROL.REPLAY written while a gate is active, while recording or while a
+  replay runs, or with LENGTH zero: the request is dropped and STATUS.REFUSED
+  is set.
+- A read gate that rises during a replay is not recorded. Its live pairs reach
+  the FIR only after the replay ends, since the replayed samples take the FIR
+  input.
+
+Resets
+------
+
+==================  ================  ===========================================
+reset               minimum width     effect
+==================  ================  ===========================================
+``rst_n``           1 core cycle      datapath, loops, detectors, retry-buffer
+                                      controller and output stream cleared,
+                                      ``ldpc_abort`` for an open frame; acts
+                                      three core edges after the pin
+``axi_aresetn``     1 ``reg_clk``     every register to its default, taps
+                    cycle             included; AXI ready and valid outputs low
+                                      from the first registered stage until
+                                      the last releases; acts three
+                                      ``reg_clk`` edges after the pin
+==================  ================  ===========================================
+
+Each reset acts alone. The register contents survive ``rst_n``, and the core
+keeps running through ``axi_aresetn``. An access may start in the first cycle
+after either reset ends: after ``axi_aresetn`` the slave accepts a request
+from the third ``reg_clk`` edge after the pin rises, and ``axi_awready``,
+``axi_wready`` and ``axi_arready`` are held low until then.
+
+Register map
+------------
+
+Byte addresses, 32-bit registers. Fields not listed read as zero.
+
+==========  ============  ======  ==========================================  ============
+address     name          access  fields                                      default
+==========  ============  ======  ==========================================  ============
+``0x000``   ID            RO      [31:0] ``0x52444331``                       ``0x52444331``
+``0x004``   CONTROL       RW      [0] RECORD, [1] LMS, [8] REPLAY (write 1    ``0x00000001``
+                                  to request, reads 0)
+``0x008``   STATUS        RO/W1C  [0] RECORDING, [1] REPLAYING, [2] FULL      ``0x00000000``
+                                  (W1C), [3] REFUSED (W1C), [27:16] WORDS
+``0x00C``   LENGTH        RO      [14:0] recorded length in cycles            ``0x00000000``
+``0x010``   TARGET        RW      [3:0] g0, [7:4] g1, [11:8] g2, [15:12] g3,  ``0x0000FF11``
+                                  [19:16] g4, each signed
+``0x014``   LOOP_ACQ      RW      [3:0] kp, [11:8] ki, [19:16] kg,            ``0x0E07060D``
+                                  [27:24] kz
+``0x018``   LOOP_TRACK    RW      [3:0] kp, [11:8] ki, [19:16] kg             ``0x00040209``
+``0x01C``   LOOP_TIME     RW      [7:0] Z (zero-phase start pairs),           ``0x00010010``
+                                  [23:8] A (acquisition pairs)
+``0x020``   LMS           RW      [2:0] mu                                    ``0x00000000``
+``0x024``   LOOP_STATE    RO      [7:0] ``phy_phase``, [13:8] ``phy_gain``,   ``0x00002000``
+                                  [17:16] state (0 idle, 1 zero-phase start,
+                                  2 acquisition, 3 tracking)
+``0x100``   TAP0          RW      [15:0] accumulator, tap value in [15:8]     see below
++4k         TAPk          RW      as TAP0, for k < ``FIR_TAPS``               see below
+==========  ============  ======  ==========================================  ============
+
+Tap defaults are 0 except the main tap, ``M = FIR_TAPS/2 - 1``, at
+``0x4000`` (1.0). STATUS bits FULL and REFUSED are sticky and cleared by
+writing 1. Writing STATUS has no other effect. RECORDING and REPLAYING show the
+retry buffer's state in the core domain.

@@ -1,0 +1,383 @@
+SUTTON-RDC specification
+========================
+
+SUTTON-RDC is the detector front end of one read channel of a dual-actuator
+nearline drive controller. Every 900 MHz core cycle it takes two 6-bit ADC
+samples, equalizes them with an adaptive two-phase FIR, closes the timing and
+gain loops back to the PHY, and sends two decisions with 4-bit reliabilities to
+the LDPC decoder. A retry buffer of eight 256x128 SRAMs records the raw samples
+of one sector and replays them into the FIR at full rate. Registers sit behind
+AXI4-Lite on a 450 MHz register clock divided from the core clock.
+
+The block is one flat level, top module ``rdc``, on ASAP7 with the stack cut to
+seven metals. Ports and registers are in the interface document. This note
+gives the function of every unit exactly enough to verify from, the pipeline,
+the clocks and resets, and the physical plan.
+
+Number formats
+--------------
+
+All datapath words are two's complement unless they are called unsigned.
+
+- ``sat(v, w)`` clamps ``v`` to ``[-2**(w-1), 2**(w-1)-1]``.
+- ``clip(v, m)`` clamps ``v`` to ``[-m, m]``.
+- ``rsh(v, k)`` is a right shift with rounding half up:
+  ``(v + 2**(k-1)) >> k`` with an arithmetic shift for ``k >= 1``, and ``v``
+  for ``k = 0``.
+- ``sgn(v)`` is +1, 0 or -1.
+- A bit ``b`` maps to the bipolar symbol ``a = 2b - 1``.
+- Sample ``n`` of the stream is ``x[n]``. In core cycle ``c`` the block takes
+  ``x[2c]`` on ``adc_sample0`` and ``x[2c+1]`` on ``adc_sample1``. Decision
+  ``b[n]`` belongs to sample ``n``.
+- Path metrics are 14-bit unsigned and wrap (modulo normalization). Metric
+  ``p`` is smaller than ``q`` when bit 13 of ``(p - q) mod 2**14`` is set.
+  Where several candidates are equal, the one with the lowest index wins.
+
+Pipeline
+--------
+
+Edges count core clock rising edges. A sample pair on the pins is captured at
+edge 1. Every unit below is placed on this table, and a unit that needs a
+signal from another stage delays it with registers of its own.
+
+==========  ==================  =============================================
+edge        unit                work
+==========  ==================  =============================================
+1           sample input        capture ``adc_sample0``, ``adc_sample1`` and
+                                ``adc_read_gate``
+2           FIR                 live or replay select, delay line, tap
+                                products
+3           FIR                 partial sums
+4           FIR                 final sum, rounding, saturation (``y``)
+5           tentative detector  radix-4 branch metrics
+6           tentative detector  add-compare-select, survivors updated in the
+                                same cycle
+7, 8        tentative detector  survivors move two steps a cycle
+9           tentative detector  decision pair from the best state
+10          timing loop         ideal samples from decisions, phase and gain
+                                error terms
+11          timing loop         error sums, proportional term, frequency
+                                register
+12          timing loop         phase and gain accumulators, which drive
+                                ``phy_phase`` and ``phy_gain``
+5, 6        final detector      per-step branch metrics, radix-4 sums
+7           final detector      add-compare-select, reliability of the
+                                decision
+8 to 19     final detector      survivor and reliability exchange, 24 steps
+20          final detector      decision pair from state 0
+21          output stream       ``ldpc_*`` registers
+22          LMS                 error from final decisions, tap update
+==========  ==================  =============================================
+
+The timing loop therefore takes 12 core cycles from ``adc_*`` to
+``phy_phase``: a pair captured at edge 1 moves ``phy_phase`` at edge 12. A
+pair captured at edge 1 leaves on the ``ldpc_*`` pins after edge 21.
+
+Gate flags travel with the samples. The gate bit captured at edge 1 with a pair
+is the pair's *live flag*. A replayed pair carries a *replay flag* instead.
+The two flags are never set together, and a pair with either set is a *valid*
+pair.
+
+Sample input
+------------
+
+At edge 1 ``rdc_sample_in`` registers the two samples and the gate. It has no
+other state. The pins are read every cycle, so the FIR delay line holds the
+last live samples whenever no replay is running.
+
+FIR
+---
+
+``rdc_fir`` has ``FIR_TAPS`` taps ``c[0]`` to ``c[FIR_TAPS-1]``, 8 bits each,
+where 64 stands for 1.0. The main tap is ``M = FIR_TAPS/2 - 1`` (4 at ten
+taps).
+
+At edge 2 the input pair is the replay pair while a replay is running and the
+live pair otherwise. The delay line holds the last ``FIR_TAPS - 1`` input
+samples. For each output ``n`` of the pair the sum is::
+
+    S[n] = sum over k of c[k] * x[n - k]        (full precision)
+    y[n] = sat((S[n] + 8) >> 4, 8)              (arithmetic shift)
+
+With only the main tap at 64, ``y[n] = 4 * x[n - M]``. The tap products are
+registered at edge 2, partial sums at edge 3 and ``y`` at edge 4. The taps used
+at edge 2 are the tap registers as they stand before that edge.
+
+Target and ideal samples
+------------------------
+
+The five-tap target ``g[0..4]`` is programmed in the TARGET register, 4 bits
+signed per tap, default EPR4 (1, 1, -1, -1, 0). The ideal level of sample
+``n`` for decisions ``b`` is::
+
+    u[n] = g[0]*a[n] + g[1]*a[n-1] + g[2]*a[n-2] + g[3]*a[n-3] + g[4]*a[n-4]
+    ideal[n] = 16 * u[n]
+
+So one target unit is 16 LSB of ``y``, and the EPR4 levels are 0, +-32 and
++-64. Every ideal sample in the block, in the final detector, the timing loop
+and the LMS, is formed through the programmed target. Only the tentative
+detector assumes EPR4.
+
+Branch metrics
+--------------
+
+Both detectors use the same step metric for a sample ``y`` and an ideal
+``i``::
+
+    e = clip(y - i, 63)
+    bm = (e * e) >> 2                           (0 to 992, 10 bits)
+
+A radix-4 branch covers two steps, sample ``2c`` (first step) and sample
+``2c+1`` (second step), and its metric is the sum of the two step metrics
+(11 bits).
+
+Tentative detector
+------------------
+
+``rdc_tentative_vd`` is an 8-state EPR4 detector, radix 4, with
+register-exchange survivors.
+
+- State ``s`` after sample ``n`` is ``{b[n], b[n-1], b[n-2]}``, with ``b[n]``
+  in bit 2. The ideal of a step is ``16 * (a[n] + a[n-1] - a[n-2] - a[n-3])``.
+- A branch from state ``s`` with new bits ``b1`` (sample ``2c``) and ``b2``
+  (sample ``2c+1``) ends in ``s' = {b2, b1, s[2]}``. The four predecessors of
+  ``s'`` are ``s = {s'[0], x}`` for ``x = 0..3``.
+- Edge 5 registers the 32 radix-4 branch metrics, one for each ``s``, ``b1``
+  and ``b2``, from ``y`` of edge 4.
+- Edge 6, add-compare-select: for each ``s'`` the candidates are
+  ``pm[s] + BM`` for the four predecessors (index ``x``), and the smallest
+  becomes ``pm[s']``. The survivor register of ``s'`` (6 bits, bit 0 the
+  newest) becomes ``{survivor of the winner, bits 3:0} << 2 | {b1, b2}``, so
+  bit 1 holds ``b[2c]`` and bit 0 holds ``b[2c+1]``. The survivors update in
+  the same cycle as the metrics.
+- Edge 9: the best state is the smallest ``pm`` as it stands after edge 8
+  (lowest index on a tie), and its survivor bits 5 and 4 are registered as the
+  tentative decisions of samples ``2c`` and ``2c+1``, together with the pair's
+  flags.
+- Reset clears every metric and survivor.
+
+Final detector
+--------------
+
+``rdc_final_vd`` is a 16-state detector on the programmed target, radix 4,
+with soft-output survivors.
+
+- State ``s`` after sample ``n`` is ``{b[n], b[n-1], b[n-2], b[n-3]}``, with
+  ``b[n]`` in bit 3. The ideal of a step for state ``s`` and new bit ``b`` is
+  ``ideal`` of the pattern ``{b, s[3], s[2], s[1], s[0]}``, that is 32 values.
+- A branch from ``s`` with ``b1`` and ``b2`` ends in
+  ``s' = {b2, b1, s[3], s[2]}``. The predecessors of ``s'`` are
+  ``s = {s'[1], s'[0], x}`` for ``x = 0..3``.
+- Edge 5 registers the 32 step metrics of sample ``2c`` and the 32 of sample
+  ``2c+1``. Edge 6 registers the 64 radix-4 sums. The first step uses the
+  pattern ``{b1, s}`` and the second ``{b2, b1, s[3], s[2], s[1]}``.
+- Edge 7, add-compare-select, as in the tentative detector. For each ``s'``
+  it also registers the winner ``w``, the runner-up ``r`` (the smallest of the
+  other three, lowest index on a tie) and the quantized margin
+  ``d = min(15, ((cand[r] - cand[w]) mod 2**14) >> 6)``.
+- Edge 8 onwards, survivor and reliability exchange, one cycle behind the
+  metrics and using the registered ``w``, ``r`` and ``d``. Each state holds 24
+  decision bits and 24 reliabilities of 4 bits (bit 0 the newest). For state
+  ``s'`` with winner predecessor ``pw`` and runner-up predecessor ``pr``::
+
+      bit[0] = b2, bit[1] = b1, rel[0] = rel[1] = 15
+      for k in 2..23:
+          bit[k] = bit_pw[k-2]
+          if bit_pw[k-2] != bit_pr[k-2]:
+              rel[k] = min(rel_pw[k-2], d)
+          else:
+              rel[k] = rel_pw[k-2]
+
+  This is the Hagenauer rule with the runner-up as the competing path.
+- Edge 20: bits 23 and 22 of state 0, with their reliabilities, are the
+  final decisions of samples ``2c`` and ``2c+1``.
+- Reset clears every metric, survivor and reliability.
+
+Output stream
+-------------
+
+``rdc_ldpc_out`` registers the final decision pair at edge 21.
+``ldpc_decision[0]`` and ``ldpc_reliability[3:0]`` belong to the earlier
+sample, ``ldpc_decision[1]`` and ``ldpc_reliability[7:4]`` to the later one.
+
+- ``ldpc_valid`` is high for every valid pair.
+- ``ldpc_last`` is high with the last pair of a run of valid pairs.
+- A frame is the run of pairs from a valid pair that follows an invalid one up
+  to the pair with ``ldpc_last``. It is open between them.
+- When the core reset reaches the output stream while a frame is open,
+  ``ldpc_abort`` is high for exactly one cycle, in the first cycle in which
+  ``ldpc_valid`` is forced low, and the frame is closed.
+
+So a live read gate held for ``G`` cycles gives one frame of ``G`` pairs, 21
+cycles after the gate, and the replay of it gives another frame of ``G``
+pairs.
+
+Timing and gain loop
+--------------------
+
+``rdc_timing_loop`` forms the errors from the tentative decisions and the
+equalized samples that produced them, and runs every cycle.
+
+Error terms, edge 10, for the pair ``n = 2c, 2c+1`` with ``y`` delayed to line
+up with the decisions and ``u`` from the tentative decisions through the
+programmed target::
+
+    pe[n] = y[n] * u[n-1] - y[n-1] * u[n]          (Mueller-Muller)
+    ge[n] = sgn(u[n]) * (y[n] - 16 * u[n])         (decision directed)
+
+Edge 11 registers the sums ``PE = pe[2c] + pe[2c+1]`` and
+``GE = ge[2c] + ge[2c+1]`` with the pair's live flag.
+
+Loop state. A counter ``t`` counts the cycles since the live flag at edge 11
+rose, starting at 0 with the first flagged pair. With ``Z`` the zero-phase
+start length and ``A`` the acquisition length (LOOP_TIME register):
+
+- flag low: the loop holds (``P``, ``F`` and ``G`` keep their values);
+- ``t < Z``: zero-phase start. ``ZS = ZS + PE``, with ``ZS`` cleared when the
+  flag rises. ``P`` and ``G`` hold;
+- ``t = Z``: the zero-phase step below, once;
+- ``Z < t <= Z + A``: acquisition, with the gains of LOOP_ACQ;
+- ``t > Z + A``: tracking, with the gains of LOOP_TRACK, until the flag falls.
+
+``t`` saturates once tracking is reached. During a replay the live flag is
+low, so the loop holds its codes. The pair's *adapt flag* for the LMS is set
+when the pair is live and in tracking, or when it is a replayed pair.
+
+Update in acquisition and tracking, with the gain fields ``kp``, ``ki`` and
+``kg`` of the state's register (4 bits each, so each gain is a power of two
+from 2**-6 to 2**9)::
+
+    edge 11: PT = rsh(PE * 2**kp, 6)
+             F  = sat(F - rsh(PE * 2**ki, 6), 20)
+    edge 12: P  = (P - PT - F) mod 2**20
+             G  = G - rsh(GE * 2**kg, 6), clamped to 0 .. 2**14 - 1
+
+The zero-phase step at ``t = Z`` is ``P = P - rsh(ZS * 2**kz, 6)`` at edge 12,
+with ``F`` and ``G`` held in that cycle. ``ZS`` is 24 bits signed.
+
+``P`` is 20-bit unsigned, ``F`` 20-bit signed, ``G`` 14-bit unsigned.
+``phy_phase = P[19:12]`` and ``phy_gain = G[13:8]``. Reset sets ``P = 0``,
+``F = 0`` and ``G = 32 * 256``, so the codes leave reset at 0 and 32. Note
+that ``PT`` and ``F`` used at edge 12 are the values registered at edge 11,
+which already include the pair's own ``PE``.
+
+PHY codes. The phase code is the sampling phase in 1/256 of the bit period
+``T``, wrapping, and a larger code samples later. The PHY's interpolator takes
+the shortest step between successive codes, so the phase is continuous across
+the wrap. The gain code scales the signal by ``2**((code - 32) / 24)``. The
+reference model takes both codes into the PHY with a fixed latency, given with
+its cases.
+
+LMS
+---
+
+``rdc_lms`` adapts every tap but the main one by sign-sign LMS against the
+final detector's decisions.
+
+Each tap has a 16-bit signed accumulator ``acc[k]``, and
+``c[k] = acc[k][15:8]``. The final decisions ``bF`` of edge 20 are taken
+through the programmed target, with ``y`` and the FIR input samples ``x``
+delayed to line up with them::
+
+    uF[n] = g[0]*aF[n] + ... + g[4]*aF[n-4]
+    e[n]  = y[n] - 16 * uF[n]
+    v[k]  = sgn(e[2c]) * sgn(x[2c - k]) + sgn(e[2c+1]) * sgn(x[2c+1 - k])
+
+``v[k]`` runs from -2 to 2. Edge 21 registers ``v`` with the pair's adapt flag,
+and edge 22 updates the accumulators.
+
+- The main tap ``M`` is never adapted.
+- The taps beside it take one common step, so that ``c[M+1] - c[M-1]`` stays
+  as programmed: ``v[M-1]`` and ``v[M+1]`` are both replaced by
+  ``v[M-1] + v[M+1]``. A sampling shift would otherwise be absorbed there as an
+  odd change of these two taps.
+- Update: ``acc[k] = sat(acc[k] - v[k] * 2**mu, 16)`` with ``mu`` from the LMS
+  register.
+- The update is applied for a pair only when LMS is enabled (CONTROL) and the
+  pair's adapt flag is set, so LMS is frozen through zero-phase start and
+  acquisition. A replayed pair may adapt.
+- An AXI write of a tap in the cycle of an LMS update of the same tap wins, and
+  that update is lost.
+- The taps are registers of the register map: ``axi_aresetn`` sets them to
+  their defaults, ``rst_n`` leaves them.
+
+Retry buffer
+------------
+
+``rdc_retry_buffer`` records the raw samples of one read gate in eight
+``rdc_sram_256x128`` wrappers and replays them.
+
+Word format. A word holds 21 samples, sample ``i`` of the word in bits
+``6i+5:6i`` (sample 0 the earliest). Bits 127:126 are written as zero. Word
+address ``w`` (0 to 2047) is row ``w[7:0]`` of macro ``w[10:8]``, so recording
+fills macros 0 to 7 in order, one macro enabled at a time.
+
+Recording.
+
+- Recording starts with the first live pair at edge 1 when RECORD is enabled
+  in CONTROL, no replay is running and the previous gate has ended.
+- Every live pair is packed. A word is written when its 21st sample arrives,
+  every 10 or 11 cycles.
+- When the gate falls, the partial last word is written with its unused
+  samples as zero, and recording stops.
+- When word 2047 is written (exactly 21,504 cycles), recording stops and the
+  FULL status bit is set. Later pairs of that gate are not recorded.
+- LENGTH counts the recorded cycles. It is cleared when a new recording starts.
+
+Replay.
+
+- A write of 1 to CONTROL.REPLAY starts a replay when no gate is active, no
+  recording is running, no replay is running and LENGTH is not zero. Otherwise
+  the request is dropped and STATUS.REFUSED is set.
+- Replay reads the words in order into a two-word buffer ahead of the unpacker,
+  and feeds exactly LENGTH pairs, one a cycle and without a gap, into the FIR
+  with the replay flag. The replayed stream therefore has the live stream's
+  length, and ``ldpc_last`` falls on the same decision.
+- The macros take one access a cycle, and the controller never reads and
+  writes in one cycle.
+- AXI has no path into the macros.
+
+Memory timing. The wrapper launches the macro's inputs from falling-edge
+flip-flops, so the macro samples half a cycle after the controller's rising
+edge. Read data is registered at the next rising edge after the macro's clock
+edge.
+
+Registers
+---------
+
+``rdc_regs`` is an AXI4-Lite slave on ``reg_clk`` with a 12-bit address and
+32-bit data. The map is in the interface document. Configuration registers are
+read by the core domain directly, because the register clock's edges are core
+clock edges. Writes that the core domain must see once, a tap write and a
+replay request, cross as a toggle and a payload held stable for two core
+cycles.
+
+Clocks and resets
+-----------------
+
+``core_clk`` enters at ``clk`` on the west edge, at its south end. ``reg_clk``
+is ``core_clk`` divided by two at ``rdc_clock_gate``, a wrapper on the ASAP7
+ICG cell. The gate's enable is ``reg_clk_phase`` registered once on
+``core_clk`` (``phase_q``, never reset).
+
+``reg_clk`` rises at core edge ``k + 1`` exactly when ``reg_clk_phase`` was 1
+at core edge ``k``. The chip's divider drives ``reg_clk_phase`` high on every
+other cycle, ahead of the AXI master's own clock edge, so the register clock's
+phase is fixed at the boundary. It runs through every reset. In shift mode
+``test_mode`` forces every gate open.
+
+Resets are synchronous and active low. Each is registered at its port and
+fanned out through two more register stages, so it acts three edges of its
+clock after the pin.
+
+- ``rst_n`` alone clears the datapath, both loops, both detectors, the retry
+  buffer's controller (LENGTH and status included) and the output stream.
+  ``phy_phase`` and ``phy_gain`` return to 0 and 32, ``ldpc_valid`` stays low,
+  and ``ldpc_abort`` closes an open frame. The registers, taps included, keep
+  their values. The SRAM contents are not cleared.
+- ``axi_aresetn`` alone returns every register to its default, taps included.
+  ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+  ``axi_rvalid`` are low from the first registered stage of the reset until
+  the last stage releases, so no transfer is accepted or answered while any
+  part of the register domain is in reset. The core keeps running and uses the
+  defaults from the next cycle.
