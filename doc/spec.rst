@@ -381,3 +381,81 @@ clock after the pin.
   the last stage releases, so no transfer is accepted or answered while any
   part of the register domain is in reset. The core keeps running and uses the
   defaults from the next cycle.
+
+Floorplan
+---------
+
+The outline comes from the estimate until RTL freeze. The estimate is 5,500
+um2 of standard cells (about 7,000 scan flip-flops at 0.36 um2 and 43,000
+other cells at about 0.07 um2) and 11,236 um2 of SRAM (eight macros of 16.72 x
+84 um). At 53% utilization the core needs 31,600 um2, which as a 2:1
+rectangle is 251 x 126 um.
+
+- The SRAMs form four facing pairs along the north edge of the east 70% of
+  the core, flush with it. The left macro of a pair is rotated by 180 degrees
+  (pins east) and the right one mirrored about the x axis (pins west), so each
+  pair's pins face a channel of about 10 um and its clock, enable and address
+  pins sit at the bottom, next to the strip below.
+- The west 73 um holds the latency-bound units next to the ADC and PHY pins
+  (FIR, LMS, tentative detector, timing loop), the registers under the AXI
+  pins and the retry controller at the west end of the SRAM row, where replay
+  meets the FIR input.
+- The south strip under the SRAMs, about 40 um tall, holds the final detector,
+  which flows west to east into the ``ldpc_*`` pins on the east edge.
+- ``clk``, ``rst_n``, ``reg_clk_phase``, ``adc_*`` and ``phy_*`` are on the
+  west edge, south half, with ``clk`` at the south end. AXI pins are on the
+  north edge over the register block, scan pins on the south edge.
+
+Power grid
+----------
+
+The supply enters from the chip grid as M7 straps on the north and south
+edges. Rails on M1 and M2 follow the rows, vertical M5 straps reach the SRAMs'
+M4 supply pins, horizontal M6 straps take at most 20% of the M6 tracks and
+vertical M7 straps at most 30% of the M7 tracks. A track counts as taken when a
+grid shape or its required spacing blocks it, so a 0.544 um M7 strap takes 10
+tracks of 0.064 um.
+
+Drop per SRAM column. We take the typical corner at 0.7 V, so 3% is 21 mV.
+The plan is 25 mW of logic and 32 mW of SRAM, 81 mA per rail. One SRAM pair's
+column is 43.4 um wide (two macros and the channel) and carries 8 mW of SRAM in
+its north 84 um and about 1.5 mW of detector logic in the 42 um below. With a
+15% share per rail on M7 and 85% of the blocked width as metal, each rail has
+5.5 um of M7 across the column, 0.072 ohm per um of height at 0.401 ohm a
+square. Fed from both ends, the column then drops 16.9 mV (2.4%) on M7 alone,
+at about 67 um from the south edge. Dense M5 straps over the SRAMs, a quarter
+of the column's width per rail at 0.463 ohm a square, bring the north part to
+0.027 ohm per um, and the column's peak falls to 9.1 mV (1.3%). The rails, M5
+to M6 vias and the SRAM pins add about 0.5% from the review's estimate, for
+about 1.8% in all. For the whole core under a uniform 81 mA the M7 straps alone
+drop 16 mV (2.3%), which is why the north part is strengthened and the grid
+keeps its full M7 share.
+
+Clocking
+--------
+
+The clock tree is built from the ``clk`` pin east along the south strip as a
+trunk on M6 and M7 under a non-default rule of 0.16 um width and double
+spacing, with taps about every 50 um feeding local trees, and short branches to
+the SRAM clock pins at the bottom of each channel. Targets at every corner are
+an insertion delay of at most 350 ps for ``core_clk`` and 420 ps for
+``reg_clk``, a skew of at most 80 ps over all registers and SRAM clock pins,
+and a clock-pin slew of at most 60 ps at the typical corner.
+
+The SRAM inputs are launched from falling-edge flip-flops in the wrappers,
+which gives half a period of hold margin against the macros' 50 ps hold time.
+The plan estimates that setup on these paths needs about 185 ps of the 555 ps
+half period.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop, in at most eight chains from
+``scan_in[7:0]`` to ``scan_out[7:0]`` on the south edge, stitched by location
+after the first global placement. ``scan_en`` has its own buffer tree. Every
+clock gate has its test enable on ``test_mode`` or ``scan_en``, and
+``test_mode`` forces the divider gate open, so in shift mode every flip-flop
+shifts on ``clk`` at 10 ns. The falling-edge flip-flops of the SRAM wrappers
+stand first in their chains. The sign-off SDCs hold ``test_mode`` and
+``scan_en`` by case analysis, while the flow's SDC leaves both free so that
+shift paths through gated clocks still get hold repair.
