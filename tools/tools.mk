@@ -1,0 +1,8 @@
+# SYNTHESIS
+SYNTH_TOOL ?= gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+synth_command = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+PNR_TOOL ?= laypnr
+pnr_command = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
