@@ -1,0 +1,90 @@
+SHELL = bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+TOP ?= rdc
+DESIGN_JSON ?= design.json
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+
+PLATFORM_DIR = $(BUILD)/platform/asap7_7m
+SYNTH_DIR = $(BUILD)/synth
+PNR_DIR = $(BUILD)/pnr
+LOG_DIR = $(BUILD)/logs
+STAMP_DIR = $(BUILD)/stamps
+SDC = constraints/rdc_flow.sdc
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
+RTL_INCLUDES = $(shell jq -r '(.inc // [])[]' $(DESIGN_JSON))
+
+export TOP THREADS FLOW_HOME PLATFORM_DIR PNR_DIR SDC SYNTH_NETLIST DESIGN_JSON
+export TMPDIR = /tmp
+
+include tools/tools.mk
+
+.PHONY: all stack synth floorplan scan pdn place clean FORCE
+all: place
+
+stack: $(PLATFORM_DIR)/platform.tcl
+synth: $(SYNTH_NETLIST)
+floorplan: $(PNR_DIR)/2_floorplan.odb
+scan: $(PNR_DIR)/2_scan.odb
+pdn: $(PNR_DIR)/3_pdn.odb
+place: $(PNR_DIR)/3_place.odb
+
+# CONTENT STAMPS
+# Each stage has a checksum of its inputs. The stamp file is rewritten only
+# when that checksum changes, so a stage reruns on new content, not on new
+# dates.
+STACK_INPUTS = flow/stack.py
+SYNTH_INPUTS = $(SYNTH_SCRIPT) tools/tools.mk $(SDC) $(DESIGN_JSON) $(RTL_FILES) $(PLATFORM_DIR)/lib/SS.list
+FLOORPLAN_INPUTS = flow/floorplan.tcl $(SDC) $(SYNTH_NETLIST) $(PLATFORM_DIR)/platform.tcl
+SCAN_INPUTS = flow/scan_swap.tcl $(PNR_DIR)/2_floorplan.odb
+PDN_INPUTS = flow/pdn.tcl $(PNR_DIR)/2_scan.odb
+PLACE_INPUTS = flow/place.tcl flow/scan_stitch.tcl $(SDC) $(PNR_DIR)/3_pdn.odb
+
+define content_stamp
+	@mkdir -p $(STAMP_DIR)
+	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMP_DIR)/stack.sum: FORCE
+	$(call content_stamp,$(STACK_INPUTS),$(FLOW_HOME))
+$(STAMP_DIR)/synth.sum: $(PLATFORM_DIR)/platform.tcl FORCE
+	$(call content_stamp,$(SYNTH_INPUTS),$(TOP) $(RTL_INCLUDES))
+$(STAMP_DIR)/floorplan.sum: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(TOP))
+$(STAMP_DIR)/scan.sum: $(PNR_DIR)/2_floorplan.odb FORCE
+	$(call content_stamp,$(SCAN_INPUTS))
+$(STAMP_DIR)/pdn.sum: $(PNR_DIR)/2_scan.odb FORCE
+	$(call content_stamp,$(PDN_INPUTS))
+$(STAMP_DIR)/place.sum: $(PNR_DIR)/3_pdn.odb FORCE
+	$(call content_stamp,$(PLACE_INPUTS))
+
+# STAGES
+$(PLATFORM_DIR)/platform.tcl: $(STAMP_DIR)/stack.sum
+	python3 flow/stack.py --kit $(FLOW_HOME)/platforms/asap7 --out $(PLATFORM_DIR)
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
+	@mkdir -p $(SYNTH_DIR)/reports $(LOG_DIR)
+	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" SYNTH_REPORTS=$(SYNTH_DIR)/reports \
+	    $(synth_command) 2>&1 | tee $(LOG_DIR)/1_synth.log
+
+$(PNR_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sum
+	@mkdir -p $(PNR_DIR) $(LOG_DIR)
+	$(pnr_command) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
+
+$(PNR_DIR)/2_scan.odb: $(STAMP_DIR)/scan.sum
+	$(pnr_command) flow/scan_swap.tcl 2>&1 | tee $(LOG_DIR)/2_scan.log
+
+$(PNR_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.sum
+	$(pnr_command) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/3_pdn.log
+
+$(PNR_DIR)/3_place.odb: $(STAMP_DIR)/place.sum
+	$(pnr_command) flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_place.log
+
+clean:
+	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(PNR_DIR) $(LOG_DIR) $(STAMP_DIR)

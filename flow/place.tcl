@@ -1,0 +1,39 @@
+source $::env(PLATFORM_DIR)/platform.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach liberty_file $liberty(SS) { read_liberty $liberty_file }
+read_db $::env(PNR_DIR)/3_pdn.odb
+read_sdc $::env(SDC)
+source $rc_tcl
+source $route_tcl
+
+# Repair may only add cells that the synthesis could use, and no scan or
+# clock-gate cells of its own.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+set density 0.60
+
+# FIRST PLACEMENT
+global_placement -density $density
+
+# SCAN CHAINS
+source [file dirname [info script]]/scan_stitch.tcl
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -incremental -timing_driven -density $density
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max
+
+write_db $::env(PNR_DIR)/3_place.odb
+write_def $::env(PNR_DIR)/3_place.def
