@@ -101,10 +101,20 @@ foreach inst $macros {
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
 
-# ROWS AND TAPS
-# Rows keep about a micron from the macros; taps every 25 um in alternate
-# rows keep each cell within 30 um of a tap on both wells.
+# HALOS
+# Rows and cells keep about a micron from the macros. The placement blockage
+# holds global placement off the halo too, since it does not follow rows.
 set halo 1.08
+foreach inst $macros {
+    set box [$inst getBBox]
+    set margin [ord::microns_to_dbu $halo]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {min([$box xMax] + $margin, [ord::microns_to_dbu $core_ux])}] [expr {min([$box yMax] + $margin, [ord::microns_to_dbu $core_uy])}]
+}
+
+# ROWS AND TAPS
+# Taps every 25 um in alternate rows keep each cell within 30 um of a tap on
+# both wells.
 tapcell -distance 25 \
     -tapcell_master $tap_cell \
     -endcap_master $tap_cell \

@@ -14,17 +14,20 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 set density 0.60
 
-# FIRST PLACEMENT
-global_placement -density $density
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $density
 
 # SCAN CHAINS
+# Chains are stitched by location once the flops have their places, so their
+# wires stay short; the scan paths only run in shift mode at 10 ns.
 source [file dirname [info script]]/scan_stitch.tcl
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
-# TIMING-DRIVEN PLACEMENT
-global_placement -incremental -timing_driven -density $density
+# LEGALIZATION
+detailed_placement
+check_placement
 
 # REPORTS
 estimate_parasitics -placement

@@ -95,6 +95,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set order [concat [serpentine $falling $band $split_x] [serpentine $rising $band $split_x]]
 
+    # A flop that drives a port does not end a chain, so no net holds two ports.
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set net [[[lindex $order $index] findITerm QN] getNet]
+        if {$net eq "NULL" || ![llength [$net getBTerms]]} break
+    }
+    if {$index < 0} { error "every flop of chain $chain drives a port" }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+
     set previous [port_net $block [lindex $scan_in_ports $chain]]
     foreach inst $order {
         set scan_input [$inst findITerm SI]
@@ -103,8 +111,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous [output_net $block $inst QN]
     }
 
-    # The output port keeps its own driver, so the last flop's QN load does
-    # not grow by the port and its wire.
+    # The last flop drives a single buffer, which feeds the flop's own loads
+    # and the scan_out port, so the port is buffered and the chain stays one
+    # path from QN to the pin.
     set out_net [port_net $block [lindex $scan_out_ports $chain]]
     foreach iterm [$out_net getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -118,10 +127,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             if {$loose} { odb::dbInst_destroy $old }
         }
     }
+    set last [lindex $order end]
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    foreach iterm [$previous getITerms] {
+        if {[$iterm getInst] eq $last} continue
+        $iterm disconnect
+        $iterm connect $out_net
+    }
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
-    lassign [centre [lindex $order end]] x y
+    lassign [centre $last] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts [format "chain %d: %s -> %s, %d flops (%d falling-edge)" $chain \
