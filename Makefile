@@ -16,8 +16,9 @@ STAMP_DIR = $(BUILD)/stamps
 SDC = constraints/rdc_flow.sdc
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 
-RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
-RTL_INCLUDES = $(shell jq -r '(.inc // [])[]' $(DESIGN_JSON))
+read_design = $(if $(wildcard $(DESIGN_JSON)),$(shell jq -r '$(1)' $(DESIGN_JSON)),$(error $(DESIGN_JSON) not found))
+RTL_FILES = $(call read_design,.files[])
+RTL_INCLUDES = $(call read_design,(.inc // [])[])
 
 export TOP THREADS FLOW_HOME PLATFORM_DIR PNR_DIR SDC SYNTH_NETLIST DESIGN_JSON
 export TMPDIR = /tmp
