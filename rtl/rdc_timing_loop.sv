@@ -65,17 +65,18 @@ module rdc_timing_loop (
         return sum;
     endfunction
 
-    logic [3:0]        history_q;         // b[2c-1] in bit 0 to b[2c-4] in bit 3
-    logic signed [6:0] ideal_previous_q;  // u[2c-1]
+    logic [4:0]        history_q;         // b[2c-1] in bit 0 to b[2c-5] in bit 4
     logic signed [7:0] sample_previous_q; // y[2c-1]
     logic signed [7:0] sample0;
     logic signed [7:0] sample1;
+    logic signed [6:0] ideal_previous;
     logic signed [6:0] ideal0;
     logic signed [6:0] ideal1;
 
     assign sample0 = y0_delay[ALIGN-1];
     assign sample1 = y1_delay[ALIGN-1];
-    assign ideal0 = ideal(target, {history_q, td0});
+    assign ideal_previous = ideal(target, history_q);
+    assign ideal0 = ideal(target, {history_q[3:0], td0});
     assign ideal1 = ideal(target, {history_q[2:0], td0, td1});
 
     // EDGE 10: PHASE AND GAIN ERROR TERMS
@@ -92,7 +93,7 @@ module rdc_timing_loop (
     logic               live10_q;
 
     always_comb begin
-        phase_error0 = 15'(sample0) * 15'(ideal_previous_q) - 15'(sample_previous_q) * 15'(ideal0);
+        phase_error0 = 15'(sample0) * 15'(ideal_previous) - 15'(sample_previous_q) * 15'(ideal0);
         phase_error1 = 15'(sample1) * 15'(ideal0) - 15'(sample0) * 15'(ideal1);
         level_error0 = 11'(sample0) - 16 * 11'(ideal0);
         level_error1 = 11'(sample1) - 16 * 11'(ideal1);
@@ -115,7 +116,6 @@ module rdc_timing_loop (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             history_q <= '0;
-            ideal_previous_q <= '0;
             sample_previous_q <= '0;
             phase_error0_q <= '0;
             phase_error1_q <= '0;
@@ -123,8 +123,7 @@ module rdc_timing_loop (
             gain_error1_q <= '0;
             live10_q <= 1'b0;
         end else begin
-            history_q <= {history_q[1:0], td0, td1};
-            ideal_previous_q <= ideal1;
+            history_q <= {history_q[2:0], td0, td1};
             sample_previous_q <= sample1;
             phase_error0_q <= phase_error0;
             phase_error1_q <= phase_error1;
