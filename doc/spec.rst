@@ -201,12 +201,17 @@ Output stream
 sample, ``ldpc_decision[1]`` and ``ldpc_reliability[7:4]`` to the later one.
 
 - ``ldpc_valid`` is high for every valid pair.
-- ``ldpc_last`` is high with the last pair of a run of valid pairs.
+- ``ldpc_last`` is high with the last pair of a run of valid pairs, that is
+  when the next pair, one stage behind, is not valid.
+- ``ldpc_decision`` and ``ldpc_reliability`` are zero in every cycle with
+  ``ldpc_valid`` low.
 - A frame is the run of pairs from a valid pair that follows an invalid one up
   to the pair with ``ldpc_last``. It is open between them.
 - When the core reset reaches the output stream while a frame is open,
   ``ldpc_abort`` is high for exactly one cycle, in the first cycle in which
-  ``ldpc_valid`` is forced low, and the frame is closed.
+  ``ldpc_valid`` is forced low, and the frame is closed. A frame is open at a
+  reset edge when the output registers hold a valid pair without
+  ``ldpc_last``.
 
 So a live read gate held for ``G`` cycles gives one frame of ``G`` pairs, 21
 cycles after the gate, and the replay of it gives another frame of ``G``
@@ -222,8 +227,15 @@ Error terms, edge 10, for the pair ``n = 2c, 2c+1`` with ``y`` delayed to line
 up with the decisions and ``u`` from the tentative decisions through the
 programmed target::
 
-    pe[n] = y[n] * u[n-1] - y[n-1] * u[n]          (Mueller-Muller)
+    pe[n] = y[n-1] * u[n] - y[n] * u[n-1]          (Mueller-Muller)
     ge[n] = sgn(u[n]) * (y[n] - 16 * u[n])         (decision directed)
+
+``pe`` is positive when the samples are taken late and ``ge`` when the signal
+is too large, so both loops subtract their error. ``u[2c-1]`` comes from the
+decisions ``b[2c-1]`` to ``b[2c-5]`` through the target as it stands, like
+``u[2c]`` and ``u[2c+1]``. The loop keeps the last five tentative decisions
+and the last ``y`` in registers that shift every cycle, whether the pair is
+valid or not, and reset clears them (a cleared decision is the symbol -1).
 
 Edge 11 registers the sums ``PE = pe[2c] + pe[2c+1]`` and
 ``GE = ge[2c] + ge[2c+1]`` with the pair's live flag.
@@ -243,12 +255,18 @@ start length and ``A`` the acquisition length (LOOP_TIME register):
 low, so the loop holds its codes. The pair's *adapt flag* for the LMS is set
 when the pair is live and in tracking, or when it is a replayed pair.
 
+The state is decided for the pair at edge 11 and registered with it, and edge
+12 acts on that registered state, so a pair's ``P`` update follows its own
+state. ``F`` also holds in zero-phase start and in the step cycle. With
+``Z = 0`` the first flagged pair takes the step with ``ZS = 0``, so no step is
+made.
+
 Update in acquisition and tracking, with the gain fields ``kp``, ``ki`` and
 ``kg`` of the state's register (4 bits each, so each gain is a power of two
 from 2**-6 to 2**9)::
 
     edge 11: PT = rsh(PE * 2**kp, 6)
-             F  = sat(F - rsh(PE * 2**ki, 6), 20)
+             F  = sat(F + rsh(PE * 2**ki, 6), 20)
     edge 12: P  = (P - PT - F) mod 2**20
              G  = G - rsh(GE * 2**kg, 6), clamped to 0 .. 2**14 - 1
 
@@ -259,7 +277,8 @@ with ``F`` and ``G`` held in that cycle. ``ZS`` is 24 bits signed.
 ``phy_phase = P[19:12]`` and ``phy_gain = G[13:8]``. Reset sets ``P = 0``,
 ``F = 0`` and ``G = 32 * 256``, so the codes leave reset at 0 and 32. Note
 that ``PT`` and ``F`` used at edge 12 are the values registered at edge 11,
-which already include the pair's own ``PE``.
+which already include the pair's own ``PE``. The gain field ``kg`` at edge 12
+is the one of the pair's registered state.
 
 PHY codes. The phase code is the sampling phase in 1/256 of the bit period
 ``T``, wrapping, and a larger code samples later. The PHY's interpolator takes
@@ -284,7 +303,9 @@ delayed to line up with them::
     v[k]  = sgn(e[2c]) * sgn(x[2c - k]) + sgn(e[2c+1]) * sgn(x[2c+1 - k])
 
 ``v[k]`` runs from -2 to 2. Edge 21 registers ``v`` with the pair's adapt flag,
-and edge 22 updates the accumulators.
+and edge 22 updates the accumulators. The decisions ``bF[2c-1]`` to
+``bF[2c-4]`` come from registers that shift every cycle, whether the pair is
+valid or not, and reset clears them. ``e`` is not clipped.
 
 - The main tap ``M`` is never adapted.
 - The taps beside it take one common step, so that ``c[M+1] - c[M-1]`` stays
@@ -372,6 +393,10 @@ clock after the pin.
 
 - ``rst_n`` alone clears the datapath, both loops, both detectors, the retry
   buffer's controller (LENGTH and status included) and the output stream.
+  The value of ``rst_n`` captured at core edge ``k`` decides whether these
+  registers are cleared at edge ``k + 3``. Every register of the core domain
+  but the taps is cleared, the sample input, the FIR delay line and the
+  branch metric registers included.
   ``phy_phase`` and ``phy_gain`` return to 0 and 32, ``ldpc_valid`` stays low,
   and ``ldpc_abort`` closes an open frame. The registers, taps included, keep
   their values. The SRAM contents are not cleared.
