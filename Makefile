@@ -15,6 +15,7 @@ LOG_DIR = $(BUILD)/logs
 STAMP_DIR = $(BUILD)/stamps
 SDC = constraints/rdc_flow.sdc
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+PLACED_NETLIST = $(PNR_DIR)/3_place.v
 
 read_design = $(if $(wildcard $(DESIGN_JSON)),$(shell jq -r '$(1)' $(DESIGN_JSON)),$(error $(DESIGN_JSON) not found))
 RTL_FILES = $(call read_design,.files[])
@@ -25,7 +26,7 @@ export TMPDIR = /tmp
 
 include tools/tools.mk
 
-.PHONY: all stack synth floorplan scan pdn place clean FORCE
+.PHONY: all stack synth floorplan scan pdn place netlist clean FORCE
 all: place
 
 stack: $(PLATFORM_DIR)/platform.tcl
@@ -34,6 +35,7 @@ floorplan: $(PNR_DIR)/2_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
 pdn: $(PNR_DIR)/3_pdn.odb
 place: $(PNR_DIR)/3_place.odb
+netlist: $(PLACED_NETLIST)
 
 # CONTENT STAMPS
 # Each stage has a checksum of its inputs. The stamp file is rewritten only
@@ -86,6 +88,11 @@ $(PNR_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.sum
 
 $(PNR_DIR)/3_place.odb: $(STAMP_DIR)/place.sum
 	$(pnr_command) flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_place.log
+
+# PLACED NETLIST
+# The netlist of the placed and stitched design, for the equivalence check.
+$(PLACED_NETLIST): $(PNR_DIR)/3_place.odb flow/write_netlist.tcl
+	NETLIST_ODB=$< NETLIST_VERILOG=$@ $(pnr_command) flow/write_netlist.tcl 2>&1 | tee $(LOG_DIR)/3_netlist.log
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(PNR_DIR) $(LOG_DIR) $(STAMP_DIR)
