@@ -48,7 +48,9 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 set_dont_touch [get_cells -quiet *u_icg]
 set_clock_gating -cells $clock_gate
 
-synthesize -effort medium
+# The inner stages and the hints on gated registers guide the equivalence
+# check of the placed netlist.
+synthesize -effort medium -stages $::env(SYNTH_STAGES)
 
 report_cell_usage
 report_design_area
@@ -57,3 +59,4 @@ report_tns
 report_checks -path_count 3 > $::env(SYNTH_REPORTS)/synth_checks.rpt
 report_cell_usage > $::env(SYNTH_REPORTS)/synth_cells.rpt
 write_netlist $netlist
+write_hints $::env(SYNTH_HINTS)

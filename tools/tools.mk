@@ -1,8 +1,10 @@
 # SYNTHESIS
 SYNTH_TOOL ?= gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
-synth_command = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+synth_command = SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_HINTS=$(SYNTH_DIR)/hints $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # PLACE AND ROUTE
 PNR_TOOL ?= laypnr
 pnr_command = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+include tools/eqcheck.mk
