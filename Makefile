@@ -43,10 +43,10 @@ netlist: $(PLACED_NETLIST)
 # dates.
 STACK_INPUTS = flow/stack.py
 SYNTH_INPUTS = $(SYNTH_SCRIPT) tools/tools.mk $(SDC) $(DESIGN_JSON) $(RTL_FILES) $(PLATFORM_DIR)/lib/SS.list
-FLOORPLAN_INPUTS = flow/floorplan.tcl $(SDC) $(SYNTH_NETLIST) $(PLATFORM_DIR)/platform.tcl
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/checks.tcl $(SDC) $(SYNTH_NETLIST) $(PLATFORM_DIR)/platform.tcl
 SCAN_INPUTS = flow/scan_swap.tcl $(PNR_DIR)/2_floorplan.odb
-PDN_INPUTS = flow/pdn.tcl $(PNR_DIR)/2_scan.odb
-PLACE_INPUTS = flow/place.tcl flow/scan_stitch.tcl $(SDC) $(PNR_DIR)/3_pdn.odb
+PDN_INPUTS = flow/pdn.tcl flow/checks.tcl $(PNR_DIR)/2_scan.odb
+PLACE_INPUTS = flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(SDC) $(PNR_DIR)/3_pdn.odb
 
 define content_stamp
 	@mkdir -p $(STAMP_DIR)

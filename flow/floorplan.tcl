@@ -1,4 +1,5 @@
 source $::env(PLATFORM_DIR)/platform.tcl
+source [file dirname [info script]]/checks.tcl
 
 # DESIGN
 read_lef $tech_lef
@@ -6,7 +7,8 @@ foreach lef $cell_lefs { read_lef $lef }
 foreach liberty_file $liberty(SS) { read_liberty $liberty_file }
 read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(TOP)
-read_sdc $::env(SDC)
+read_sdc_checked $::env(SDC)
+check_constraints
 
 # OUTLINE
 # The outline is fixed from the estimate: 5,500 um2 of standard cells and

@@ -1,4 +1,5 @@
 source $::env(PLATFORM_DIR)/platform.tcl
+source [file dirname [info script]]/checks.tcl
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
@@ -111,8 +112,10 @@ proc track_share {block tech layer_name} {
 track_share $block $tech M6
 track_share $block $tech M7
 
+# SUPPLY CHECKS
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_supply_pins $block
 
 write_db $::env(PNR_DIR)/3_pdn.odb
 write_def $::env(PNR_DIR)/3_pdn.def

@@ -1,10 +1,11 @@
 source $::env(PLATFORM_DIR)/platform.tcl
+source [file dirname [info script]]/checks.tcl
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach liberty_file $liberty(SS) { read_liberty $liberty_file }
 read_db $::env(PNR_DIR)/3_pdn.odb
-read_sdc $::env(SDC)
+read_sdc_checked $::env(SDC)
 source $rc_tcl
 source $route_tcl
 
@@ -27,7 +28,15 @@ global_connect
 
 # LEGALIZATION
 detailed_placement
-check_placement
+
+# CHECKS
+# Placement legality covers the macros, and the constraint and supply checks
+# see the repair buffers and the stitched chains.
+check_placement -verbose
+check_constraints
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_supply_pins [ord::get_db_block]
 
 # REPORTS
 estimate_parasitics -placement
