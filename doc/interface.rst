@@ -172,7 +172,7 @@ address     name          access  fields                                      de
 ``0x00C``   LENGTH        RO      [14:0] recorded length in cycles            ``0x00000000``
 ``0x010``   TARGET        RW      [3:0] g0, [7:4] g1, [11:8] g2, [15:12] g3,  ``0x0000FF11``
                                   [19:16] g4, each signed
-``0x014``   LOOP_ACQ      RW      [3:0] kp, [11:8] ki, [19:16] kg,            ``0x0C07050C``
+``0x014``   LOOP_ACQ      RW      [3:0] kp, [11:8] ki, [19:16] kg,            ``0x0C08050B``
                                   [27:24] kz
 ``0x018``   LOOP_TRACK    RW      [3:0] kp, [11:8] ki, [19:16] kg             ``0x0004010A``
 ``0x01C``   LOOP_TIME     RW      [7:0] Z (zero-phase start pairs),           ``0x00010010``

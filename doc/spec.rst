@@ -103,6 +103,12 @@ With only the main tap at 64, ``y[n] = 4 * x[n - M]``. The tap products are
 registered at edge 2, partial sums at edge 3 and ``y`` at edge 4. The taps used
 at edge 2 are the tap registers as they stand before that edge.
 
+For a Lorentzian channel with PW50/T = 2.5 the firmware programs the taps
+-2, 5, -21, 4, 64, 4, -21, 5, -2, 0 (``c[0]`` first), a least-squares fit to
+EPR4 with the ADC scaled so that the main tap stays at 64. From the default
+taps (main tap only) LMS converges to within two of these values in about
+6,000 cycles.
+
 Target and ideal samples
 ------------------------
 
@@ -155,6 +161,15 @@ register-exchange survivors.
   tentative decisions of samples ``2c`` and ``2c+1``, together with the pair's
   flags.
 - Reset clears every metric and survivor.
+
+Because only this detector assumes EPR4, the programmed target must leave its
+decisions good enough for the timing and gain loop to lock. The tolerated
+range is EPR4 and 1 2 -2 -1 0 (TARGET ``0x0000FE21``), each with the FIR taps
+fitted to it (for 1 2 -2 -1 0: -2, 2, -12, -33, 127, -33, -12, 2, -2, 0). With
+1 2 -2 -1 0 the loop locks in about 100 cycles and about 1% of the tentative
+decisions are wrong, against none with EPR4. Targets with another phase or a
+larger amplitude on the preamble do not lock: 1 2 0 -2 -1, 2 3 0 -3 -2,
+1 0 -1 0 0, 1 1 0 -1 -1, 2 1 -1 -2 0, 2 2 -2 -2 0 and 0 1 -1 0 0 were tried.
 
 Final detector
 --------------
@@ -272,6 +287,16 @@ from 2**-6 to 2**9)::
 
 The zero-phase step at ``t = Z`` is ``P = P - rsh(ZS * 2**kz, 6)`` at edge 12,
 with ``F`` and ``G`` held in that cycle. ``ZS`` is 24 bits signed.
+
+The default gains (``kp``, ``ki``, ``kg``, ``kz`` = 11, 5, 8, 12 in acquisition
+and 10, 1, 4 in tracking) come from the reference model. The loop is 15 cycles
+long with the PHY, and the phase error is usable only within 0.25 T of the
+right phase, beyond which the tentative decisions fail and the loop can settle
+half a bit off. The loop therefore locks from a start phase within 0.2 T of
+the right one (0.25 T without frequency offset), with a frequency offset up to
+0.2% from every start tried and up to 0.3% from most, in 30 to 300 cycles.
+From ``F = 0`` it pulls in an offset of 0.4% only from some starts and none of
+0.5% or more.
 
 ``P`` is 20-bit unsigned, ``F`` 20-bit signed, ``G`` 14-bit unsigned.
 ``phy_phase = P[19:12]`` and ``phy_gain = G[13:8]``. Reset sets ``P = 0``,

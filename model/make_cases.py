@@ -202,7 +202,7 @@ def run_case(case, design, out_dir=None, check_delays=(6, 40)):
     taps_log = {}
     while run.cycle < end:
         if run.cycle % 250 == 0:
-            taps_log[run.cycle] = run.block.taps()
+            taps_log[run.cycle] = list(run.block.acc)
         run.step(rst_n=0 if run.cycle in low else 1)
     request = run.cycle
     run.step(request=1 if case.replay else 0)
@@ -248,7 +248,13 @@ def run_case(case, design, out_dir=None, check_delays=(6, 40)):
     figures["live_pairs"] = live_pairs
     figures["live_frames"] = frames_live
     figures["aborts"] = sum(1 for o in run.outputs if o["abort"])
-    figures["taps_start"] = run.block.taps() if not taps_log else taps_log[min(taps_log)]
+    figures["taps_start"] = [a >> 8 for a in taps_log[min(taps_log)]]
+    first = case.sectors[0]
+    marks = [c for c in sorted(taps_log) if first.start + 750 <= c <= first.start + first.cycles]
+    if len(marks) > 1:
+        spread = np.array([taps_log[c] for c in marks])
+        figures["acc_drift"] = (marks[0], marks[-1], int(np.max(np.abs(spread[-1] - spread[0]))),
+                                int(np.max(spread.max(axis=0) - spread.min(axis=0))))
     figures["taps_log"] = taps_log
     figures["taps_end"] = end_block.taps()
     figures["lms_updates"] = end_block.lms_updates
@@ -308,9 +314,9 @@ def build_cases():
              [sector(4, GATE_START, 3000, -OFFSET, -0.18, gain_error=1.2)],
              note="negative offset, late start phase, 20% gain error"),
         Case("lms",
-             [(CONTROL, 3), (LMS, 2)] + tap_writes(taps),
-             [sector(5, GATE_START, 10000, OFFSET, 0.1)],
-             note="LMS from the designed taps through acquisition and tracking"),
+             [(CONTROL, 3), (LMS, 3)],
+             [sector(5, GATE_START, 12000, OFFSET, 0.1)],
+             note="LMS from the register defaults through acquisition and tracking"),
         Case("target",
              [(TARGET, target_word(WIDE))] + tap_writes(wide_taps),
              [sector(8, GATE_START, 6000, OFFSET, 0.1, target=WIDE)], replay=True,
@@ -340,14 +346,62 @@ def report(fig):
                      (fig["replay_pairs"], fig["replay_length"], fig["replay_independent"], fig["replay_last_ok"],
                       len(fig["replay_differs"]), fig["replay_differs"][:4] + fig["replay_differs"][-4:]))
     lines.append("  taps start %s end %s, LMS updates %d" % (fig["taps_start"], fig["taps_end"], fig["lms_updates"]))
+    if "acc_drift" in fig and fig["lms_updates"]:
+        lines.append("  tap accumulators from cycle %d to %d: largest change %d, largest range %d (256 = one tap step)"
+                     % fig["acc_drift"])
     return "\n".join(lines)
+
+
+# LOCK SCAN
+
+def scan_one(job):
+    target, offset, phase, seed = job
+    taps, gain, tau, delay, _ = design_fir(EPR4)
+    writes = tap_writes(taps)
+    if target != EPR4:
+        taps, _, tau, delay, _ = design_fir(target, gain=gain)
+        writes = [(TARGET, target_word(target))] + tap_writes(taps)
+    sector = Sector(seed, GATE_START, 2000, offset, tau + phase, gain=gain)
+    fig = run_case(Case("scan", writes, [sector]), {sector: (tau, delay)})
+    s = fig["sectors"][0]
+    return job, s["lock"], s["tentative"][0], s["final"][0], s["final"][1]
+
+
+def scan():
+    from multiprocessing import Pool
+    jobs = []
+    seed = 500
+    for phase in np.arange(-0.45, 0.5, 0.05):
+        for offset in (0.0, OFFSET):
+            seed += 1
+            jobs.append((EPR4, offset, round(float(phase), 2), seed))
+    for offset in (0.001, 0.002, 0.003, 0.004, 0.005, 0.01):
+        for phase in (-0.1, 0.0, 0.1):
+            for sign in (1, -1):
+                seed += 1
+                jobs.append((EPR4, sign * offset, phase, seed))
+    for target in (WIDE, (1, 2, 0, -2, -1), (2, 3, 0, -3, -2), (1, 0, -1, 0, 0), (1, 1, 0, -1, -1),
+                   (2, 1, -1, -2, 0), (2, 2, -2, -2, 0), (0, 1, -1, 0, 0)):
+        for phase in (-0.1, 0.1):
+            seed += 1
+            jobs.append((target, OFFSET, phase, seed))
+    with Pool(8) as pool:
+        results = pool.map(scan_one, jobs, chunksize=1)
+    print("target offset phase: lock cycles, tentative and final errors")
+    for (target, offset, phase, _), lock, tentative, final, count in results:
+        print("%-20s %+.4f %+.2f: lock %s, %d and %d of %d" %
+              (" ".join(map(str, target)), offset, phase, lock, tentative, final, count))
 
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the block's test cases from the reference model.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--scan", action="store_true", help="scan start phase, offset and target instead")
     args = parser.parse_args()
+    if args.scan:
+        scan()
+        return
     cases, design, taps, trained = build_cases()
     print("designed taps", taps)
     print("trained taps", [a >> 8 for a in trained], "accumulators", [a & 0xFFFF for a in trained])
