@@ -106,8 +106,8 @@ at edge 2 are the tap registers as they stand before that edge.
 For a Lorentzian channel with PW50/T = 2.5 the firmware programs the taps
 -2, 5, -21, 4, 64, 4, -21, 5, -2, 0 (``c[0]`` first), a least-squares fit to
 EPR4 with the ADC scaled so that the main tap stays at 64. From the default
-taps (main tap only) LMS converges to within two of these values in about
-6,000 cycles.
+taps (main tap only) LMS with ``mu = 3`` comes within two of these values in
+about 8,000 cycles.
 
 Target and ideal samples
 ------------------------
