@@ -1,15 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import os
-import sys
 import time
 from collections import deque
 
 import numpy as np
 
-from channel import PHY_LATENCY, PREAMBLE_BITS, SYNC_BITS, Channel, design_fir, sector_bits
-from rdc_model import (CONTROL, FIR_TAPS, LMS, LOOP_ACQ, LOOP_TIME, LOOP_TRACK, MAIN, TAP0, TARGET,
-                       Block, Registers)
+from channel import PHY_LATENCY, PREAMBLE_BITS, Channel, design_fir, sector_bits
+from rdc_model import CONTROL, LMS, TAP0, TARGET, Block, Registers
 
 EPR4 = (1, 1, -1, -1, 0)
 WIDE = (1, 2, -2, -1, 0)
