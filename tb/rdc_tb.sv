@@ -975,7 +975,16 @@ module rdc_tb;
 
   task automatic test_exact(input string name);
     int replayed;
+    logic [31:0] target;
     run_case(name, replayed);
+    if (name == "target") begin
+      target = TARGET_DEFAULT;
+      for (int i = 0; i < case_writes; i++)
+        if (regs_mem[i][43:32] == ADDR_TARGET)
+          target = regs_mem[i][31:0];
+      check(target != TARGET_DEFAULT, "target case keeps the default target");
+      expect_register(ADDR_TARGET, target, "TARGET of the target case");
+    end
   endtask
 
   task automatic test_partial();
