@@ -26,7 +26,7 @@ export TMPDIR = /tmp
 
 include tools/tools.mk
 
-.PHONY: all stack synth floorplan scan pdn place netlist clean FORCE
+.PHONY: all stack synth floorplan scan pdn place netlist clean ci bench early check-floorplan check-floorplan-fault picture FORCE
 all: place
 
 stack: $(PLATFORM_DIR)/platform.tcl
@@ -93,6 +93,41 @@ $(PNR_DIR)/3_place.odb: $(STAMP_DIR)/place.sum
 # The netlist of the placed and stitched design, for the equivalence check.
 $(PLACED_NETLIST): $(PNR_DIR)/3_place.odb flow/write_netlist.tcl
 	NETLIST_ODB=$< NETLIST_VERILOG=$@ $(pnr_command) flow/write_netlist.tcl 2>&1 | tee $(LOG_DIR)/3_netlist.log
+
+# CHECKS
+SIGNOFF_CONFIG = signoff/rdc.toml
+SIGNOFF_DIR = $(BUILD)/signoff
+FUNCTION_CHECKS ?= lock,design,bench
+ROUTE_SETTINGS = $(PLATFORM_DIR)/route_layers.tcl
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function
+
+early: $(PNR_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out $(SIGNOFF_DIR)/early
+
+check-floorplan: $(PNR_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py $(PNR_DIR)/3_place.def --settings $(ROUTE_SETTINGS) --stitched
+
+# The same check on a copy of the placed DEF with the first SRAM mirrored the
+# wrong way must fail.
+FLOORPLAN_FAULT_DEF = $(BUILD)/faults/3_place_wrong_orient.def
+check-floorplan-fault: $(PNR_DIR)/3_place.odb
+	@mkdir -p $(dir $(FLOORPLAN_FAULT_DEF))
+	sed -E '0,/(fakeram_256x128 .* \) )S ;/s//\1FS ;/' $(PNR_DIR)/3_place.def > $(FLOORPLAN_FAULT_DEF)
+	@if cmp -s $(PNR_DIR)/3_place.def $(FLOORPLAN_FAULT_DEF); then echo "no macro was changed"; exit 1; fi
+	@if python3 scripts/check_floorplan.py $(FLOORPLAN_FAULT_DEF) --settings $(ROUTE_SETTINGS) --stitched; then \
+	    echo "the check passed a wrong macro orientation"; exit 1; \
+	else echo "the check failed on the wrong macro orientation, as it must"; fi
+
+# PICTURE
+# The committed picture of the layout comes from here.
+picture: $(PNR_DIR)/3_place.odb
+	PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=$(PNR_DIR)/3_place.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl
+	cp $(PNR_DIR)/3_place.png doc/images/layout_placed.png
+
+ci: bench place netlist eqcheck early check-floorplan check-floorplan-fault
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(PNR_DIR) $(LOG_DIR) $(STAMP_DIR)
