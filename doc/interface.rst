@@ -83,7 +83,10 @@ edge 21.
 
 ``phy_phase`` and ``phy_gain`` change every cycle in which the loops update.
 They hold between sectors and during a replay. After ``rst_n`` they are 0 and
-32.
+32. At the default window ``phy_phase`` holds for the first 51 pairs of a
+gate, then steps once by up to half a bit and moves at the measured frequency,
+and ``phy_gain`` holds for the first 68 pairs. The loop is timed for a PHY that applies a code to the
+pair captured four core edges after the code changes.
 
 LDPC stream
 -----------
@@ -172,15 +175,16 @@ address     name          access  fields                                      de
 ``0x00C``   LENGTH        RO      [14:0] recorded length in cycles            ``0x00000000``
 ``0x010``   TARGET        RW      [3:0] g0, [7:4] g1, [11:8] g2, [15:12] g3,  ``0x0000FF11``
                                   [19:16] g4, each signed
-``0x014``   LOOP_ACQ      RW      [3:0] kp, [11:8] ki, [19:16] kg,            ``0x0C08050B``
-                                  [27:24] kz
+``0x014``   LOOP_ACQ      RW      [3:0] kp, [11:8] ki, [19:16] kg             ``0x0008040B``
 ``0x018``   LOOP_TRACK    RW      [3:0] kp, [11:8] ki, [19:16] kg             ``0x0004010A``
-``0x01C``   LOOP_TIME     RW      [7:0] Z (zero-phase start pairs),           ``0x00010010``
-                                  [23:8] A (acquisition pairs)
+``0x01C``   LOOP_TIME     RW      [7:0] Z (zero-phase window in pairs, taken  ``0x0000C020``
+                                  as the next lower power of two, 0 or 1
+                                  for none), [23:8] A (acquisition pairs)
 ``0x020``   LMS           RW      [2:0] mu                                    ``0x00000000``
 ``0x024``   LOOP_STATE    RO      [7:0] ``phy_phase``, [13:8] ``phy_gain``,   ``0x00002000``
-                                  [17:16] state (0 idle, 1 zero-phase start,
-                                  2 acquisition, 3 tracking)
+                                  [17:16] state (0 idle, 1 zero-phase start
+                                  including its step and coast, 2
+                                  acquisition, 3 tracking)
 ``0x100``   TAP0          RW      [15:0] accumulator, tap value in [15:8]     see below
 +4k         TAPk          RW      as TAP0, for k < ``FIR_TAPS``               see below
 ==========  ============  ======  ==========================================  ============

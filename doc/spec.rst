@@ -57,7 +57,7 @@ edge        unit                work
 10          timing loop         ideal samples from decisions, phase and gain
                                 error terms
 11          timing loop         error sums, proportional term, frequency
-                                register
+                                register, zero-phase sums and CORDIC
 12          timing loop         phase and gain accumulators, which drive
                                 ``phy_phase`` and ``phy_gain``
 5, 6        final detector      per-step branch metrics, radix-4 sums
@@ -89,7 +89,7 @@ FIR
 ---
 
 ``rdc_fir`` has ``FIR_TAPS`` taps ``c[0]`` to ``c[FIR_TAPS-1]``, 8 bits each,
-where 64 stands for 1.0. The main tap is ``M = FIR_TAPS/2 - 1`` (4 at ten
+where 64 stands for 1.0. The main tap is ``M = FIR_TAPS/2 - 1`` (3 at eight
 taps).
 
 At edge 2 the input pair is the replay pair while a replay is running and the
@@ -104,10 +104,11 @@ registered at edge 2, partial sums at edge 3 and ``y`` at edge 4. The taps used
 at edge 2 are the tap registers as they stand before that edge.
 
 For a Lorentzian channel with PW50/T = 2.5 the firmware programs the taps
--2, 5, -21, 4, 64, 4, -21, 5, -2, 0 (``c[0]`` first), a least-squares fit to
-EPR4 with the ADC scaled so that the main tap stays at 64. From the default
-taps (main tap only) LMS with ``mu = 3`` comes within two of these values in
-about 8,000 cycles.
+3, -21, 7, 64, 1, -20, 5, -2 (``c[0]`` first), a least-squares fit to EPR4
+with the ADC scaled so that the main tap stays at 64. From the default taps
+(main tap only) LMS with ``mu = 3`` settles near 3, -19, 3, 64, 3, -20, 5, -2
+in about 7,000 cycles. The two taps beside the main tap end equal, because
+they move together and their difference keeps its programmed value.
 
 Target and ideal samples
 ------------------------
@@ -165,11 +166,12 @@ register-exchange survivors.
 Because only this detector assumes EPR4, the programmed target must leave its
 decisions good enough for the timing and gain loop to lock. The tolerated
 range is EPR4 and 1 2 -2 -1 0 (TARGET ``0x0000FE21``), each with the FIR taps
-fitted to it (for 1 2 -2 -1 0: -2, 2, -12, -33, 127, -33, -12, 2, -2, 0). With
-1 2 -2 -1 0 the loop locks in about 100 cycles and about 1% of the tentative
-decisions are wrong, against none with EPR4. Targets with another phase or a
-larger amplitude on the preamble do not lock: 1 2 0 -2 -1, 2 3 0 -3 -2,
-1 0 -1 0 0, 1 1 0 -1 -1, 2 1 -1 -2 0, 2 2 -2 -2 0 and 0 1 -1 0 0 were tried.
+fitted to it (for 1 2 -2 -1 0: 1, -11, -33, 127, -33, -11, 2, -2). With
+1 2 -2 -1 0 the loop locks in 60 to 100 cycles at a frequency offset of 1% and
+about 1.5% of the tentative decisions are wrong, against none with EPR4.
+Targets with another phase or a larger amplitude on the preamble do not lock:
+1 2 0 -2 -1, 2 3 0 -3 -2, 1 0 -1 0 0, 1 1 0 -1 -1, 2 1 -1 -2 0, 2 2 -2 -2 0
+and 0 1 -1 0 0 were tried.
 
 Final detector
 --------------
@@ -255,16 +257,16 @@ valid or not, and reset clears them (a cleared decision is the symbol -1).
 Edge 11 registers the sums ``PE = pe[2c] + pe[2c+1]`` and
 ``GE = ge[2c] + ge[2c+1]`` with the pair's live flag.
 
-Loop state. A counter ``t`` counts the cycles since the live flag at edge 11
-rose, starting at 0 with the first flagged pair. With ``Z`` the zero-phase
-start length and ``A`` the acquisition length (LOOP_TIME register):
+Loop state. A counter ``t`` counts the pairs since the live flag at edge 11
+rose, starting at 0 with the first flagged pair. With ``S`` the length of the
+zero-phase start (below) and ``A`` the acquisition length (LOOP_TIME
+register):
 
 - flag low: the loop holds (``P``, ``F`` and ``G`` keep their values);
-- ``t < Z``: zero-phase start. ``ZS = ZS + PE``, with ``ZS`` cleared when the
-  flag rises. ``P`` and ``G`` hold;
-- ``t = Z``: the zero-phase step below, once;
-- ``Z < t <= Z + A``: acquisition, with the gains of LOOP_ACQ;
-- ``t > Z + A``: tracking, with the gains of LOOP_TRACK, until the flag falls.
+- ``t < S``: zero-phase start;
+- ``S <= t < S + A``: acquisition, with the gains of LOOP_ACQ;
+- ``t >= S + A``: tracking, with the gains of LOOP_TRACK, until the flag
+  falls.
 
 ``t`` saturates once tracking is reached. During a replay the live flag is
 low, so the loop holds its codes. The pair's *adapt flag* for the LMS is set
@@ -272,9 +274,7 @@ when the pair is live and in tracking, or when it is a replayed pair.
 
 The state is decided for the pair at edge 11 and registered with it, and edge
 12 acts on that registered state, so a pair's ``P`` update follows its own
-state. ``F`` also holds in zero-phase start and in the step cycle. With
-``Z = 0`` the first flagged pair takes the step with ``ZS = 0``, so no step is
-made.
+state.
 
 Update in acquisition and tracking, with the gain fields ``kp``, ``ki`` and
 ``kg`` of the state's register (4 bits each, so each gain is a power of two
@@ -285,25 +285,110 @@ from 2**-6 to 2**9)::
     edge 12: P  = (P - PT - F) mod 2**20
              G  = G - rsh(GE * 2**kg, 6), clamped to 0 .. 2**14 - 1
 
-The zero-phase step at ``t = Z`` is ``P = P - rsh(ZS * 2**kz, 6)`` at edge 12,
-with ``F`` and ``G`` held in that cycle. ``ZS`` is 24 bits signed.
+``P`` is 20-bit unsigned, ``F`` 20-bit signed, ``G`` 14-bit unsigned, and
+only ``PT mod 2**20`` is kept. ``phy_phase = P[19:12]`` and
+``phy_gain = G[13:8]``. Reset sets ``P = 0``, ``F = 0`` and ``G = 32 * 256``,
+so the codes leave reset at 0 and 32. Note that ``PT`` and ``F`` used at edge
+12 are the values registered at edge 11, which already include the pair's own
+``PE``. The gain field ``kg`` at edge 12 is the one of the pair's registered
+state.
 
-The default gains (``kp``, ``ki``, ``kg``, ``kz`` = 11, 5, 8, 12 in acquisition
-and 10, 1, 4 in tracking) come from the reference model. The loop is 15 cycles
-long with the PHY, and the phase error is usable only within 0.25 T of the
-right phase, beyond which the tentative decisions fail and the loop can settle
-half a bit off. The loop therefore locks from a start phase within 0.2 T of
-the right one (0.25 T without frequency offset), with a frequency offset up to
-0.2% from every start tried and up to 0.3% from most, in 30 to 300 cycles.
-From ``F = 0`` it pulls in an offset of 0.4% only from some starts and none of
-0.5% or more.
+Zero-phase start
+~~~~~~~~~~~~~~~~
 
-``P`` is 20-bit unsigned, ``F`` 20-bit signed, ``G`` 14-bit unsigned.
-``phy_phase = P[19:12]`` and ``phy_gain = G[13:8]``. Reset sets ``P = 0``,
-``F = 0`` and ``G = 32 * 256``, so the codes leave reset at 0 and 32. Note
-that ``PT`` and ``F`` used at edge 12 are the values registered at edge 11,
-which already include the pair's own ``PE``. The gain field ``kg`` at edge 12
-is the one of the pair's registered state.
+The Mueller-Muller error is usable only within 0.25 T of the right phase, and
+a 1% frequency offset moves the phase by 0.3 T during the 15 cycles of loop
+delay, so the decision-directed loop alone cannot acquire it. The zero-phase
+start therefore measures the phase and the frequency on the 2T preamble
+directly. There the equalized samples are a sine of period 4T, so ``y[2c]``
+and ``y[2c+1]`` are in quadrature, and one bit is a quarter turn, which is
+2**20 in units of ``P``. The phase is only needed modulo one bit, because the
+detectors do not care which bit boundary they lock to.
+
+The window is ``W = 2**floor(log2(Z))`` pairs, with ``Z`` from LOOP_TIME, so
+a value that is not a power of two acts as the next lower one. Its halves are
+``H = W/2 = 2**h`` pairs long. ``Z = 0`` or ``1`` turns the zero-phase start
+off (``S = 0``), and otherwise ``S = W + 36``. The schedule follows the pair
+count ``t`` at edge 11:
+
+=================  ==========================================================
+``t``              action at edge 11
+=================  ==========================================================
+0 to 3             none, while the FIR delay line fills with gated samples
+4 to H + 3         sums of the first half, ``I0`` and ``Q0``
+H + 4 to W + 3     sums of the second half, ``I1`` and ``Q1``
+W + 4              both CORDICs loaded, with the pre-rotation
+W + 5 to W + 16    CORDIC iterations ``i = 0`` to 11
+W + 17             angle difference ``D`` and angle ``R``
+W + 18             frequency preset and step sum
+W + 19             the step, ``PT`` loaded
+W + 20 to W + 35   coast, ``PT = 0``
+=================  ==========================================================
+
+Sums. ``y[2c]`` and ``y[2c+1]`` are the pair's samples as used for ``pe`` at
+edge 10. For the pairs of one half::
+
+    I = sum of (-1)**t * y[2c]
+    Q = sum of (-1)**t * y[2c+1]
+
+Both are 16-bit signed, and the first pair of a half loads its term instead
+of adding it. They cannot overflow, since ``|I|`` and ``|Q|`` stay within
+64 * 128.
+
+CORDIC. Each half has its own, and both run together. ``x`` and ``y`` are
+20-bit signed, ``z`` is 20-bit unsigned and wraps, ``>>`` is an arithmetic
+right shift (floor) and ``a[i]`` is the arctangent table::
+
+    load:      x = 16 * I,  y = -16 * Q,  z = 0
+               x < 0 and y >= 0:   (x, y) = (y, -x)
+               x < 0 and y < 0:    (x, y) = (-x, -y)
+               x >= 0 and y < 0:   (x, y) = (-y, x)
+    step i:    y >= 0:   x, y, z = x + (y >> i), y - (x >> i), z + a[i]
+               y < 0:    x, y, z = x - (y >> i), y + (x >> i), z - a[i]
+    a[i] = round(atan(2**-i) * 2**21 / pi), i = 0 to 11:
+               524288, 309505, 163534, 83012, 41667, 20854,
+               10430, 5215, 2608, 1304, 652, 326
+
+The pre-rotation turns the vector by a multiple of a quarter turn into the
+first quadrant, which changes the angle by whole bits only, so it is not
+recorded. ``x`` and ``y`` stay below 2**19 in magnitude. After the last step
+``z`` of each half is its phase ``R0`` or ``R1`` modulo one bit, which grows
+when the samples are taken later.
+
+Frequency and step::
+
+    t = W + 17:   D = (R1 - R0) mod 2**20, as 20-bit signed;  R = R1
+    t = W + 18:   F = rsh(D, h);  R = (R + rsh(D, 1)) mod 2**20
+    t = W + 19:   PT = (R + 31 * F) mod 2**20
+    t > W + 19:   PT = 0
+
+``F`` is the measured phase drift per pair, and edge 12 applies
+``P = (P - PT - F) mod 2**20`` from the step on, so ``P`` moves by ``F`` every
+cycle of the coast. The step carries the angle of the second half forward
+from the half's centre to the first pair sampled after the step, 15 pairs
+later. The loop delay alone gives 0.5H + 29.5 pairs, and we use 0.5H + 31
+(``rsh(D, 1) + 31 * F``), which in the model centres the phase after the step
+at an offset of 1% because the measured drift comes out a few percent low.
+The coast keeps the Mueller-Muller error out until the pairs at edge 11 were
+sampled after the step and have passed the tentative detector.
+
+Through the whole zero-phase start ``G`` holds, ``P`` holds until the step,
+and ``F`` holds except at ``t = W + 18``, where it is replaced. If the flag
+falls before ``t`` reaches ``S``, the start is abandoned and the next flagged
+pair begins again at ``t = 0``. LOOP_STATE shows the zero-phase start (code
+1) from ``t = 0`` up to the end of the coast.
+
+Defaults and capture range. The defaults (LOOP_ACQ ``kp``, ``ki``, ``kg`` =
+11, 4, 8, LOOP_TRACK 10, 1, 4, ``Z = 32``, ``A = 192``) come from the
+reference model, with a PHY that applies a code to the pair captured four
+edges later. The zero-phase start then takes 68 pairs and acquisition ends
+260 pairs into the gate. With the model's noise the loop locks from every
+start phase tried (-0.5 to +0.45 T in steps of 0.05 T) at offsets of 0,
++-0.5%, +-1% and +-1.25%, within 180 cycles of the gate, and from 34 of 40
+starts at +-1.5%. The limit is ``|D| < 0.5`` bit, an offset of
+``0.25 / H``, 1.56% at the default window. With the gain 20% low or more noise
+(0.07 of the transition peak) one start in 10 to 15 at +-1% is lost, because
+the drift measured over a half window of 16 pairs is then too noisy.
 
 PHY codes. The phase code is the sampling phase in 1/256 of the bit period
 ``T``, wrapping, and a larger code samples later. The PHY's interpolator takes

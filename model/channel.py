@@ -32,7 +32,7 @@ def sector_bits(rng, gate_cycles, lead=40, tail=80):
 
 # EQUALIZER DESIGN
 
-def design_fir(target, taps=10, main=4, sigma=0.05, gain=None, phases=64):
+def design_fir(target, taps=8, main=3, sigma=0.05, gain=None, phases=64):
     """Least-squares FIR from the sampled Lorentzian channel to 16 * target.
 
     Returns the integer taps (64 = 1.0), the ADC scale, the sampling offset

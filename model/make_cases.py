@@ -148,10 +148,13 @@ def sector_figures(run, sector, tau, delay, track_from):
     bits = sector.bits[sector.lead:]
     first = PREAMBLE_BITS
     last = n - 64
+    # the PHY phase is unwrapped over the whole case, so a later gate can
+    # start many bits away from the first sample time
+    base = int(np.floor((times[0] - ch.start) / ch.period + 0.5))
     rates = []
     for decided in (tentative, final):
         best = None
-        for shift in range(-8, 16):
+        for shift in range(-base - 8, -base + 16):
             idx = np.arange(first, last)
             errors = int(np.sum(decided[idx] != bits[idx - shift]))
             if best is None or errors < best[0]:
@@ -271,7 +274,7 @@ def run_case(case, design, out_dir=None, check_delays=(6, 40)):
     return figures
 
 
-OFFSET = 0.002
+OFFSET = 0.01
 SECTOR_CYCLES = 18500
 
 
@@ -297,31 +300,31 @@ def build_cases():
     cases = [
         Case("workload",
              [(CONTROL, 3), (LMS, 0)] + acc_writes(trained),
-             [sector(1, GATE_START, SECTOR_CYCLES, OFFSET, 0.15)], replay=True,
+             [sector(1, GATE_START, SECTOR_CYCLES, OFFSET, 0.3)], replay=True,
              note="full sector, LMS on from trained taps, replayed"),
         Case("partial",
              tap_writes(taps),
-             [sector(2, GATE_START, 1000, OFFSET, -0.1)], replay=True,
+             [sector(2, GATE_START, 1000, -OFFSET, -0.35)], replay=True,
              note="1,000-cycle gate, 95 words and 5 samples, replayed"),
         Case("full",
              tap_writes(taps),
-             [sector(3, GATE_START, 22000, OFFSET, 0.05)], replay=True,
+             [sector(3, GATE_START, 22000, OFFSET, -0.2)], replay=True,
              note="22,000-cycle gate, buffer full at 21,504, replayed"),
         Case("acquire",
              tap_writes(taps),
-             [sector(4, GATE_START, 3000, -OFFSET, -0.18, gain_error=1.2)],
-             note="negative offset, late start phase, 20% gain error"),
+             [sector(4, GATE_START, 3000, -OFFSET, 0.4, gain_error=1.2)],
+             note="negative offset, start phase 0.4 T late, 20% gain error"),
         Case("lms",
              [(CONTROL, 3), (LMS, 3)],
-             [sector(5, GATE_START, 12000, OFFSET, 0.1)],
-             note="LMS from the register defaults through acquisition and tracking"),
+             [sector(5, GATE_START, 12000, 0.0, 0.1)],
+             note="LMS from the register defaults through acquisition and tracking, no offset"),
         Case("target",
              [(TARGET, target_word(WIDE))] + tap_writes(wide_taps),
-             [sector(8, GATE_START, 6000, OFFSET, 0.1, target=WIDE)], replay=True,
+             [sector(8, GATE_START, 6000, OFFSET, -0.3, target=WIDE)], replay=True,
              note="target 1 2 -2 -1 0, replayed"),
         Case("rstmid",
              tap_writes(taps),
-             [sector(6, GATE_START, 2500, OFFSET, 0.1), sector(7, 2800, 2500, OFFSET, -0.12)],
+             [sector(6, GATE_START, 2500, OFFSET, 0.25), sector(7, 2800, 2500, -OFFSET, -0.45)],
              resets=[(GATE_START + 2500, 4)],
              note="rst_n low for 4 cycles mid-frame, then a clean gate"),
     ]
@@ -369,20 +372,16 @@ def scan():
     from multiprocessing import Pool
     jobs = []
     seed = 500
-    for phase in np.arange(-0.45, 0.5, 0.05):
-        for offset in (0.0, OFFSET):
+    for offset in (0.0, 0.005, -0.005, OFFSET, -OFFSET, 0.0125, -0.0125, 0.015, -0.015):
+        for phase in np.arange(-0.5, 0.5, 0.05):
             seed += 1
             jobs.append((EPR4, offset, round(float(phase), 2), seed))
-    for offset in (0.001, 0.002, 0.003, 0.004, 0.005, 0.01):
-        for phase in (-0.1, 0.0, 0.1):
-            for sign in (1, -1):
-                seed += 1
-                jobs.append((EPR4, sign * offset, phase, seed))
     for target in (WIDE, (1, 2, 0, -2, -1), (2, 3, 0, -3, -2), (1, 0, -1, 0, 0), (1, 1, 0, -1, -1),
                    (2, 1, -1, -2, 0), (2, 2, -2, -2, 0), (0, 1, -1, 0, 0)):
-        for phase in (-0.1, 0.1):
-            seed += 1
-            jobs.append((target, OFFSET, phase, seed))
+        for offset in (OFFSET, -OFFSET):
+            for phase in (-0.3, 0.2):
+                seed += 1
+                jobs.append((target, offset, phase, seed))
     with Pool(8) as pool:
         results = pool.map(scan_one, jobs, chunksize=1)
     print("target offset phase: lock cycles, tentative and final errors")

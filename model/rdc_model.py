@@ -1,9 +1,10 @@
 import copy
+import math
 from collections import deque
 
 import numpy as np
 
-FIR_TAPS = 10
+FIR_TAPS = 8
 MAIN = FIR_TAPS // 2 - 1
 MASK14 = 0x3FFF
 HALF14 = 0x2000
@@ -13,6 +14,18 @@ BUFFER_CYCLES = BUFFER_WORDS * WORD_SAMPLES // 2
 SURVIVOR = 24
 
 HOLD, ZERO_PHASE, STEP, ACQUIRE, TRACK = range(5)
+STATE_CODE = {HOLD: 0, ZERO_PHASE: 1, STEP: 1, ACQUIRE: 2, TRACK: 3}
+
+# ZERO-PHASE START
+# Angles are in units of P, where 2**20 is one bit, a quarter turn of the 4T
+# preamble. STEP covers the step and the coast after it.
+ITERATIONS = 12
+ATAN = [round(math.atan(2.0 ** -i) * 2 ** 21 / math.pi) for i in range(ITERATIONS)]
+GUARD = 4
+SKIP = 4
+STEP_DELAY = ITERATIONS + 4
+COAST = 16
+LATENCY_PAIRS = 31
 
 # REGISTER MAP
 
@@ -31,9 +44,9 @@ TAP0 = 0x100
 DEFAULTS = {
     CONTROL: 0x00000001,
     TARGET: 0x0000FF11,
-    LOOP_ACQ: 0x0C08050B,
+    LOOP_ACQ: 0x0008040B,
     LOOP_TRACK: 0x0004010A,
-    LOOP_TIME: 0x00010010,
+    LOOP_TIME: 0x0000C020,
     LMS: 0x00000000,
 }
 
@@ -90,12 +103,10 @@ class Registers:
         return self.field(LOOP_TRACK, 0, 4), self.field(LOOP_TRACK, 8, 4), self.field(LOOP_TRACK, 16, 4)
 
     @property
-    def kz(self):
-        return self.field(LOOP_ACQ, 24, 4)
-
-    @property
-    def zero_phase(self):
-        return self.field(LOOP_TIME, 0, 8)
+    def half_shift(self):
+        """log2 of the zero-phase half window, or None without a zero-phase start."""
+        z = self.field(LOOP_TIME, 0, 8)
+        return z.bit_length() - 2 if z >= 2 else None
 
     @property
     def acquisition(self):
@@ -242,7 +253,11 @@ class Block:
         self.l_ge = 0
         self.l_pt = 0
         self.l_f = 0
-        self.l_zs = 0
+        self.l_y = (0, 0)
+        self.l_sums = [0, 0, 0, 0]
+        self.l_vectors = [(0, 0, 0), (0, 0, 0)]
+        self.l_angle = 0
+        self.l_difference = 0
         self.l_mode = HOLD
         self.l_p = 0
         self.l_g = 32 * 256
@@ -277,6 +292,57 @@ class Block:
             "decision": self.o_decision,
             "reliability": self.o_reliability,
         }
+
+    def loop_state(self):
+        return STATE_CODE[self.l_mode]
+
+    def _zero_phase(self, t, shift):
+        """Edge 11 of a zero-phase start pair: sums, CORDIC, frequency and step."""
+        window = 2 << shift
+        t -= SKIP
+        if t < 0:
+            pass
+        elif t < window:
+            half = t >> shift
+            sign = -1 if t & 1 else 1
+            first = (t & ((1 << shift) - 1)) == 0
+            i_sum = (0 if first else self.l_sums[2 * half]) + sign * self.l_y[0]
+            q_sum = (0 if first else self.l_sums[2 * half + 1]) + sign * self.l_y[1]
+            self.l_sums[2 * half] = signed(i_sum, 16)
+            self.l_sums[2 * half + 1] = signed(q_sum, 16)
+        elif t == window:
+            vectors = []
+            for half in range(2):
+                x = self.l_sums[2 * half] << GUARD
+                y = -self.l_sums[2 * half + 1] << GUARD
+                if x < 0 and y >= 0:
+                    x, y = y, -x
+                elif x < 0:
+                    x, y = -x, -y
+                elif y < 0:
+                    x, y = -y, x
+                vectors.append((x, y, 0))
+            self.l_vectors = vectors
+        elif t <= window + ITERATIONS:
+            i = t - window - 1
+            vectors = []
+            for x, y, z in self.l_vectors:
+                if y >= 0:
+                    x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]
+                else:
+                    x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]
+                vectors.append((signed(x, 20), signed(y, 20), z & 0xFFFFF))
+            self.l_vectors = vectors
+        elif t == window + ITERATIONS + 1:
+            self.l_angle = self.l_vectors[1][2]
+            self.l_difference = signed(self.l_vectors[1][2] - self.l_vectors[0][2], 20)
+        elif t == window + ITERATIONS + 2:
+            self.l_f = rsh(self.l_difference, shift)
+            self.l_angle = (self.l_angle + rsh(self.l_difference, 1)) & 0xFFFFF
+        elif t == window + ITERATIONS + 3:
+            self.l_pt = (self.l_angle + LATENCY_PAIRS * self.l_f) & 0xFFFFF
+        else:
+            self.l_pt = 0
 
     def taps(self):
         return [a >> 8 for a in self.acc]
@@ -385,11 +451,10 @@ class Block:
 
         # timing and gain loop, edge 12
         mode = self.l_mode
-        if mode == STEP:
-            self.l_p = (self.l_p - rsh(self.l_zs << regs.kz, 6)) & 0xFFFFF
-        elif mode in (ACQUIRE, TRACK):
-            kg = regs.gains(mode)[2]
+        if mode in (STEP, ACQUIRE, TRACK):
             self.l_p = (self.l_p - self.l_pt - self.l_f) & 0xFFFFF
+        if mode in (ACQUIRE, TRACK):
+            kg = regs.gains(mode)[2]
             self.l_g = max(0, min(0x3FFF, self.l_g - rsh(self.l_ge << kg, 6)))
 
         # timing loop, edge 11
@@ -398,16 +463,15 @@ class Block:
         ge = ge0 + ge1
         loop_pair = pipe[8]
         if self.l_live:
-            count = self.l_count
-            zero = regs.zero_phase
-            if count < zero:
-                mode = ZERO_PHASE
-                self.l_zs = signed((self.l_zs if count else 0) + pe, 24)
-            elif count == zero:
-                mode = STEP
-                if count == 0:
-                    self.l_zs = 0
-            elif count <= zero + regs.acquisition:
+            t = self.l_count
+            shift = regs.half_shift
+            window = 0 if shift is None else 2 << shift
+            step = SKIP + window + STEP_DELAY - 1
+            start = step + 1 + COAST if window else 0
+            if t < start:
+                mode = STEP if t >= step else ZERO_PHASE
+                self._zero_phase(t, shift)
+            elif t < start + regs.acquisition:
                 mode = ACQUIRE
             else:
                 mode = TRACK
@@ -415,7 +479,7 @@ class Block:
                 kp, ki, _ = regs.gains(mode)
                 self.l_pt = rsh(pe << kp, 6)
                 self.l_f = sat(self.l_f + rsh(pe << ki, 6), 20)
-            self.l_count = min(count + 1, zero + regs.acquisition + 1)
+            self.l_count = min(t + 1, start + regs.acquisition)
         else:
             mode = HOLD
             self.l_count = 0
@@ -436,6 +500,7 @@ class Block:
                         y0 * u1 - y1 * u0,
                         sgn(u0) * (y0 - 16 * u0),
                         sgn(u1) * (y1 - 16 * u1))
+        self.l_y = (y0, y1)
         self.l_live = rec.live
         self.l_hist = [rec.t1, rec.t0, h[0], h[1], h[2]]
         self.l_yprev = y1

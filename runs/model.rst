@@ -6,8 +6,8 @@ We ran the reference model in closed loop with its Lorentzian channel
 check the loop signs and defaults, fit the firmware's FIR taps, find the
 tentative detector's target range and generate the test cases::
 
-    python3 model/make_cases.py          # cases and figures, 55 s
-    python3 model/make_cases.py --scan   # lock against phase, offset, target, 13 s
+    python3 model/make_cases.py          # cases and figures, 60 s
+    python3 model/make_cases.py --scan   # lock against phase, offset, target, 40 s
 
 Loop signs
 ----------
@@ -33,124 +33,191 @@ Defaults
 The first defaults are unstable with this loop, which is 15 cycles long from
 the sample pins through the PHY. A proportional gain of 2**7 (kp = 13) moves
 the phase by about 0.09 of its error per cycle on the preamble, close to the
-limit of about 0.1 for that delay. The zero-phase gain kz = 14 steps about
-three times the measured error. We swept the gains over 30 starts (offset +-0.2%, start phase
--0.2 to 0.2 T, gain error 0.8 to 1.2) and over target 1 2 -2 -1 0.
+limit of about 0.1 for that delay. We swept the gains over 30 starts (offset
++-0.2%, start phase -0.2 to 0.2 T, gain error 0.8 to 1.2) and over target
+1 2 -2 -1 0, and later, with the zero-phase start below, over 60 to 100
+starts per setting at +-1% (start phase -0.5 to 0.4 T, gain error 0.8 to 1.2,
+noise 0.05 to 0.07). With the phase and frequency preset, acquisition needs
+less integral gain than before.
 
-==========  ===================  ===================  ======================
-register    field                before               after
-==========  ===================  ===================  ======================
-LOOP_ACQ    kp, ki, kg, kz       13, 6, 7, 14         11, 5, 8, 12
-            value                ``0x0E07060D``       ``0x0C08050B``
+==========  ===================  ===================  ===================
+register    field                first                now
+==========  ===================  ===================  ===================
+LOOP_ACQ    kp, ki, kg           13, 6, 7             11, 4, 8
+            value                ``0x0E07060D``       ``0x0008040B``
 LOOP_TRACK  kp, ki, kg           9, 2, 4              10, 1, 4
             value                ``0x00040209``       ``0x0004010A``
-==========  ===================  ===================  ======================
+LOOP_TIME   Z, A                 16, 256              32, 192
+            value                ``0x00010010``       ``0x0000C020``
+==========  ===================  ===================  ===================
 
-The firmware's EPR4 taps from the least-squares fit are
--2, 5, -21, 4, 64, 4, -21, 5, -2, 0. LMS from the default taps (main tap only,
-mu = 3) reaches -2, 4, -19, 4, 64, 4, -19, 4, -2, 0 in 12,000 cycles.
+In the sweep at +-1%, kp = 9 or 10 in acquisition lost 3 to 10 of 60 starts
+to a slip in tracking, kp = 12 and 13 lost up to 29 of 60, and kp = 11 with
+ki = 4 lost none at noise 0.05. ``A`` = 192 and 256 gave the same results,
+and the shorter one leaves 140 cycles of preamble in tracking before the sync
+mark.
+
+FIR with eight taps
+-------------------
+
+The FIR has eight taps (main tap 3) to meet the cell count. The least-squares
+fit to EPR4 gives 3, -21, 7, 64, 1, -20, 5, -2 (residual 18.0 against 17.5
+with ten taps), and for 1 2 -2 -1 0 it gives 1, -11, -33, 127, -33, -11, 2,
+-2. LMS from the default taps (main tap only, mu = 3, no offset) settles near
+3, -19, 3, 64, 3, -20, 5, -2 after about 7,000 cycles. The two taps beside the
+main tap move together, so they stay equal. The final detector makes 1 to 6
+errors in about 2,300 decisions on some data seeds with eight taps and with
+ten alike, on seeds that the cases do not use.
+
+Zero-phase start
+----------------
+
+The Mueller-Muller error is usable only within about 0.25 T of the right
+phase. Further out the tentative decisions fail, the mean error changes sign
+and the loop settles half a bit off with 25 to 30% of the decisions wrong. A
+1% offset moves the phase by 0.3 T during the 15 cycles of loop delay, so from
+``F = 0`` the loop never acquired more than 0.4%.
+
+The zero-phase start now measures the phase of each half of a 32-pair window
+of the preamble with a 12-step CORDIC, presets ``F`` from the difference and
+steps ``P`` once. Three changes came out of the model runs:
+
+- The first four pairs of a gate are left out of the sums. With them the FIR
+  delay line still held samples from before the gate, the first half's angle
+  moved by up to 0.025 T and the drift came out 10% low.
+- The step carries the phase forward with ``0.5H + 31`` times the drift. The
+  loop delay alone gives 0.5H + 29.5. Without noise, at +-1% and ten start
+  phases, the mean phase just after the step is +0.017 and -0.027 T with 30,
+  and -0.043 and +0.031 T with 33, so 31 sits in the middle.
+- For 16 pairs after the step the loop only coasts at ``F``. When
+  acquisition started right after the step, the 14 pairs still in flight
+  from before the step pushed the phase by 0.06 T the wrong way.
+
+After the step the phase is within 0.07 T without noise and within about
+0.15 T at noise 0.05 (the drift of one half window then has an error of about
+0.02 T, which the step carries forward 2.9 times).
 
 Capture range
 -------------
 
-The phase error is usable only within about 0.25 T of the right phase. Further
-out the tentative decisions fail, the mean error changes sign and the loop
-settles half a bit off with 25 to 30% of the decisions wrong. Because the
-zero-phase start uses the same error term, it does not widen this range.
+One run per start phase, -0.5 to +0.45 T in steps of 0.05 T, 2,000 cycles,
+noise 0.05. A start locks when the phase stays within 0.1 T of its final value
+and at most a few tentative decisions are wrong.
 
-==================  =====================================  ==================
-offset              start phases that lock (step 0.05 T)   lock time, cycles
-==================  =====================================  ==================
-0                   -0.25 to +0.25 T                        0 to 54
-+0.2%               -0.20 to +0.40 T                        77 to 224
-+-0.1%, +-0.2%      every start of -0.1, 0, +0.1 T          0 to 121
-+-0.3%              5 of 6 starts                           96 to 135
-+-0.4%              2 of 6 starts                           270, 287
-+-0.5%, +-1%        none                                    \-
-==================  =====================================  ==================
+==================  ============================  ============================
+offset              before (from ``F = 0``)       now (zero-phase start)
+==================  ============================  ============================
+0                   -0.25 to +0.25 T, 0 to 54     every start, 0 to 132
++-0.5%              none                          every start, 46 to 136
++-1%                none                          every start, 58 to 153
++-1.25%             not tried                     every start, 61 to 176
++-1.5%              not tried                     34 of 40, 61 to 152
+==================  ============================  ============================
 
-A 1% offset moves the phase by 0.3 T during the 15 cycles of loop delay, more
-than the usable range, and the frequency register is not pulled in. The cases
-therefore run at +0.2% and -0.2%.
+Lock times are in cycles from the gate. The limit is an angle difference of
+half a bit between the halves, an offset of 1.56% with 16-pair halves. With
+the gain 20% low, 4 of 60 starts at +-1% were lost, and with noise 0.07, 6 of
+60. With the gain 20% high none were lost.
 
 Target range
 ------------
 
-Each target was run with taps fitted to it, two starts at +0.2%.
+Each target was run with taps fitted to it, two starts (-0.3 and +0.2 T) at
++1% and two at -1%.
 
 =====================  ==========  =====================  =================
 target                 locks       tentative errors       final errors
 =====================  ==========  =====================  =================
-1 1 -1 -1 0 (EPR4)     yes         0                      0
-1 2 -2 -1 0            yes         1.1%                   0
-2 1 -1 -2 0            no          22 to 25%              2%
-0 1 -1 0 0             no          28 to 36%              17 to 30%
-1 2 0 -2 -1            no          48 to 49%              48%
-2 3 0 -3 -2            no          48 to 49%              48 to 49%
-1 0 -1 0 0             no          47 to 48%              46 to 47%
-1 1 0 -1 -1            no          48%                    48 to 49%
-2 2 -2 -2 0            no          47 to 48%              48%
+1 1 -1 -1 0 (EPR4)     4 of 4      0                      0
+1 2 -2 -1 0            4 of 4      0.7 to 2.2%            0
+2 1 -1 -2 0            no          22 to 24%              0.7 to 2.4%
+0 1 -1 0 0             no          17 to 43%              2 to 39%
+1 2 0 -2 -1            no          48 to 49%              48 to 49%
+2 3 0 -3 -2            no          48%                    47 to 49%
+1 0 -1 0 0             no          47 to 49%              46 to 47%
+1 1 0 -1 -1            no          47 to 48%              47%
+2 2 -2 -2 0            no          43 to 48%              36 to 49%
 =====================  ==========  =====================  =================
 
 Cases
 -----
 
-Errors count the decisions over the sync mark and data against the written
-bits. Phase error is measured against the phase at which the fitted FIR meets
-the target, in tracking.
+The workload runs at +1% and ``acquire`` at -1%. ``lms`` runs without offset,
+see below. Errors count the decisions over the sync mark and data against the
+written bits. Phase error is measured against the phase at which the fitted
+FIR meets the target, in tracking.
 
-==========  =======  =======  =========  ==========  ==========  ========  ========
-case        cycles   lock     phase      tentative   final       gain      replay
-                     cycles   mean, rms  errors      errors      code      pairs
-==========  =======  =======  =========  ==========  ==========  ========  ========
-workload    18,661   108      -0.004,    0 / 36,136  0 / 36,136  32 to 33  18,500
-                              0.006 T
-partial     1,161    95       +0.023,    0 / 1,136   0 / 1,136   32        1,000
-                              0.006 T
-full        22,161   105      -0.002,    0 / 43,136  3 / 43,136  32 to 33  21,504
-                              0.006 T
-acquire     3,161    114      +0.004,    0 / 5,136   0 / 5,136   26 to 27  \-
-                              0.009 T
-lms         12,161   152      -0.004,    0 / 23,136  0 / 23,136  46 to 32  \-
-                              0.007 T
-target      6,161    69       -0.003,    124 /       0 / 11,136  35 to 37  6,000
-                              0.013 T    11,136
-rstmid      5,397    108, 83  -0.005,    0 / 8,272   0 / 8,272   32 to 33  \-
-                              -0.015,
-                              0.004,
-                              0.019 T
-==========  =======  =======  =========  ==========  ==========  ========  ========
+==========  ===========  ========  =======  =========  ==========  ==========  ========
+case        offset,      cycles    lock     phase      tentative   final       gain
+            start phase            cycles   mean, rms  errors      errors      code
+==========  ===========  ========  =======  =========  ==========  ==========  ========
+workload    +1%, +0.30   18,661    117      +0.000,    0 / 36,136  0 / 36,136  32 to 33
+                                            0.006 T
+partial     -1%, -0.35   1,161     61       -0.020,    0 / 1,136   0 / 1,136   33
+                                            0.009 T
+full        +1%, -0.20   22,161    94       +0.002,    0 / 43,136  3 / 43,136  32 to 33
+                                            0.006 T
+acquire     -1%, +0.40   3,161     66       -0.005,    0 / 5,136   0 / 5,136   26
+                                            0.006 T
+lms         0, +0.10     12,161    132      +0.042,    0 / 23,136  0 / 23,136  47 to 33
+                                            0.006 T
+target      +1%, -0.30   6,161     66       +0.004,    172 /       0 / 11,136  34 to 36
+                                            0.013 T    11,136
+rstmid      +1%, +0.25   5,397     58, 66   +0.002,    0 / 8,272   0 / 8,272   32 to 33
+            -1%, -0.45                      0.003,
+                                            -0.010,
+                                            0.007 T
+==========  ===========  ========  =======  =========  ==========  ==========  ========
 
-Every frame carries one pair, two decisions, a cycle. ``rstmid`` gives one
-``ldpc_abort`` and a clean second frame of 2,500 pairs.
+Against the previous cases at +-0.2% and start phases within 0.2 T, lock
+times went from 69 to 152 cycles to 58 to 132, the phase error in tracking
+stayed at 0.003 to 0.013 T RMS, and the error counts are the same (0
+everywhere but 3 final errors in ``full`` and the tentative errors of
+``target``). Every frame carries one pair, two decisions, a cycle.
+``rstmid`` gives one ``ldpc_abort`` and a clean second frame of 2,500 pairs.
 
 - Drift over a full sector: in ``workload`` (LMS on, mu = 0, trained taps)
-  no tap accumulator moved more than 201 (256 is one tap step) from cycle
-  1,000 to the end of the gate, and ``phy_gain`` stayed at 32 and 33.
+  no tap accumulator moved more than 237 (256 is one tap step) from cycle
+  1,000 to the end of the gate, against 201 before, and ``phy_gain`` stayed at
+  32 and 33.
+- ``lms`` ends 0.042 T from the fitted phase, because LMS from the default
+  taps finds another equalizer (see above). From the default taps at +-1%
+  it lost 2 of 4 starts in 12,000 cycles, because the tentative decisions on
+  the unequalized signal cannot hold the phase at that offset while LMS is
+  still frozen. The firmware programs the fitted taps before a read.
 - Replay: every replayed frame has exactly LENGTH pairs and one
   ``ldpc_last``, and the same frame came out for replays started 6 and 40
   cycles after the request. The detector state was unchanged over the idle
   cycles before each request, so the frame does not depend on the start.
 - The idle state is fixed, but it depends on the data before the idle
   period, since EPR4 has zero-output sequences that keep their path metrics.
-  The replayed frame of ``partial`` and ``full`` therefore differs from the
-  live one in its first two pairs only (with LMS off).
+  The replayed frame of ``partial``, ``full`` and ``target`` therefore differs
+  from the live one in its first two to seven pairs (with LMS off). In
+  ``workload`` the taps adapt during the replay, and 2,085 of 18,500 pairs
+  differ, in their reliabilities.
 - Path metrics spread by at most 2,328 (tentative) and 3,151 (final) in runs
   with noise up to 0.15 and gain errors of 20%. With a branch adding at most
   1,984, candidates stay within 5,135 of each other, so the 14-bit modulo
-  compare (8,192) has margin.
+  compare (8,192) has margin. This was measured with ten taps and not
+  repeated.
 - ``full`` has three final errors where the tentative decisions are right: the
   final detector reads state 0 after 24 steps, and on long runs of 1010 data
   the survivors have not merged by then.
+- The PHY phase is unwrapped over a whole case, so at +1% the second gate of
+  ``rstmid`` starts 50 bits from where the first sample of a fresh channel
+  would. The error count now searches the bit alignment around that offset.
 
 Not settled
 -----------
 
-- A frequency offset beyond 0.3% is not acquired from ``F = 0``, and a start
-  phase beyond 0.25 T can lock half a bit off. Both come from the
-  decision-directed error term and the loop delay. A zero-phase start that
-  measures the phase of the preamble directly, or acquisition against the
-  known preamble pattern, would widen both, but needs a change to the timing
-  loop.
+- The step and the frequency preset rest on one 32-pair window. At a gain 20%
+  low or noise 0.07, one start in 10 to 15 at +-1% is lost, mostly where the
+  drift is measured a few percent low. A longer window would halve the noise
+  but also the range (0.78% at 64 pairs). A second, shorter zero-phase pass
+  after the step, or a gain preset from the CORDIC magnitude, would help.
+- The step assumes the PHY applies a code to the pair captured four edges
+  later. Each cycle of a different PHY latency moves the phase after the step
+  by 0.02 T at 1%.
+- LMS from the default taps does not acquire reliably at +-1%.
 - The target range is two targets wide. 1 2 0 -2 -1 does not lock with the
   EPR4 tentative detector.
