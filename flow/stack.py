@@ -59,6 +59,32 @@ def cut_tech_lef(source, target):
     return dropped
 
 
+# LAYER RESISTANCE
+# The kit's technology LEF states no resistance, so each kept layer takes the
+# kit's own RC data (setRC.tcl): ohms a micron times the minimum width gives
+# ohms a square, and a via's figure is ohms a cut. The power-grid analysis
+# reads these from the derived LEF.
+
+def add_resistance(tech_lef, set_rc):
+    ohms = {}
+    for line in set_rc.read_text().splitlines():
+        match = re.search(r"set_layer_rc\s+-(layer|via)\s+(\S+)\s+-resistance\s+(\S+)", line)
+        if match:
+            ohms[match.group(2)] = (match.group(1), float(match.group(3)) * 1000.0)
+    pieces = []
+    for kind, name, block in split_lef(tech_lef.read_text()):
+        if kind == "LAYER" and name in ohms:
+            kind_of_rc, value = ohms[name]
+            if kind_of_rc == "layer":
+                width = float(re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", block, re.M).group(1))
+                line = f"  RESISTANCE RPERSQ {value * width:.4f} ;\n"
+            else:
+                line = f"  RESISTANCE {value:.4f} ;\n"
+            block = re.sub(r"(^\s*TYPE\s+\w+\s*;\s*\n)", lambda found: found.group(1) + line, block, count=1, flags=re.M)
+        pieces.append(block)
+    tech_lef.write_text("".join(pieces))
+
+
 # RC DATA
 
 def cut_set_rc(source, target):
@@ -198,6 +224,7 @@ def main():
     tech_lef = target / "lef" / "asap7_tech_7m.lef"
     dropped = cut_tech_lef(kit / "lef" / "asap7_tech_1x_201209.lef", tech_lef)
     cut_set_rc(kit / "setRC.tcl", target / "setRC.tcl")
+    add_resistance(tech_lef, target / "setRC.tcl")
     cut_rcx_rules(kit / "rcx_patterns.rules", target / "rcx_patterns.rules")
     cut_tracks(kit / "openRoad" / "make_tracks.tcl", target / "make_tracks.tcl")
     write_route_layers(target / "route_layers.tcl")
