@@ -140,14 +140,14 @@ module rdc_tb;
       $display("BENCH FAIL %s (core edge %0d)", why, core_edge);
   endtask
 
-  task automatic check(input bit ok, input string why);
+  task automatic check(input bit ok, input string why, input string kind = "");
     check_count = check_count + 1;
     if (!ok)
-      fail(why);
+      fail(why, kind);
   endtask
 
-  task automatic check_value(input string what, input logic [31:0] got, input logic [31:0] want);
-    check(got === want, $sformatf("%s: read 0x%08h, expected 0x%08h", what, got, want));
+  task automatic check_value(input string what, input logic [31:0] got, input logic [31:0] want, input string kind = "");
+    check(got === want, $sformatf("%s: read 0x%08h, expected 0x%08h", what, got, want), kind);
   endtask
 
   task automatic finish_run();
@@ -852,9 +852,15 @@ module rdc_tb;
                     frame_phy[f][13:6], frame_phy[f][5:0], held[26:19], held[18:13]));
   endtask
 
+  task automatic check_case_fits();
+    find_taps();
+    check(design_taps == case_taps, $sformatf("the design has %0d taps, the case %0d", design_taps, case_taps));
+  endtask
+
   task automatic run_case(input string name, output int replay_frame);
     load_case(name);
     power_up();
+    check_case_fits();
     program_case();
     play_case();
     check_replay_frame(replay_frame);
@@ -1055,7 +1061,7 @@ module rdc_tb;
     while (case_running && core_edge - case_edge0 + 12 < frozen_end) begin
       axi_read_edge(ADDR_TAP0 + 12'(4 * k), data, handshake_edge);
       if (handshake_edge - case_edge0 <= frozen_end) begin
-        check_value($sformatf("TAP%0d before tracking", k), data, {16'h0, taps_programmed[k]});
+        check_value($sformatf("TAP%0d before tracking", k), data, {16'h0, taps_programmed[k]}, "tap moved before tracking");
         reads = reads + 1;
         if (handshake_edge - case_edge0 >= first)
           reads_in_gate = reads_in_gate + 1;
@@ -1065,7 +1071,7 @@ module rdc_tb;
     check(reads_in_gate >= fir_taps, $sformatf("only %0d tap reads in zero-phase start and acquisition", reads_in_gate));
     while (case_running) begin
       axi_read(ADDR_TAP0 + 12'(4 * main_tap), data);
-      check_value("main tap during tracking", data, {16'h0, taps_programmed[main_tap]});
+      check_value("main tap during tracking", data, {16'h0, taps_programmed[main_tap]}, "main tap moved");
       main_reads = main_reads + 1;
       cycles(20);
     end
@@ -1077,6 +1083,7 @@ module rdc_tb;
     load_case("lms");
     check(control_bits_of_case() != 0, "lms case does not enable LMS");
     power_up();
+    check_case_fits();
     program_case();
     fork
       play_case();
@@ -1116,6 +1123,7 @@ module rdc_tb;
   // TEST: AXI
 
   int main_tap = 4;
+  int design_taps = 10;
 
   task automatic check_defaults(input bit with_status);
     expect_register(ADDR_ID, ID_VALUE, "ID");
@@ -1148,9 +1156,9 @@ module rdc_tb;
     check(found >= 0, "no tap reads 0x4000 after reset");
     if (found >= 0) begin
       main_tap = found;
-      fir_taps = 2 * (found + 1);
+      design_taps = 2 * (found + 1);
     end
-    $display("main tap %0d of %0d", main_tap, fir_taps);
+    $display("main tap %0d of %0d", main_tap, design_taps);
   endtask
 
   function automatic logic [31:0] byte_mask(input logic [3:0] strobe);
@@ -1275,6 +1283,7 @@ module rdc_tb;
 
     // defaults, taps and the map
     find_taps();
+    fir_taps = design_taps;
     check_defaults(1'b1);
     check_unmapped();
     check_read_only();
@@ -1442,6 +1451,7 @@ module rdc_tb;
     power_up();
     release_core_reset();
     find_taps();
+    fir_taps = design_taps;
     program_settings();
 
     // recorded sector, then rst_n alone in a second one
