@@ -131,3 +131,141 @@ ci: bench place netlist eqcheck early check-floorplan check-floorplan-fault
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(PNR_DIR) $(LOG_DIR) $(STAMP_DIR)
+
+# OWN CHECKS
+# Figures that sign-off does not measure. Each check has a run on a bad input
+# that must fail; `make -k own-checks` runs every check past a failure.
+include tools/simulate.mk
+
+OWN_DIR = $(BUILD)/own_checks
+FAULT_DIR = $(OWN_DIR)/faults
+FINAL_DEF ?= $(PNR_DIR)/6_final.def
+CLOCK_DEF ?= $(FINAL_DEF)
+CLOCK_CORNERS = SS TT FF
+LOOP_NETLIST ?= $(FINAL_DEF)
+FINAL_NETLIST = $(OWN_DIR)/6_final.v
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_DIR = $(OWN_DIR)/scan
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_7m.lef
+SRAM_MODEL = tb/models/fakeram_256x128.sv
+CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(CELL_MODEL_DIR)/empty.v $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+    OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+OPENROAD ?= openroad
+
+OWN_CHECKS = clock-tree slvt-share grid-share loop-latency utilization xcheck scan-shift
+OWN_FAULTS = $(addsuffix -fault,$(OWN_CHECKS))
+.PHONY: own-checks own-faults final-netlist $(OWN_CHECKS) $(OWN_FAULTS)
+own-checks: final-netlist $(OWN_CHECKS)
+own-faults: final-netlist $(OWN_FAULTS)
+
+# The routed netlist, written from the final database for the shift bench.
+final-netlist:
+	@mkdir -p $(OWN_DIR)
+	NETLIST_ODB=$(PNR_DIR)/6_final.odb NETLIST_VERILOG=$(FINAL_NETLIST) $(pnr_command) flow/write_netlist.tcl \
+	    2>&1 | tee $(OWN_DIR)/final_netlist.log
+
+# $(call clock_tree,DEF,CORNER)
+# The parasitics of a sign-off run are used when that run's copy of the
+# layout is the same file as the DEF under check.
+clock_tree = spef_dir=""; for run in $(SIGNOFF_DIR)/*; do \
+        if [ -f $$run/layout/final.def ] && cmp -s $$run/layout/final.def $(1); then spef_dir=$$run/parasitics; fi; \
+    done; \
+    CLOCK_DEF=$(1) CLOCK_CORNER=$(2) CLOCK_SPEF_DIR=$$spef_dir \
+    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_tree.tcl
+
+# $(call expect_failure,COMMAND,LOG,PATTERN): the command must fail and
+# print the pattern.
+define expect_failure
+	@status=0; $(1) > $(2) 2>&1 || status=$$?; grep -E '^(FAIL|Error|ERROR)|CHECK|SHIFT' $(2); \
+	if [ $$status -ne 0 ] && grep -q -e '$(3)' $(2); then echo "failed on the bad input, as it must (exit $$status)"; \
+	else echo "FAIL: the check did not fail as expected on the bad input (exit $$status)"; exit 1; fi
+endef
+
+clock-tree:
+	@mkdir -p $(OWN_DIR)
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	    log=$(OWN_DIR)/clock_tree_$$corner.log; \
+	    $(call clock_tree,$(CLOCK_DEF),$$corner) > $$log 2>&1 || status=1; \
+	    grep -E "^(clock network|parasitics|$$corner |FAIL|Error)" $$log; \
+	    grep -q "CLOCK TREE CHECK PASS" $$log || { echo "FAIL: clock tree check at $$corner, see $$log"; status=1; }; \
+	done; exit $$status
+
+slvt-share:
+	python3 scripts/slvt_share.py $(FINAL_DEF)
+
+grid-share:
+	python3 scripts/grid_share.py $(FINAL_DEF) --tech-lef $(TECH_LEF)
+
+loop-latency:
+	python3 scripts/loop_latency.py $(LOOP_NETLIST)
+
+utilization:
+	python3 scripts/utilization.py $(FINAL_DEF)
+
+xcheck:
+	@mkdir -p $(OWN_DIR)
+	$(call simulate,$(RTL_FILES) $(SRAM_MODEL) tb/xcheck_tb.sv,$(CELL_MODELS),xcheck_tb) 2>&1 | tee $(OWN_DIR)/xcheck.log
+
+scan-shift:
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --out $(SCAN_DIR)
+	$(call simulate_netlist,$(SCAN_DIR)/netlist.v $(SRAM_MODEL) tb/scan_shift_tb.sv,$(CELL_MODELS),scan_shift_tb,$(SCAN_DIR)) \
+	    2>&1 | tee $(SCAN_DIR)/shift.log
+
+# BAD INPUTS
+# The placed layout has ideal clocks, so the clock check must find no tree.
+clock-tree-fault:
+	@mkdir -p $(FAULT_DIR)
+	$(call expect_failure,$(call clock_tree,$(PNR_DIR)/3_place.def,TT),$(FAULT_DIR)/clock_tree.log,the clock tree is not built)
+
+# Every logic cell moved to SLVT.
+slvt-share-fault:
+	@mkdir -p $(FAULT_DIR)
+	sed -E '/^COMPONENTS/,/^END COMPONENTS/ { /TAPCELL|FILLER|DECAP/! s/_ASAP7_75t_(R|L) /_ASAP7_75t_SL / }' \
+	    $(FINAL_DEF) > $(FAULT_DIR)/all_slvt.def
+	@if cmp -s $(FINAL_DEF) $(FAULT_DIR)/all_slvt.def; then echo "FAIL: no cell was changed"; exit 1; fi
+	$(call expect_failure,python3 scripts/slvt_share.py $(FAULT_DIR)/all_slvt.def,$(FAULT_DIR)/slvt_share.log,FAIL: SLVT share)
+
+# The 0.544 um M7 straps widened to 1.088 um.
+grid-share-fault:
+	@mkdir -p $(FAULT_DIR)
+	sed -E '/^SPECIALNETS/,/^END SPECIALNETS/ s/ M7 544 / M7 1088 /' $(FINAL_DEF) > $(FAULT_DIR)/wide_m7.def
+	@if cmp -s $(FINAL_DEF) $(FAULT_DIR)/wide_m7.def; then echo "FAIL: no strap was changed"; exit 1; fi
+	$(call expect_failure,python3 scripts/grid_share.py $(FAULT_DIR)/wide_m7.def --tech-lef $(TECH_LEF),$(FAULT_DIR)/grid_share.log,FAIL: M7)
+
+# The data pins of the phase accumulator cut off, so no ADC input reaches
+# phy_phase.
+loop-latency-fault:
+	@mkdir -p $(FAULT_DIR)
+	sed -E '/^NETS/,/^END NETS/ s/ \( u_timing_loop\.phase_q[^ ]* D \)//g' $(LOOP_NETLIST) > $(FAULT_DIR)/cut_phase.def
+	@if cmp -s $(LOOP_NETLIST) $(FAULT_DIR)/cut_phase.def; then echo "FAIL: no pin was cut"; exit 1; fi
+	$(call expect_failure,python3 scripts/loop_latency.py $(FAULT_DIR)/cut_phase.def,$(FAULT_DIR)/loop_latency.log,FAIL: no path from the ADC inputs)
+
+# The rows of the north half deleted, which halves the core.
+utilization-fault:
+	@mkdir -p $(FAULT_DIR)
+	awk 'NR == FNR { if ($$1 == "ROW" && $$5 > top) top = $$5; next } !($$1 == "ROW" && $$5 > top / 2)' \
+	    $(FINAL_DEF) $(FINAL_DEF) > $(FAULT_DIR)/half_rows.def
+	@if cmp -s $(FINAL_DEF) $(FAULT_DIR)/half_rows.def; then echo "FAIL: no row was changed"; exit 1; fi
+	$(call expect_failure,python3 scripts/utilization.py $(FAULT_DIR)/half_rows.def,$(FAULT_DIR)/utilization.log,FAIL: utilization)
+
+# A copy of the register block whose write response flag is left out of the
+# register reset.
+XCHECK_FAULT_RTL = $(FAULT_DIR)/rdc_regs.sv
+xcheck-fault:
+	@mkdir -p $(FAULT_DIR)
+	sed "/awready_q <= 1'b0;/{n;/bvalid_q <= 1'b0;/d}" rtl/rdc_regs.sv > $(XCHECK_FAULT_RTL)
+	@if cmp -s rtl/rdc_regs.sv $(XCHECK_FAULT_RTL); then echo "FAIL: no reset was removed"; exit 1; fi
+	@diff rtl/rdc_regs.sv $(XCHECK_FAULT_RTL) || true
+	$(call expect_failure,$(call simulate,$(subst rtl/rdc_regs.sv,$(XCHECK_FAULT_RTL),$(RTL_FILES)) $(SRAM_MODEL) tb/xcheck_tb.sv,$(CELL_MODELS),xcheck_tb),$(FAULT_DIR)/xcheck.log,axi_bvalid is unknown)
+
+# The first scan input pin in the netlist tied low, against the chains of the
+# intact netlist.
+SCAN_FAULT_DIR = $(FAULT_DIR)/scan
+scan-shift-fault:
+	@mkdir -p $(SCAN_FAULT_DIR)
+	sed -E "0,/\.SI\([^)]*\)/s//.SI(1'b0)/" $(SCAN_NETLIST) > $(SCAN_FAULT_DIR)/cut_si.v
+	@if cmp -s $(SCAN_NETLIST) $(SCAN_FAULT_DIR)/cut_si.v; then echo "FAIL: no scan input was cut"; exit 1; fi
+	@diff $(SCAN_NETLIST) $(SCAN_FAULT_DIR)/cut_si.v || true
+	python3 scripts/scan_chains.py $(SCAN_FAULT_DIR)/cut_si.v --expect-from $(SCAN_NETLIST) --out $(SCAN_FAULT_DIR)
+	$(call expect_failure,$(call simulate_netlist,$(SCAN_FAULT_DIR)/netlist.v $(SRAM_MODEL) tb/scan_shift_tb.sv,$(CELL_MODELS),scan_shift_tb,$(SCAN_FAULT_DIR)),$(FAULT_DIR)/scan_shift.log,SCAN SHIFT FAIL)
