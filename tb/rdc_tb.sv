@@ -19,9 +19,9 @@ module rdc_tb;
   localparam logic [31:0] ID_VALUE           = 32'h5244_4331;
   localparam logic [31:0] CONTROL_DEFAULT    = 32'h0000_0001;
   localparam logic [31:0] TARGET_DEFAULT     = 32'h0000_FF11;
-  localparam logic [31:0] LOOP_ACQ_DEFAULT   = 32'h0C08_050B;
+  localparam logic [31:0] LOOP_ACQ_DEFAULT   = 32'h0008_040B;
   localparam logic [31:0] LOOP_TRACK_DEFAULT = 32'h0004_010A;
-  localparam logic [31:0] LOOP_TIME_DEFAULT  = 32'h0001_0010;
+  localparam logic [31:0] LOOP_TIME_DEFAULT  = 32'h0000_C020;
   localparam logic [31:0] LOOP_STATE_RESET   = 32'h0000_2000;
   localparam logic [31:0] MAIN_TAP_DEFAULT   = 32'h0000_4000;
 
@@ -900,9 +900,9 @@ module rdc_tb;
   // Only tap 0 is set, so y[n] = 4 x[n] with no FIR delay, and the source is
   // noise free, so the phase error is zero. One sample of pair X is raised
   // by one ADC step, which changes the phase error of pair X alone (by
-  // 4 (u[2X-1] - u[2X+1])) and cannot flip a decision. With kp = 15 the
-  // phase accumulator moves by a whole code, so the first PHY code that
-  // differs from an undisturbed run gives the latency.
+  // 4 (u[2X+1] - u[2X-1])) and cannot flip a decision. The zero-phase start
+  // is off and kp = 15, so the phase accumulator moves by a whole code, and
+  // the first PHY code that differs from an undisturbed run gives the latency.
 
   logic [7:0] trace_reference [256];
   logic [7:0] trace_disturbed [256];
@@ -935,7 +935,7 @@ module rdc_tb;
     axi_write(ADDR_CONTROL, 32'h0);
     for (int k = 0; k < fir_taps; k++)
       axi_write(ADDR_TAP0 + 12'(4 * k), k == 0 ? 32'h4000 : 32'h0);
-    axi_write(ADDR_LOOP_TIME, 32'h0000_C802);
+    axi_write(ADDR_LOOP_TIME, 32'h0000_C800);
     axi_write(ADDR_LOOP_ACQ, 32'h0000_000F);
     trace_sector(-1, 1'b1);
     found = 0;
@@ -1034,6 +1034,17 @@ module rdc_tb;
     check(!data[2], "STATUS.FULL not cleared by writing 1");
   endtask
 
+  // pairs of zero-phase start for a LOOP_TIME window field
+  function automatic int start_length(input logic [7:0] window);
+    int w;
+    if (window < 2)
+      return 0;
+    w = 1;
+    while (2 * w <= window)
+      w = 2 * w;
+    return w + 36;
+  endfunction
+
   task automatic lms_tap_reads();
     int first;
     int length;
@@ -1048,11 +1059,11 @@ module rdc_tb;
     logic [31:0] data;
     longint handshake_edge;
     first_gate(first, length);
-    z = loop_time_programmed[7:0];
+    z = start_length(loop_time_programmed[7:0]);
     a = loop_time_programmed[23:8];
     main_tap = fir_taps / 2 - 1;
     // the first tracking pair reaches the tap update 21 edges after its pin cycle
-    frozen_end = first + z + a + 1 + 21 - 3;
+    frozen_end = first + z + a + 21 - 3;
     wait (case_running);
     k = 0;
     reads = 0;
@@ -1291,7 +1302,7 @@ module rdc_tb;
     // read/write fields and byte strobes
     check_rw_register(ADDR_CONTROL, 32'h0000_0003, "CONTROL");
     check_rw_register(ADDR_TARGET, 32'h000F_FFFF, "TARGET");
-    check_rw_register(ADDR_LOOP_ACQ, 32'h0F0F_0F0F, "LOOP_ACQ");
+    check_rw_register(ADDR_LOOP_ACQ, 32'h000F_0F0F, "LOOP_ACQ");
     check_rw_register(ADDR_LOOP_TRACK, 32'h000F_0F0F, "LOOP_TRACK");
     check_rw_register(ADDR_LOOP_TIME, 32'h00FF_FFFF, "LOOP_TIME");
     check_rw_register(ADDR_LMS, 32'h0000_0007, "LMS");
