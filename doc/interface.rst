@@ -107,15 +107,23 @@ The stream has no back-pressure: the decoder takes a pair in every cycle with
 AXI4-Lite
 ---------
 
-The slave accepts one write and one read at a time. A write is accepted in the
-cycle when ``axi_awvalid`` and ``axi_wvalid`` are both high and no write
-response is pending, and ``axi_awready`` and ``axi_wready`` are then high
-together for that one cycle. ``axi_bvalid`` rises in the next cycle and stays
-high until ``axi_bready``. A read is accepted with ``axi_arready`` when
-``axi_arvalid`` is high and no read response is pending, and ``axi_rvalid``
-with the data rises in the next cycle and stays high until ``axi_rready``.
-``axi_bresp`` and ``axi_rresp`` are always OKAY. Unmapped addresses read as
-zero and ignore writes. Byte strobes are honoured for every register.
+The slave accepts one write and one read at a time, and ignores address bits
+1:0. Its ready outputs are registered, so they rise in the cycle after the
+request is seen.
+
+- Write. When ``axi_awvalid`` and ``axi_wvalid`` are both high at a
+  ``reg_clk`` edge and no write response is pending, ``axi_awready`` and
+  ``axi_wready`` are high together in the next cycle, and the handshake
+  completes at the edge after. ``axi_bvalid`` rises in the cycle after the
+  handshake and stays high until ``axi_bready``.
+- Read. When ``axi_arvalid`` is high and no read response is pending,
+  ``axi_arready`` is high in the next cycle. ``axi_rvalid`` with the data rises
+  in the cycle after the handshake and stays high until ``axi_rready``.
+- ``axi_bresp`` and ``axi_rresp`` are always OKAY. Unmapped addresses read as
+  zero and ignore writes. Byte strobes are honoured for every register. A tap
+  written with some strobes low keeps the other bytes as they stood at the
+  handshake, so an LMS update of those bytes in the next two core cycles is
+  lost.
 
 Where requests meet:
 
@@ -126,15 +134,29 @@ Where requests meet:
   goes ahead.
 - A register is written at the ``reg_clk`` edge that completes the write
   handshake, and the core domain uses the new value from the next core edge.
-  A tap write reaches the tap accumulator at the second core edge after that
+  The final detector registers its table of ideal levels, so a TARGET write
+  reaches its branch metrics one core edge later than the other units. A tap
+  write reaches the tap accumulator at the second core edge after the
   handshake. No setting is held back to a sector boundary, so the order of a
   write and a sector is free.
+- A STATUS bit that is set by the core and cleared by a write in the same
+  cycle stays set.
 - CONTROL.REPLAY written while a gate is active, while recording or while a
   replay runs, or with LENGTH zero: the request is dropped and STATUS.REFUSED
   is set.
-- A read gate that rises during a replay is not recorded. Its live pairs reach
-  the FIR only after the replay ends, since the replayed samples take the FIR
-  input.
+- A read gate that rises during a replay is not recorded, and its live pairs
+  are not equalized while the replay runs, since the replayed samples take the
+  FIR input. The loops hold through them.
+- Recording starts with the first pair of a gate. Clearing CONTROL.RECORD in
+  mid-gate does not stop a recording in progress.
+
+Replay timing. With ``E`` the ``reg_clk`` edge of the CONTROL.REPLAY
+handshake, the core domain takes the request at core edge ``S = E + 1``.
+STATUS.REPLAYING is high after edges ``S`` to ``S + L + 4`` for a LENGTH of
+``L``. The FIR takes five zero pairs with no flag after edges ``S + 1`` to
+``S + 5``, so its delay line is clear, and then replayed pair ``j`` at edge
+``S + 6 + j``. The first replayed ``ldpc_valid`` follows 26 core edges after
+``E``.
 
 Resets
 ------
@@ -154,10 +176,13 @@ reset               minimum width     effect
 ==================  ================  ===========================================
 
 Each reset acts alone. The register contents survive ``rst_n``, and the core
-keeps running through ``axi_aresetn``. An access may start in the first cycle
-after either reset ends: after ``axi_aresetn`` the slave accepts a request
-from the third ``reg_clk`` edge after the pin rises, and ``axi_awready``,
-``axi_wready`` and ``axi_arready`` are held low until then.
+keeps running through ``axi_aresetn``, which also clears the sticky STATUS
+bits FULL and REFUSED. With ``Q`` the first ``reg_clk`` edge at which the
+``axi_aresetn`` pin is sampled high, the ready and valid outputs stay low until
+edge ``Q + 2``, the registers work normally from edge ``Q + 3``, and a request
+that is valid in the first cycle after the reset ends completes its handshake
+at edge ``Q + 4``. After ``rst_n`` rises, the core runs normally from the third
+core edge.
 
 Register map
 ------------
