@@ -171,7 +171,7 @@ final-netlist:
 clock_tree = spef_dir=""; for run in $(SIGNOFF_DIR)/*; do \
         if [ -f $$run/layout/final.def ] && cmp -s $$run/layout/final.def $(1); then spef_dir=$$run/parasitics; fi; \
     done; \
-    CLOCK_DEF=$(1) CLOCK_CORNER=$(2) CLOCK_SPEF_DIR=$$spef_dir \
+    CLOCK_DEF=$(1) CLOCK_CORNER=$(2) CLOCK_SPEF_DIR=$$spef_dir CLOCK_WORK_DIR=$(OWN_DIR) \
     $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_tree.tcl
 
 # $(call expect_failure,COMMAND,LOG,PATTERN): the command must fail and

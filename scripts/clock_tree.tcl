@@ -107,8 +107,14 @@ if {$spef_file ne "" && [file mtime $spef_file] >= [file mtime $def_file]} {
     read_spef $spef_file
     puts "parasitics: sign-off extraction $spef_file"
 } elseif {$routed} {
+    # The timer sees the extraction only once it is read back as SPEF.
+    set work_dir [expr {[info exists ::env(CLOCK_WORK_DIR)] ? $::env(CLOCK_WORK_DIR) : "/tmp"}]
+    set extracted [file join $work_dir clock_tree_[pid]_$corner.spef]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
+    write_spef $extracted
+    read_spef $extracted
+    file delete $extracted
     puts "parasitics: extracted from the routed wires with the platform's rules"
 } else {
     estimate_parasitics -placement
