@@ -1,6 +1,6 @@
 // Detector front end of one hard-disk read channel.
 module rdc #(
-    parameter int FIR_TAPS = 10
+    parameter int FIR_TAPS = 8
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -174,15 +174,15 @@ module rdc_regs #(
             record_enable <= 1'b1;
             lms_enable <= 1'b0;
             target <= 20'h0FF11;
-            acq_kp <= 4'hC;
-            acq_ki <= 4'h5;
-            acq_kg <= 4'h7;
-            acq_kz <= 4'hC;
+            acq_kp <= 4'hB;
+            acq_ki <= 4'h4;
+            acq_kg <= 4'h8;
+            acq_kz <= 4'h0;
             track_kp <= 4'hA;
             track_ki <= 4'h1;
             track_kg <= 4'h4;
-            zero_phase_pairs <= 8'h10;
-            acquisition_pairs <= 16'h0100;
+            zero_phase_pairs <= 8'h20;
+            acquisition_pairs <= 16'h00C0;
             mu <= 3'd0;
         end else if (write_fire) begin
             case (write_address)
