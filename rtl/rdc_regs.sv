@@ -158,14 +158,13 @@ module rdc_regs #(
     logic [3:0] acq_kp;
     logic [3:0] acq_ki;
     logic [3:0] acq_kg;
-    logic [3:0] acq_kz;
     logic [3:0] track_kp;
     logic [3:0] track_ki;
     logic [3:0] track_kg;
     logic [7:0] zero_phase_pairs;
     logic [15:0] acquisition_pairs;
 
-    assign loop_acq = {4'd0, acq_kz, 4'd0, acq_kg, 4'd0, acq_ki, 4'd0, acq_kp};
+    assign loop_acq = {12'd0, acq_kg, 4'd0, acq_ki, 4'd0, acq_kp};
     assign loop_track = {12'd0, track_kg, 4'd0, track_ki, 4'd0, track_kp};
     assign loop_time = {8'd0, acquisition_pairs, zero_phase_pairs};
 
@@ -177,7 +176,6 @@ module rdc_regs #(
             acq_kp <= 4'hB;
             acq_ki <= 4'h4;
             acq_kg <= 4'h8;
-            acq_kz <= 4'h0;
             track_kp <= 4'hA;
             track_ki <= 4'h1;
             track_kg <= 4'h4;
@@ -199,7 +197,6 @@ module rdc_regs #(
                     acq_kp <= loop_acq_next[3:0];
                     acq_ki <= loop_acq_next[11:8];
                     acq_kg <= loop_acq_next[19:16];
-                    acq_kz <= loop_acq_next[27:24];
                 end
                 ADDRESS_LOOP_TRACK: begin
                     track_kp <= loop_track_next[3:0];
