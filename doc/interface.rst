@@ -167,7 +167,8 @@ reset               minimum width     effect
 ``rst_n``           1 core cycle      datapath, loops, detectors, retry-buffer
                                       controller and output stream cleared,
                                       ``ldpc_abort`` for an open frame; acts
-                                      three core edges after the pin
+                                      three core edges after the pin, two on
+                                      the ``ldpc_*`` outputs
 ``axi_aresetn``     1 ``reg_clk``     every register to its default, taps
                     cycle             included; AXI ready and valid outputs low
                                       from the first registered stage until

@@ -360,9 +360,10 @@ class Block:
     def edge(self, sample0, sample1, gate, rst_n):
         self.edges += 1
         in_reset = not self.reset_pipe[2]
+        stream_reset = not self.reset_pipe[1]
         self.reset_pipe = [rst_n, self.reset_pipe[0], self.reset_pipe[1]]
+        frame_open = self.o_valid and not self.o_last
         if in_reset:
-            frame_open = self.o_valid and not self.o_last
             self.clear()
             self.o_abort = int(bool(frame_open))
             return
@@ -382,13 +383,21 @@ class Block:
         done = pipe[18]
         valid = done.live | done.replay
         following = pipe[17]
-        self.o_abort = 0
-        self.o_valid = valid
-        self.o_last = int(valid and not (following.live | following.replay))
-        self.o_decision = (done.f1 << 1) | done.f0 if valid else 0
-        self.o_reliability = (done.r1 << 4) | done.r0 if valid else 0
+        # The output stream takes the core reset one edge ahead of the rest.
+        if stream_reset:
+            self.o_abort = int(bool(frame_open))
+            self.o_valid = 0
+            self.o_last = 0
+            self.o_decision = 0
+            self.o_reliability = 0
+        else:
+            self.o_abort = 0
+            self.o_valid = valid
+            self.o_last = int(valid and not (following.live | following.replay))
+            self.o_decision = (done.f1 << 1) | done.f0 if valid else 0
+            self.o_reliability = (done.r1 << 4) | done.r0 if valid else 0
         self.m_adapt = done.adapt
-        if self.trace is not None and valid:
+        if self.trace is not None and valid and not stream_reset:
             self.trace.append(done)
         if done.adapt and regs.lms:
             hist = self.m_hist

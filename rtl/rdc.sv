@@ -46,7 +46,8 @@ module rdc #(
 
     // CLOCKS AND RESETS
     logic       reg_clk;
-    logic [7:0] core_rst_n;
+    logic [6:0] core_rst_n;
+    logic       stream_rst_n;
     logic       reg_rst_n;
     logic       reg_rst_hold;
 
@@ -58,6 +59,7 @@ module rdc #(
         .test_mode     (test_mode),
         .reg_clk       (reg_clk),
         .core_rst_n    (core_rst_n),
+        .stream_rst_n  (stream_rst_n),
         .reg_rst_n     (reg_rst_n),
         .reg_rst_hold  (reg_rst_hold)
     );
@@ -95,7 +97,7 @@ module rdc #(
 
     rdc_retry_buffer u_retry_buffer (
         .clk                 (clk),
-        .rst_n               (core_rst_n[7]),
+        .rst_n               (core_rst_n[6]),
         .reg_rst_n           (reg_rst_n),
         .live_sample0        (live_sample0),
         .live_sample1        (live_sample1),
@@ -217,7 +219,7 @@ module rdc #(
     // OUTPUT STREAM
     rdc_ldpc_out u_ldpc_out (
         .clk              (clk),
-        .rst_n            (core_rst_n[6]),
+        .rst_n            (stream_rst_n),
         .fd0              (fd0),
         .fd1              (fd1),
         .rel0             (rel0),

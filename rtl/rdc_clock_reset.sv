@@ -6,7 +6,8 @@ module rdc_clock_reset (
     input  logic       reg_clk_phase,
     input  logic       test_mode,
     output logic       reg_clk,
-    output logic [7:0] core_rst_n,
+    output logic [6:0] core_rst_n,
+    output logic       stream_rst_n,
     output logic       reg_rst_n,
     output logic       reg_rst_hold
 );
@@ -28,13 +29,17 @@ module rdc_clock_reset (
     );
 
     // CORE RESET
+    // The output stream takes its copy from the second stage, one edge ahead
+    // of the rest of the core. Its registers are then known before the first
+    // edge at which the abort flop reads them after power-up.
     logic core_port_q;
     logic core_stage2_q;
 
     always_ff @(posedge clk) begin
         core_port_q <= rst_n;
         core_stage2_q <= core_port_q;
-        core_rst_n <= {8{core_stage2_q}};
+        stream_rst_n <= core_port_q;
+        core_rst_n <= {7{core_stage2_q}};
     end
 
     // REGISTER RESET
