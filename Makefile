@@ -26,7 +26,7 @@ export TMPDIR = /tmp
 
 include tools/tools.mk
 
-.PHONY: all stack synth floorplan scan pdn place netlist clean ci bench early check-floorplan check-floorplan-fault picture FORCE
+.PHONY: all stack synth floorplan scan pdn place netlist cts route gds clean ci bench early check-floorplan check-floorplan-fault check-gds check-gds-fault picture FORCE
 all: place
 
 stack: $(PLATFORM_DIR)/platform.tcl
@@ -36,6 +36,9 @@ scan: $(PNR_DIR)/2_scan.odb
 pdn: $(PNR_DIR)/3_pdn.odb
 place: $(PNR_DIR)/3_place.odb
 netlist: $(PLACED_NETLIST)
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/6_final.odb
+gds: $(PNR_DIR)/6_final.gds
 
 # CONTENT STAMPS
 # Each stage has a checksum of its inputs. The stamp file is rewritten only
@@ -47,6 +50,9 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/checks.tcl $(SDC) $(SYNTH_NETLIST) $(
 SCAN_INPUTS = flow/scan_swap.tcl $(PNR_DIR)/2_floorplan.odb
 PDN_INPUTS = flow/pdn.tcl flow/checks.tcl $(PNR_DIR)/2_scan.odb
 PLACE_INPUTS = flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(SDC) $(PNR_DIR)/3_pdn.odb
+CTS_INPUTS = flow/cts.tcl flow/checks.tcl $(SDC) $(PNR_DIR)/3_place.odb
+ROUTE_INPUTS = flow/route.tcl flow/checks.tcl $(SDC) $(PNR_DIR)/4_cts.odb
+GDS_INPUTS = flow/gds.py $(PNR_DIR)/6_final.def $(PLATFORM_DIR)/asap7.lyt
 
 define content_stamp
 	@mkdir -p $(STAMP_DIR)
@@ -66,6 +72,12 @@ $(STAMP_DIR)/pdn.sum: $(PNR_DIR)/2_scan.odb FORCE
 	$(call content_stamp,$(PDN_INPUTS))
 $(STAMP_DIR)/place.sum: $(PNR_DIR)/3_pdn.odb FORCE
 	$(call content_stamp,$(PLACE_INPUTS))
+$(STAMP_DIR)/cts.sum: $(PNR_DIR)/3_place.odb FORCE
+	$(call content_stamp,$(CTS_INPUTS))
+$(STAMP_DIR)/route.sum: $(PNR_DIR)/4_cts.odb FORCE
+	$(call content_stamp,$(ROUTE_INPUTS))
+$(STAMP_DIR)/gds.sum: $(PNR_DIR)/6_final.odb FORCE
+	$(call content_stamp,$(GDS_INPUTS),$(FLOW_HOME) $(TOP))
 
 # STAGES
 $(PLATFORM_DIR)/platform.tcl: $(STAMP_DIR)/stack.sum
@@ -88,6 +100,17 @@ $(PNR_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.sum
 
 $(PNR_DIR)/3_place.odb: $(STAMP_DIR)/place.sum
 	$(pnr_command) flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_place.log
+
+$(PNR_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sum
+	$(pnr_command) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
+
+# Routing writes 5_route (routed) and 6_final (filled), which sign-off reads.
+$(PNR_DIR)/6_final.odb: $(STAMP_DIR)/route.sum
+	$(pnr_command) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
+
+$(PNR_DIR)/6_final.gds: $(STAMP_DIR)/gds.sum
+	klayout -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/6_final.def -rd gds_file=$@ -rd top=$(TOP) \
+	    2>&1 | tee $(LOG_DIR)/6_gds.log
 
 # PLACED NETLIST
 # The netlist of the placed and stitched design, for the equivalence check.
@@ -120,12 +143,32 @@ check-floorplan-fault: $(PNR_DIR)/3_place.odb
 	    echo "the check passed a wrong macro orientation"; exit 1; \
 	else echo "the check failed on the wrong macro orientation, as it must"; fi
 
+# GDS LAYERS
+# The GDS must hold no shape on M8, M9, V7 or V8. A copy with one M8
+# rectangle (80/0 in the platform's layer map) must fail the same check.
+GDS_LAYER_CHECK = python3 scripts/check_gds_layers.py --technology $(PLATFORM_DIR)/asap7.lyt
+GDS_FAULT = $(BUILD)/faults/6_final_m8.gds
+check-gds: $(PNR_DIR)/6_final.gds
+	$(GDS_LAYER_CHECK) $<
+
+check-gds-fault: $(PNR_DIR)/6_final.gds
+	@mkdir -p $(dir $(GDS_FAULT))
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    layout.top_cell().shapes(layout.layer(80, 0)).insert(db.DBox(10, 10, 12, 12)); layout.write(sys.argv[2])' \
+	    $< $(GDS_FAULT)
+	@if $(GDS_LAYER_CHECK) $(GDS_FAULT); then \
+	    echo "the check passed a GDS with an M8 shape"; exit 1; \
+	else echo "the check failed on the M8 shape, as it must"; fi
+
 # PICTURE
-# The committed picture of the layout comes from here.
-picture: $(PNR_DIR)/3_place.odb
+# The committed pictures of the layout come from here.
+picture: $(PNR_DIR)/3_place.odb $(PNR_DIR)/6_final.odb
 	PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=$(PNR_DIR)/3_place.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl
 	cp $(PNR_DIR)/3_place.png doc/images/layout_placed.png
+	PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$(PNR_DIR)/6_final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl
+	cp $(PNR_DIR)/6_final.png doc/images/layout_routed.png
 
 ci: bench place netlist eqcheck early check-floorplan check-floorplan-fault
 
