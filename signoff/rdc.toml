@@ -23,3 +23,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The layout is built on the seven-metal platform derived under build/, whose
+# non-default rules name no M8 or M9, so it is read with that platform's LEFs.
+[platform]
+lef = ["build/platform/asap7_7m/lef/asap7_tech_7m.lef", "build/platform/asap7_7m/lef/asap7sc7p5t_28_*_1x_220121a.lef", "build/platform/asap7_7m/lef/fakeram_256x128.lef"]
