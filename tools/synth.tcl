@@ -46,8 +46,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # SYNTHESIS MARGIN
 # The scan swap after the floorplan and the placed wires add 60 to 100 ps to
 # the register paths, which the synthesis estimate does not see, so the
-# logic is built against a setup uncertainty of 130 ps in place of 35.
-set_clock_uncertainty -setup 130 [all_clocks]
+# logic is built against a setup uncertainty of 220 ps in place of 35.
+set_clock_uncertainty -setup 220 [all_clocks]
 
 # CLOCK GATES
 # Gates that the RTL places stay as written, also those held open.
