@@ -38,6 +38,16 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 check_supply_pins [ord::get_db_block]
 
+# TIMING REPAIR
+# The add-compare-select loops of both detectors lose 100 to 130 ps to the
+# placed wires, so the worst paths are sized and buffered here, before the
+# clock tree, from the placement's wire estimate.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
+
 # REPORTS
 estimate_parasitics -placement
 report_worst_slack -max
