@@ -327,8 +327,8 @@ module rdc_tb;
   // Checked once per reg_clk cycle, in the middle of its first core cycle.
   // The reset stages are followed from the pin as the register domain sees it.
 
-  // reg_clk cycles a request may wait for ready once it can be accepted
-  localparam int ACCEPT_LATENCY = 0;
+  // ready is registered: it rises in the cycle after the request is seen
+  localparam int ACCEPT_LATENCY = 1;
 
   bit monitors_on = 1'b0;
   int write_waiting = 0;
@@ -339,6 +339,8 @@ module rdc_tb;
   bit [2:0] reset_stage = 3'b000;
   bit reset_hold = 1'b1;
   bit last_aw_handshake = 1'b0;
+  bit last_write_request = 1'b0;
+  bit last_read_request = 1'b0;
   bit last_ar_handshake = 1'b0;
   bit last_bvalid = 1'b0;
   bit last_bready = 1'b0;
@@ -357,6 +359,10 @@ module rdc_tb;
                 "AXI ready or valid output high while a register reset stage holds");
         if (axi_awready != axi_wready)
           fail("axi_awready and axi_wready differ");
+        if (axi_awready && !last_write_request)
+          fail("axi_awready high before the write request was seen");
+        if (axi_arready && !last_read_request)
+          fail("axi_arready high before the read request was seen");
         if (axi_awready && axi_bvalid)
           fail("write accepted while its response is pending");
         if (axi_arready && axi_rvalid)
@@ -394,6 +400,8 @@ module rdc_tb;
         if (axi_rvalid && axi_rresp != 2'b00)
           fail("axi_rresp is not OKAY");
       end
+      last_write_request = axi_awvalid && axi_wvalid;
+      last_read_request = axi_arvalid;
       last_aw_handshake = axi_awvalid && axi_awready && axi_wvalid && axi_wready;
       last_ar_handshake = axi_arvalid && axi_arready;
       axi_awready_seen = last_aw_handshake;
@@ -409,8 +417,9 @@ module rdc_tb;
   // STREAM RULES
   // Without a replay the outputs follow from the pins alone: a pair sampled at
   // edge k with the gate high leaves after edge k + 20 and moves the PHY codes
-  // after edge k + 11. rst_n sampled low at edge k clears the units at edge
-  // k + 3 (port register and two more stages).
+  // after edge k + 11. rst_n sampled low at edge k clears the core at edge
+  // k + 3 and the output stream at edge k + 2. A pair is lost when the core
+  // is cleared while it is inside, or the stream when it arrives.
 
   bit gate_at [HISTORY];
   bit reset_at [HISTORY];
@@ -455,23 +464,25 @@ module rdc_tb;
     return reset_at[slot(e - 3)];
   endfunction
 
+  function automatic bit stream_reset_acts(input longint e);
+    return reset_at[slot(e - 2)];
+  endfunction
+
   always @(negedge clk) begin
     bit live;
-    bit resetting;
+    bit core_resetting;
+    bit stream_resetting;
     logic [13:0] phy;
     gate_at[slot(core_edge + 1)] = adc_read_gate;
     reset_at[slot(core_edge + 1)] = !rst_n;
-    resetting = reset_acts(core_edge);
-    if (resetting)
-      last_reset_edge = core_edge;
+    core_resetting = reset_acts(core_edge);
+    stream_resetting = stream_reset_acts(core_edge);
     phy = {phy_phase, phy_gain};
     if (monitors_on) begin
-      live = gate_sampled(core_edge - 20) && (last_reset_edge < core_edge - 20);
-      if (resetting) begin
+      live = gate_sampled(core_edge - 20) && (last_reset_edge < core_edge - 20) && !stream_resetting;
+      if (stream_resetting) begin
         if (ldpc_valid || ldpc_last)
-          fail("ldpc_valid or ldpc_last high while the core reset acts");
-        if (phy_phase != 8'd0 || phy_gain != 6'd32)
-          fail($sformatf("PHY codes %0d/%0d while the core reset acts, expected 0/32", phy_phase, phy_gain), "phy in reset");
+          fail("ldpc_valid or ldpc_last high while the core reset acts on the stream");
         if (ldpc_abort != (last_valid && !last_last))
           fail($sformatf("ldpc_abort is %0d when the core reset reaches the stream, open frame %0d",
                          ldpc_abort, last_valid && !last_last), "abort rule");
@@ -487,11 +498,15 @@ module rdc_tb;
                          !gate_sampled(core_edge - 19)), "last rule");
         if (ldpc_last && !ldpc_valid)
           fail("ldpc_last without ldpc_valid");
-        if (!ldpc_valid && (ldpc_decision != 2'b00 || ldpc_reliability != 8'h00))
-          fail("ldpc_decision or ldpc_reliability not zero with ldpc_valid low");
-        if (phy != {last_phase, last_gain}
-            && !(gate_sampled(core_edge - 11) && last_reset_edge < core_edge - 11))
-          fail("PHY code moved with no live pair at pipeline edge 12");
+      end
+      if (!ldpc_valid && (ldpc_decision != 2'b00 || ldpc_reliability != 8'h00))
+        fail("ldpc_decision or ldpc_reliability not zero with ldpc_valid low");
+      if (core_resetting) begin
+        if (phy_phase != 8'd0 || phy_gain != 6'd32)
+          fail($sformatf("PHY codes %0d/%0d while the core reset acts, expected 0/32", phy_phase, phy_gain), "phy in reset");
+      end else if (phy != {last_phase, last_gain}
+                   && !(gate_sampled(core_edge - 11) && last_reset_edge < core_edge - 11)) begin
+        fail("PHY code moved with no live pair at pipeline edge 12");
       end
       // frame records
       if (ldpc_valid) begin
@@ -531,6 +546,8 @@ module rdc_tb;
         frame_count = frame_count + 1;
       end
     end
+    if (core_resetting)
+      last_reset_edge = core_edge;
     last_phase = phy_phase;
     last_gain = phy_gain;
     last_valid = ldpc_valid;
@@ -832,6 +849,9 @@ module rdc_tb;
     end
     index = f;
     check(!frame_aborted[f], "replay frame aborted");
+    check(frame_start[f] == replay_handshake_edge + 26,
+          $sformatf("first replayed pair %0d core edges after the REPLAY handshake, expected 26",
+                    frame_start[f] - replay_handshake_edge));
     check(frame_length[f] == case_replay_pairs,
           $sformatf("replay frame has %0d pairs, the model %0d", frame_length[f], case_replay_pairs));
     wrong = 0;
@@ -1229,6 +1249,14 @@ module rdc_tb;
     expect_register(ADDR_LOOP_STATE, LOOP_STATE_RESET, "LOOP_STATE after a write");
   endtask
 
+  // address bits 1:0 are ignored
+  task automatic check_byte_addresses();
+    expect_register(ADDR_ID | 12'h003, ID_VALUE, "ID at byte address 3");
+    axi_write(ADDR_LMS | 12'h002, 32'h0000_0005);
+    expect_register(ADDR_LMS | 12'h001, 32'h0000_0005, "LMS written and read at unaligned addresses");
+    axi_write(ADDR_LMS, 32'h0);
+  endtask
+
   task automatic check_unmapped();
     logic [11:0] unmapped [10];
     unmapped = '{12'h028, 12'h02C, 12'h040, 12'h0FC, ADDR_TAP0 + 12'(4 * fir_taps), 12'h1FC,
@@ -1297,6 +1325,7 @@ module rdc_tb;
     fir_taps = design_taps;
     check_defaults(1'b1);
     check_unmapped();
+    check_byte_addresses();
     check_read_only();
 
     // read/write fields and byte strobes
@@ -1342,12 +1371,13 @@ module rdc_tb;
         axi_write(ADDR_CONTROL, CONTROL_RECORD | CONTROL_REPLAY);
         expect_refused("while recording");
         axi_write(ADDR_LOOP_TRACK, 32'h0003_0108);
+        axi_write(ADDR_CONTROL, 32'h0);
         axi_write(ADDR_TARGET, 32'h0000_FF11);
-        axi_write(ADDR_LOOP_ACQ, 32'h0D06_070C);
+        axi_write(ADDR_LOOP_ACQ, 32'h0006_070C);
       end
     join
     wait_frames_done(100);
-    expect_register(ADDR_LENGTH, 32'd300, "LENGTH after a 300-cycle gate");
+    expect_register(ADDR_LENGTH, 32'd300, "LENGTH after a 300-cycle gate with RECORD cleared in it");
     axi_read(ADDR_STATUS, data);
     check(data[3:0] == 4'b0000, $sformatf("STATUS after recording: 0x%08h", data));
     expect_register(ADDR_LOOP_TRACK, 32'h0003_0108, "LOOP_TRACK written during a sector");
@@ -1368,7 +1398,7 @@ module rdc_tb;
     // replay, and a second request while it runs
     replay_window = 1'b1;
     replay_request_edge = core_edge;
-    axi_write(ADDR_CONTROL, CONTROL_REPLAY);
+    axi_write_strobe(ADDR_CONTROL, CONTROL_REPLAY, 4'hF, replay_handshake_edge);
     axi_read(ADDR_STATUS, data);
     check(data[1] && !data[3], $sformatf("STATUS after an accepted replay request: 0x%08h", data));
     axi_write(ADDR_CONTROL, CONTROL_REPLAY);
@@ -1383,6 +1413,8 @@ module rdc_tb;
       f = frame_after(replay_request_edge);
       check(f >= 0 && frame_length[f] == 300 && !frame_aborted[f],
             $sformatf("replay frame of %0d pairs for LENGTH 300", f >= 0 ? frame_length[f] : -1));
+      check(f >= 0 && frame_start[f] == replay_handshake_edge + 26,
+            "first replayed pair not 26 core edges after the REPLAY handshake");
       check(f >= 0 && !frame_phy_moved[f], "PHY codes moved during the replay");
       check(f >= 0 && frame_after(frame_start[f]) < 0, "more than one frame from the replay");
     end
@@ -1442,7 +1474,7 @@ module rdc_tb;
 
   task automatic program_settings();
     settings_addr = '{ADDR_TARGET, ADDR_LOOP_ACQ, ADDR_LOOP_TRACK, ADDR_LOOP_TIME, ADDR_LMS, ADDR_TAP0 + 12'h004};
-    settings = '{32'h0000_FF21, 32'h0D06_050C, 32'h0003_0108, 32'h0000_1804, 32'h0000_0002, 32'h0000_0300};
+    settings = '{32'h0000_FF21, 32'h0006_050C, 32'h0003_0108, 32'h0000_1804, 32'h0000_0002, 32'h0000_0300};
     foreach (settings[i])
       axi_write(settings_addr[i], settings[i]);
   endtask
@@ -1510,6 +1542,19 @@ module rdc_tb;
     check(abort_count == aborts_before, "ldpc_abort with no open frame");
     expect_register(ADDR_LOOP_STATE, LOOP_STATE_RESET, "LOOP_STATE after rst_n");
 
+    // one-cycle rst_n pulse in an open frame
+    aborts_before = abort_count;
+    source_reset(8);
+    fork
+      sector(100);
+      begin
+        cycles(60);
+        core_reset(1);
+      end
+    join
+    wait_frames_done(100);
+    check(abort_count == aborts_before + 1, "a one-cycle rst_n in a frame did not abort it once");
+
     // axi_aresetn alone in a sector: registers to defaults, the stream goes on
     axi_write(ADDR_CONTROL, CONTROL_RECORD);
     program_settings();
@@ -1519,13 +1564,27 @@ module rdc_tb;
     fork
       sector(200);
       begin
-        cycles(80);
+        longint first_high_edge;
+        longint read_edge;
+        cycles(30);
+        axi_write(ADDR_CONTROL, CONTROL_RECORD | CONTROL_REPLAY);
+        axi_read(ADDR_STATUS, data);
+        check(data[3], "replay request during a gate not refused");
+        cycles(20);
         reg_align();
         axi_aresetn = 1'b0;
         repeat (3) reg_wait();
         axi_aresetn = 1'b1;
-        // an access in the first cycle after the reset ends
-        expect_register(ADDR_TARGET, TARGET_DEFAULT, "TARGET read right after axi_aresetn");
+        first_high_edge = core_edge + 2;
+        // a read valid in the first cycle after the reset ends
+        repeat (3) reg_wait();
+        axi_read_edge(ADDR_TARGET, data, read_edge);
+        check_value("TARGET read right after axi_aresetn", data, TARGET_DEFAULT);
+        check(read_edge == first_high_edge + 8,
+              $sformatf("read after axi_aresetn completed %0d core edges after the pin was sampled high, expected 8",
+                        read_edge - first_high_edge));
+        axi_read(ADDR_STATUS, data);
+        check(data[3:2] == 2'b00, $sformatf("axi_aresetn left FULL or REFUSED set: STATUS 0x%08h", data));
       end
     join
     wait_frames_done(100);
