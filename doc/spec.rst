@@ -506,8 +506,10 @@ clock after the pin.
   The value of ``rst_n`` captured at core edge ``k`` decides whether these
   registers are cleared at edge ``k + 3``. Every register of the core domain
   but the taps is cleared, the sample input, the FIR delay line and the
-  branch metric registers included. The output stream alone takes its copy
-  from the second stage and is cleared at edge ``k + 2``. After a power-up
+  branch metric registers included. The output stream alone is cleared from
+  edge ``k + 2``, one edge ahead of the rest, through the last edge at which
+  the core is cleared, so a pair left in the pipeline by a one-cycle reset
+  never follows the abort. After a power-up
   with ``rst_n`` low, its registers are then known before the first edge at
   which the abort flag reads them, so ``ldpc_abort`` is never unknown.
   ``phy_phase`` and ``phy_gain`` return to 0 and 32, ``ldpc_valid`` stays low,

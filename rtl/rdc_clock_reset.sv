@@ -29,16 +29,17 @@ module rdc_clock_reset (
     );
 
     // CORE RESET
-    // The output stream takes its copy from the second stage, one edge ahead
-    // of the rest of the core. Its registers are then known before the first
-    // edge at which the abort flop reads them after power-up.
+    // The output stream is held from one edge ahead of the rest of the core
+    // until the core releases. Its registers are then known before the first
+    // edge at which the abort flop reads them after power-up, and a pair left
+    // in the pipeline by a short reset cannot follow the abort.
     logic core_port_q;
     logic core_stage2_q;
 
     always_ff @(posedge clk) begin
         core_port_q <= rst_n;
         core_stage2_q <= core_port_q;
-        stream_rst_n <= core_port_q;
+        stream_rst_n <= core_port_q & core_stage2_q;
         core_rst_n <= {7{core_stage2_q}};
     end
 
