@@ -418,8 +418,10 @@ module rdc_tb;
   // Without a replay the outputs follow from the pins alone: a pair sampled at
   // edge k with the gate high leaves after edge k + 20 and moves the PHY codes
   // after edge k + 11. rst_n sampled low at edge k clears the core at edge
-  // k + 3 and the output stream at edge k + 2. A pair is lost when the core
-  // is cleared while it is inside, or the stream when it arrives.
+  // k + 3 and the output stream at edges k + 2 and k + 3, so a longer pulse
+  // holds the stream from one edge ahead of the core until the core's last
+  // clear. A pair is lost when the core is cleared while it is inside, or the
+  // stream when it arrives.
 
   bit gate_at [HISTORY];
   bit reset_at [HISTORY];
@@ -465,7 +467,7 @@ module rdc_tb;
   endfunction
 
   function automatic bit stream_reset_acts(input longint e);
-    return reset_at[slot(e - 2)];
+    return reset_at[slot(e - 2)] || reset_at[slot(e - 3)];
   endfunction
 
   always @(negedge clk) begin
