@@ -28,3 +28,18 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # non-default rules name no M8 or M9, so it is read with that platform's LEFs.
 [platform]
 lef = ["build/platform/asap7_7m/lef/asap7_tech_7m.lef", "build/platform/asap7_7m/lef/asap7sc7p5t_28_*_1x_220121a.lef", "build/platform/asap7_7m/lef/fakeram_256x128.lef"]
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every access answers OKAY, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the slave ignores address bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "no writable register has a field in byte 3, so its data and strobe are never read"
