@@ -168,10 +168,17 @@ the final netlist with the RTL. The failures are:
 - ``ir``: ``drop/VDD: 3.0536 % (at most 3), 21.4 mV at
   clkbuf_leaf_48_clock_tap_3_out (184.086, 79.11)``. The drop is 2.5 to 2.8%
   over the whole middle band of the core and peaks in the channel between the
-  third pair of SRAMs, where the 40 clock gates of the retry buffer, their
-  trees and the last level of the tap above them put 125 clock buffers in an
-  11 um wide channel. Total power is 83.4 mW against the 57 mW that the grid
-  was sized for. VSS drops 2.48%.
+  third pair of SRAMs, about 70 to 80 um from the south edge. Total power is
+  83.4 mW against the 57 mW that the grid was sized for, and most of the
+  difference is in the SRAMs, 52.4 mW for the eight against 32 mW in the
+  plan. VSS drops 2.48%.
+- We tried the tree with sink clusters of 40 over 60 um in place of 20 over
+  40 um, with BUFx2 and BUFx3 added to the buffer list. It cut the clock
+  cells from 586 to 473 (115 in the channel against 125) and the clock
+  power to 4.26 mW, and kept the clock check passed (45 ps of skew, 25 ps of
+  slew), but the drop stayed at 3.057%. The clock tree is not what sets the
+  drop, so the tree keeps its settings and the grid or the SRAM power
+  figure has to change.
 - ``bench``, ``coverage``, ``mutants`` and ``gatesim``: the ``resets`` run
   ends a frame without ``ldpc_last`` or ``ldpc_abort``, on the RTL as well as
   on both netlists.
