@@ -26,7 +26,7 @@ export TMPDIR = /tmp
 
 include tools/tools.mk
 
-.PHONY: all stack synth floorplan scan pdn place netlist cts route gds clean ci bench early check-floorplan check-floorplan-fault check-gds check-gds-fault picture FORCE
+.PHONY: all stack synth floorplan scan pdn place netlist cts route gds clean ci bench early check-floorplan check-floorplan-fault check-gds check-gds-fault picture signoff FORCE
 all: place
 
 stack: $(PLATFORM_DIR)/platform.tcl
@@ -171,6 +171,19 @@ picture: $(PNR_DIR)/3_place.odb $(PNR_DIR)/6_final.odb
 	cp $(PNR_DIR)/6_final.png doc/images/layout_routed.png
 
 ci: bench place netlist eqcheck early check-floorplan check-floorplan-fault
+
+# SIGN-OFF
+# Every result from the RTL to the GDS, then the whole sign-off run and the
+# project's own checks with their bad-input runs. Each part runs even when an
+# earlier one fails, and the target fails if any did. SIGNOFF_FLAGS takes
+# --record when the figures are to be renewed in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: gds
+	@mkdir -p $(LOG_DIR)
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full $(SIGNOFF_FLAGS) 2>&1 | tee $(LOG_DIR)/signoff.log || failed="$$failed signoff"; \
+	$(MAKE) -k own-checks own-faults check-gds check-gds-fault 2>&1 | tee $(LOG_DIR)/own_checks.log || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(PNR_DIR) $(LOG_DIR) $(STAMP_DIR)
