@@ -325,3 +325,57 @@ scan-shift-fault:
 	@diff $(SCAN_NETLIST) $(SCAN_FAULT_DIR)/cut_si.v || true
 	python3 scripts/scan_chains.py $(SCAN_FAULT_DIR)/cut_si.v --expect-from $(SCAN_NETLIST) --out $(SCAN_FAULT_DIR)
 	$(call expect_failure,$(call simulate_netlist,$(SCAN_FAULT_DIR)/netlist.v $(SRAM_MODEL) tb/scan_shift_tb.sv,$(CELL_MODELS),scan_shift_tb,$(SCAN_FAULT_DIR)),$(FAULT_DIR)/scan_shift.log,SCAN SHIFT FAIL)
+
+# HAND-OFF VIEWS
+# The views that chip integration takes, written from the final layout into
+# $(HANDOFF_DIR). HANDOFF_FROM names another folder holding a copy of
+# 6_final.odb and 6_final.gds.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_FROM ?= $(PNR_DIR)
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_ODB = $(HANDOFF_FROM)/6_final.odb
+HANDOFF_MODEL_SDC ?= $(BUILD)/handoff_model/$(TOP)_func_model.sdc
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _func.sdc _shift.sdc) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+FUNC_SDC = constraints/rdc_func.sdc
+SHIFT_SDC = constraints/rdc_shift.sdc
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@status=0; for view in $^; do \
+	    if [ -s $$view ]; then ls -l $$view; else echo "FAIL: $$view is missing or empty"; status=1; fi; \
+	done; exit $$status
+
+$(HANDOFF_VIEWS) $(HANDOFF_MODEL_SDC): THREADS = 4
+
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_FROM)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(HANDOFF_ODB) flow/handoff_block.tcl
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	HANDOFF_ODB=$< HANDOFF_LEF=$(HANDOFF_DIR)/$(TOP).lef HANDOFF_VERILOG=$(HANDOFF_DIR)/$(TOP).v \
+	    $(pnr_command) flow/handoff_block.tcl 2>&1 | tee $(LOG_DIR)/7_handoff_block.log
+
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_ODB) $(HANDOFF_MODEL_SDC) flow/handoff_timing.tcl flow/checks.tcl
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	HANDOFF_ODB=$< HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_CORNER=$* \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(TOP)_$*.lib \
+	    $(pnr_command) flow/handoff_timing.tcl 2>&1 | tee $(LOG_DIR)/7_handoff_$*.log
+
+# The functional SDC with the flow's SDC written in place of its source
+# line, so that it stands alone.
+inline_flow_sdc = sed -e '\|^source $(SDC)|{r $(SDC)' -e 'd}' $(FUNC_SDC)
+
+$(HANDOFF_DIR)/$(TOP)_func.sdc: $(FUNC_SDC) $(SDC)
+	@mkdir -p $(dir $@)
+	$(inline_flow_sdc) > $@
+
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The timing models are written without driving cells on the inputs.
+$(HANDOFF_MODEL_SDC): $(FUNC_SDC) $(SDC)
+	@mkdir -p $(dir $@)
+	$(inline_flow_sdc) | sed '/^\s*set_driving_cell/d' > $@
