@@ -120,7 +120,7 @@ $(PLACED_NETLIST): $(PNR_DIR)/3_place.odb flow/write_netlist.tcl
 # CHECKS
 SIGNOFF_CONFIG = signoff/rdc.toml
 SIGNOFF_DIR = $(BUILD)/signoff
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 ROUTE_SETTINGS = $(PLATFORM_DIR)/route_layers.tcl
 
 bench:
