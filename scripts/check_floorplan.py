@@ -206,7 +206,6 @@ def check_chains(design, failures, stitched):
         print("scan chains not checked: the stitching stage has not run on this database")
         return
     nets = design["nets"]
-    driver_of_si = {}
     net_of = defaultdict(dict)
     for net, pins in nets.items():
         for inst, pin in pins:
@@ -219,23 +218,26 @@ def check_chains(design, failures, stitched):
         if port_net is None:
             continue
         chains += 1
-        net = port_net
         length = 0
+        hops = scan_hops(port_net, nets, design, net_of)
+        ends = False
         while True:
-            sinks = [inst for inst, pin in nets[net] if pin == "SI" and inst in design["components"]]
-            if not sinks:
+            flops = [hop for hop in hops if hop != "PORT"]
+            ends = "PORT" in hops and not flops
+            if len(flops) != 1:
+                if len(flops) > 1:
+                    failures.add(f"chain {index} forks after {length} flops")
                 break
-            flop = sinks[0]
+            flop = flops[0]
             if flop in seen:
                 failures.add(f"chain {index} loops at {flop}")
                 break
             seen.add(flop)
             length += 1
-            net = net_of[flop].get("QN") or net_of[flop].get("Q")
-            if net is None:
+            output = net_of[flop].get("QN") or net_of[flop].get("Q")
+            if output is None:
                 break
-            net = follow_buffers(net, nets, design, net_of)
-        ends = ("PIN", f"scan_out[{index}]") in nets.get(net, [])
+            hops = scan_hops(output, nets, design, net_of, f"scan_out[{index}]")
         print(f"chain {index}: {length} flops, {'ends' if ends else 'does not end'} at scan_out[{index}]")
         if not ends:
             failures.add(f"chain {index} does not end at scan_out[{index}]")
@@ -246,16 +248,29 @@ def check_chains(design, failures, stitched):
         failures.add(f"{len(unchained)} scan flops on no chain, such as {unchained[0]}")
 
 
-def follow_buffers(net, nets, design, net_of):
-    for _ in range(8):
-        loads = [(inst, pin) for inst, pin in nets.get(net, []) if inst != "PIN" and pin == "A"]
-        others = [(inst, pin) for inst, pin in nets.get(net, []) if pin in ("SI",) or inst == "PIN"]
-        buffers = [inst for inst, _ in loads if design["components"].get(inst, ("",))[0].startswith(("BUF", "HB", "INV"))]
-        if not others and len(buffers) == 1:
-            net = net_of[buffers[0]].get("Y", net)
-        else:
-            break
-    return net
+def scan_hops(net, nets, design, net_of, port=None):
+    """The scan inputs and the scan output port that a net reaches through buffers and inverters."""
+    hops = []
+    pending = [net]
+    visited = set()
+    while pending:
+        current = pending.pop()
+        if current in visited:
+            continue
+        visited.add(current)
+        for inst, pin in nets.get(current, []):
+            if inst == "PIN":
+                if port is not None and pin == port:
+                    hops.append("PORT")
+                continue
+            master = design["components"].get(inst, ("",))[0]
+            if pin == "SI":
+                hops.append(inst)
+            elif pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                output = net_of[inst].get("Y")
+                if output:
+                    pending.append(output)
+    return sorted(set(hops))
 
 
 def check_settings(path, design, failures):
