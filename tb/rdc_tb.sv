@@ -574,6 +574,180 @@ module rdc_tb;
     check(!frame_open && !replay_window, "stream still busy when it should be idle");
   endtask
 
+  // FINAL DETECTOR MODEL
+  // Follows the FIR and the final detector from the pins while a test holds
+  // the taps and the target fixed with LMS off, so that every decision and
+  // reliability on the stream can be compared. It starts at a core clear.
+  // After the clear at edge R the add-compare-select of edges R + 1 and
+  // R + 2 sees the cleared radix-4 sums, and every sample captured up to
+  // edge R counts as zero.
+
+  bit model_tracking = 1'b0;
+  bit model_ready = 1'b0;
+  longint model_clear_edge = 0;
+  logic [5:0] model_x0 [HISTORY];
+  logic [5:0] model_x1 [HISTORY];
+  logic signed [7:0] model_taps [MAX_TAPS];
+  logic [19:0] model_target = TARGET_DEFAULT[19:0];
+  logic [13:0] model_metric [16];
+  logic [1:0] model_winner [16];
+  logic [1:0] model_runner_up [16];
+  logic [3:0] model_margin [16];
+  logic [23:0] model_bits [16];
+  logic [95:0] model_rel [16];
+  logic [9:0] model_pair [HISTORY];
+  int model_compared = 0;
+  int model_wrong = 0;
+
+  function automatic int model_sample(input longint n);
+    longint capture;
+    capture = (n - (n & 1)) / 2;
+    if (capture <= model_clear_edge)
+      return 0;
+    return (n & 1) ? int'($signed(model_x1[slot(capture)])) : int'($signed(model_x0[slot(capture)]));
+  endfunction
+
+  function automatic int model_fir(input longint n);
+    int sum;
+    sum = 0;
+    for (int k = 0; k < fir_taps; k++)
+      sum = sum + int'(model_taps[k]) * model_sample(n - k);
+    sum = (sum + 8) >>> 4;
+    if (sum > 127)
+      return 127;
+    if (sum < -128)
+      return -128;
+    return sum;
+  endfunction
+
+  // pattern bit 4 is the newest decision
+  function automatic int model_ideal(input logic [4:0] pattern);
+    int u;
+    u = 0;
+    for (int i = 0; i < 5; i++)
+      u = u + int'($signed(model_target[4 * i +: 4])) * (pattern[4 - i] ? 1 : -1);
+    return 16 * u;
+  endfunction
+
+  function automatic int model_step_metric(input int y, input int ideal);
+    int e;
+    e = y - ideal;
+    if (e > 63)
+      e = 63;
+    if (e < -63)
+      e = -63;
+    return (e * e) >> 2;
+  endfunction
+
+  function automatic bit model_less(input logic [13:0] p, input logic [13:0] q);
+    logic [13:0] difference;
+    difference = p - q;
+    return difference[13];
+  endfunction
+
+  task automatic model_clear(input longint e);
+    for (int s = 0; s < 16; s++) begin
+      model_metric[s] = '0;
+      model_winner[s] = '0;
+      model_runner_up[s] = '0;
+      model_margin[s] = '0;
+      model_bits[s] = '0;
+      model_rel[s] = '0;
+    end
+    model_clear_edge = e;
+    model_ready = 1'b1;
+  endtask
+
+  task automatic model_edge(input longint e);
+    logic [13:0] metric_next [16];
+    logic [23:0] bits_next [16];
+    logic [95:0] rel_next [16];
+    logic [13:0] candidate [4];
+    logic [3:0] predecessor;
+    logic [3:0] winner_state;
+    logic [3:0] runner_state;
+    logic [3:0] reliability;
+    int y0;
+    int y1;
+    int w;
+    int r;
+    int spread;
+    bit zero_sums;
+
+    // decision register of pipeline edge 20
+    model_pair[slot(e - 19)] = {model_bits[0][22], model_bits[0][23], model_rel[0][91:88], model_rel[0][95:92]};
+
+    // survivor and reliability exchange with the registered winners
+    for (int s = 0; s < 16; s++) begin
+      winner_state = {s[1:0], model_winner[s]};
+      runner_state = {s[1:0], model_runner_up[s]};
+      bits_next[s] = {model_bits[winner_state][21:0], s[2], s[3]};
+      rel_next[s] = {model_rel[winner_state][87:0], 8'hFF};
+      for (int k = 2; k < 24; k++) begin
+        reliability = model_rel[winner_state][4 * (k - 2) +: 4];
+        if (model_bits[winner_state][k - 2] != model_bits[runner_state][k - 2] && model_margin[s] < reliability)
+          reliability = model_margin[s];
+        rel_next[s][4 * k +: 4] = reliability;
+      end
+    end
+
+    // add-compare-select on the pair captured six edges earlier
+    zero_sums = e <= model_clear_edge + 2;
+    y0 = model_fir(2 * (e - 6));
+    y1 = model_fir(2 * (e - 6) + 1);
+    for (int s = 0; s < 16; s++) begin
+      for (int x = 0; x < 4; x++) begin
+        predecessor = {s[1:0], x[1:0]};
+        candidate[x] = model_metric[predecessor];
+        if (!zero_sums)
+          candidate[x] = candidate[x]
+                         + 14'(model_step_metric(y0, model_ideal({s[2], predecessor})))
+                         + 14'(model_step_metric(y1, model_ideal({s[3], s[2], predecessor[3:1]})));
+      end
+      w = 0;
+      for (int x = 1; x < 4; x++)
+        if (model_less(candidate[x], candidate[w]))
+          w = x;
+      r = (w == 0) ? 1 : 0;
+      for (int x = 0; x < 4; x++)
+        if (x != w && model_less(candidate[x], candidate[r]))
+          r = x;
+      spread = int'(14'(candidate[r] - candidate[w])) >> 6;
+      metric_next[s] = candidate[w];
+      model_winner[s] = w[1:0];
+      model_runner_up[s] = r[1:0];
+      model_margin[s] = (spread > 15) ? 4'd15 : 4'(spread);
+    end
+    for (int s = 0; s < 16; s++) begin
+      model_metric[s] = metric_next[s];
+      model_bits[s] = bits_next[s];
+      model_rel[s] = rel_next[s];
+    end
+  endtask
+
+  always @(negedge clk) begin
+    logic [9:0] got;
+    model_x0[slot(core_edge + 1)] = adc_sample0;
+    model_x1[slot(core_edge + 1)] = adc_sample1;
+    if (!model_tracking) begin
+      model_ready = 1'b0;
+    end else if (reset_acts(core_edge)) begin
+      model_clear(core_edge);
+    end else if (model_ready) begin
+      model_edge(core_edge);
+      if (ldpc_valid && core_edge - 20 > model_clear_edge) begin
+        got = {ldpc_decision, ldpc_reliability};
+        model_compared = model_compared + 1;
+        if (got !== model_pair[slot(core_edge - 20)]) begin
+          model_wrong = model_wrong + 1;
+          fail($sformatf("pair captured at edge %0d: decision/reliability %0d/%02h, detector model %0d/%02h",
+                         core_edge - 20, got[9:8], got[7:0], model_pair[slot(core_edge - 20)][9:8],
+                         model_pair[slot(core_edge - 20)][7:0]), "stream differs from the detector model");
+        end
+      end
+    end
+  end
+
   // STARTUP
 
   task automatic power_up();
@@ -1467,6 +1641,145 @@ module rdc_tb;
       check(16'(high[15:0] - low[15:0]) == 16'hF000,
             $sformatf("taps beside the main tap 0x%04h and 0x%04h lost their programmed difference", low[15:0], high[15:0]));
     end
+
+  endtask
+
+  // DETECTOR AGAINST THE MODEL
+  // Each sector starts from a core reset with the settings held, so the model
+  // starts with the core. The samples are either the EPR4 source with noise
+  // or uniform within an amplitude, which gives close and tied metrics.
+
+  logic [31:0] random_state = 32'h0000_0003;
+
+  // uniform in -amplitude .. amplitude, or over the whole ADC range from 32
+  function automatic logic [5:0] random_sample(input int amplitude);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    if (amplitude >= 32)
+      return random_state[5:0];
+    return 6'(int'(random_state[15:0] % (2 * amplitude + 1)) - amplitude);
+  endfunction
+
+  task automatic random_pairs(input int len, input int amplitude);
+    for (int i = 0; i < len; i++) begin
+      @(posedge drive_clk);
+      adc_sample0 = random_sample(amplitude);
+      adc_sample1 = random_sample(amplitude);
+      adc_read_gate = 1'b1;
+    end
+    @(posedge drive_clk);
+    adc_read_gate = 1'b0;
+    adc_sample0 = '0;
+    adc_sample1 = '0;
+  endtask
+
+  task automatic model_settings(input logic [31:0] target, input int taps [MAX_TAPS]);
+    axi_write(ADDR_TARGET, target);
+    for (int k = 0; k < fir_taps; k++)
+      axi_write(ADDR_TAP0 + 12'(4 * k), {16'h0, 8'(taps[k]), 8'h00});
+    model_target = target[19:0];
+    for (int k = 0; k < fir_taps; k++)
+      model_taps[k] = 8'(taps[k]);
+    cycles(4);
+    core_reset(2);
+    cycles(8);
+  endtask
+
+  task automatic test_detector_model();
+    int taps [MAX_TAPS];
+    int compared_before;
+    int aborts_before;
+    axi_write(ADDR_CONTROL, 32'h0);
+    model_tracking = 1'b1;
+
+    // EPR4 target and main tap only, noisy EPR4 samples
+    foreach (taps[k])
+      taps[k] = (k == main_tap) ? 64 : 0;
+    model_settings(TARGET_DEFAULT, taps);
+    source_noise = 3;
+    source_reset(41);
+    sector(600);
+    wait_frames_done(100);
+
+    // target 1 2 -2 -1 0 with its fitted taps, samples within +-16, and a
+    // core reset in the middle of the gate. Many candidates then lie within a
+    // few units of each other.
+    taps = '{1, -11, -33, 127, -33, -11, 2, -2, 0, 0, 0, 0, 0, 0, 0, 0};
+    if (fir_taps != 8)
+      foreach (taps[k])
+        taps[k] = (k == main_tap) ? 127 : ((k == main_tap + 1) ? -33 : 0);
+    model_settings(32'h0000_FE21, taps);
+    aborts_before = abort_count;
+    fork
+      random_pairs(3000, 16);
+      begin
+        cycles(1500);
+        core_reset(1);
+      end
+    join
+    wait_frames_done(100);
+    check(abort_count == aborts_before + 1, "core reset in a uniform-sample gate did not abort its frame");
+
+    // large taps that drive the FIR into saturation at both ends
+    foreach (taps[k])
+      taps[k] = 0;
+    taps[main_tap] = 127;
+    taps[main_tap - 1] = -128;
+    taps[main_tap + 1] = 100;
+    model_settings(32'h0000_FF11, taps);
+    random_pairs(800, 32);
+    wait_frames_done(100);
+
+    model_tracking = 1'b0;
+    $display("%0d pairs compared with the detector model", model_compared);
+    check(model_compared >= 4000, $sformatf("only %0d pairs compared with the detector model", model_compared));
+    foreach (taps[k])
+      taps[k] = (k == main_tap) ? 64 : 0;
+    model_settings(TARGET_DEFAULT, taps);
+    source_noise = 1;
+  endtask
+
+  // LMS AFTER A SHORT CORE RESET
+  // rst_n clears the input signs that LMS keeps, so a pair that adapts right
+  // after a one-cycle reset sees zero for the samples captured before it. The
+  // gate's own samples are zero, so no tap may move. The target 1 0 0 0 0 has
+  // no zero level, so the error is never zero and each update has a sign.
+
+  task automatic test_lms_after_reset();
+    logic [31:0] taps_before [MAX_TAPS];
+    logic [31:0] data;
+    axi_write(ADDR_TARGET, 32'h0000_0001);
+    axi_write(ADDR_LOOP_TIME, 32'h0);
+    axi_write(ADDR_LMS, 32'h0000_0004);
+    axi_write(ADDR_CONTROL, CONTROL_LMS);
+    for (int k = 0; k < fir_taps; k++)
+      axi_read(ADDR_TAP0 + 12'(4 * k), taps_before[k]);
+    @(posedge drive_clk);
+    adc_sample0 = 6'd21;
+    adc_sample1 = 6'd13;
+    cycles(10);
+    // rst_n sampled low at edge k clears the core at edge k + 3; the samples
+    // of edges k + 1 and k + 2 are the last ones before the clear
+    rst_n = 1'b0;
+    @(posedge drive_clk);
+    rst_n = 1'b1;
+    cycles(2);
+    adc_sample0 = '0;
+    adc_sample1 = '0;
+    @(posedge drive_clk);
+    adc_read_gate = 1'b1;
+    cycles(40);
+    adc_read_gate = 1'b0;
+    wait_frames_done(100);
+    cycles(8);
+    for (int k = 0; k < fir_taps; k++) begin
+      axi_read(ADDR_TAP0 + 12'(4 * k), data);
+      check_value($sformatf("TAP%0d after zero samples that follow a one-cycle rst_n", k), data, taps_before[k]);
+    end
+    axi_write(ADDR_CONTROL, 32'h0);
+    axi_write(ADDR_LMS, 32'h0);
+    axi_write(ADDR_TARGET, TARGET_DEFAULT);
   endtask
 
   // TEST: RESETS
@@ -1661,6 +1974,9 @@ module rdc_tb;
     reg_wait();
     expect_register(ADDR_LOOP_TIME, 32'h0000_3333, "write accepted after the reset pulse");
     expect_register(ADDR_TARGET, TARGET_DEFAULT, "TARGET after the reset pulse");
+
+    test_detector_model();
+    test_lms_after_reset();
   endtask
 
   // MAIN
