@@ -779,6 +779,7 @@ module rdc_tb;
   logic [14:0] prbs = 15'h1;
   logic [16:0] noise_prbs = 17'h1;
   int source_noise = 1;
+  int source_scale = 4;
   bit [3:0] past_bits = '0;
   int sector_u [2 * 512];
   longint sector_first_edge = 0;
@@ -800,7 +801,7 @@ module rdc_tb;
     prbs = {prbs[13:0], b};
     u = (b ? 1 : -1) + (past_bits[0] ? 1 : -1) - (past_bits[1] ? 1 : -1) - (past_bits[2] ? 1 : -1);
     past_bits = {past_bits[2:0], b};
-    sample = 6'(4 * u + noise);
+    sample = 6'(source_scale * u + noise);
   endtask
 
   // one gate of len pairs; sample 2*inject_at gets inject_delta added
@@ -1642,6 +1643,125 @@ module rdc_tb;
             $sformatf("taps beside the main tap 0x%04h and 0x%04h lost their programmed difference", low[15:0], high[15:0]));
     end
 
+    lms_saturation();
+    gain_clamp();
+  endtask
+
+  // LMS SATURATION
+  // Full-scale samples of alternating sign, x[n] = 31 (-1)**n, and taps whose
+  // alternating sum is far below zero drive the FIR output to its limits with
+  // the sign of -(-1)**n. Every error then has that sign, so v[k] is
+  // -2 (-1)**k on every pair: even taps rise and odd taps fall by 2**(mu+1).
+  // Tap 0 starts one step below the top and the last tap one step above the
+  // bottom, so both must stop at the limits.
+
+  task automatic lms_saturation();
+    logic [15:0] preset [MAX_TAPS];
+    int expected [MAX_TAPS];
+    int step;
+    int last_tap;
+    int gate_pairs;
+    logic [31:0] data;
+    last_tap = fir_taps - 1;
+    gate_pairs = 8;
+    for (int k = 0; k < fir_taps; k++) begin
+      if (k == main_tap)
+        preset[k] = 16'h4000;
+      else if (k == 0)
+        preset[k] = 16'h7F01;
+      else if (k == last_tap)
+        preset[k] = 16'h80FF;
+      else if (k % 2 == 1)
+        preset[k] = 16'h7F00;
+      else
+        preset[k] = 16'h8000;
+    end
+    axi_write(ADDR_CONTROL, 32'h0);
+    axi_write(ADDR_TARGET, TARGET_DEFAULT);
+    axi_write(ADDR_LOOP_TIME, 32'h0);
+    axi_write(ADDR_LMS, 32'h0000_0007);
+    for (int k = 0; k < fir_taps; k++)
+      axi_write(ADDR_TAP0 + 12'(4 * k), {16'h0, preset[k]});
+    axi_write(ADDR_CONTROL, CONTROL_LMS);
+
+    // expected accumulators, saturated after every pair
+    for (int k = 0; k < fir_taps; k++)
+      expected[k] = int'($signed(preset[k]));
+    for (int pair = 0; pair < gate_pairs; pair++) begin
+      for (int k = 0; k < fir_taps; k++) begin
+        if (k == main_tap)
+          continue;
+        if (k == main_tap - 1 || k == main_tap + 1)
+          step = -2 * ((main_tap - 1) % 2 == 0 ? 1 : -1) - 2 * ((main_tap + 1) % 2 == 0 ? 1 : -1);
+        else
+          step = -2 * (k % 2 == 0 ? 1 : -1);
+        expected[k] = expected[k] - step * 128;
+        if (expected[k] > 32767)
+          expected[k] = 32767;
+        if (expected[k] < -32768)
+          expected[k] = -32768;
+      end
+    end
+
+    @(posedge drive_clk);
+    adc_sample0 = 6'd31;
+    adc_sample1 = 6'h21;
+    cycles(24);
+    adc_read_gate = 1'b1;
+    cycles(gate_pairs);
+    adc_read_gate = 1'b0;
+    cycles(4);
+    adc_sample0 = '0;
+    adc_sample1 = '0;
+    wait_frames_done(100);
+    cycles(8);
+    for (int k = 0; k < fir_taps; k++) begin
+      axi_read(ADDR_TAP0 + 12'(4 * k), data);
+      check_value($sformatf("TAP%0d after %0d pairs that push it one way", k, gate_pairs), data,
+                  {16'h0, 16'(expected[k])});
+    end
+    axi_write(ADDR_CONTROL, 32'h0);
+    axi_write(ADDR_LMS, 32'h0);
+    for (int k = 0; k < fir_taps; k++)
+      axi_write(ADDR_TAP0 + 12'(4 * k), k == main_tap ? MAIN_TAP_DEFAULT : 32'h0);
+  endtask
+
+  // GAIN CLAMP
+  // Noise-free samples 1.25 times the size that the target expects give the
+  // gain error 4 |u| on every sample, so with the largest kg the gain
+  // accumulator falls on every pair until it stops at 0.
+
+  task automatic gain_clamp();
+    int previous;
+    bit rose;
+    axi_write(ADDR_LOOP_TIME, 32'h0000_FF00);
+    axi_write(ADDR_LOOP_ACQ, 32'h000F_0000);
+    core_reset(2);
+    cycles(8);
+    check(phy_gain == 6'd32, $sformatf("phy_gain %0d after rst_n, expected 32", phy_gain));
+    source_noise = 0;
+    source_scale = 5;
+    source_reset(31);
+    rose = 1'b0;
+    fork
+      sector(160);
+      begin
+        previous = phy_gain;
+        repeat (200) begin
+          @(posedge drive_clk);
+          if (phy_gain > previous)
+            rose = 1'b1;
+          previous = phy_gain;
+        end
+      end
+    join
+    check(!rose, "phy_gain rose while every gain error was positive");
+    check(phy_gain == 6'd0, $sformatf("phy_gain %0d after a long gate of oversized samples, expected 0", phy_gain));
+    wait_frames_done(100);
+    source_noise = 1;
+    source_scale = 4;
+    axi_write(ADDR_LOOP_ACQ, LOOP_ACQ_DEFAULT);
+    axi_write(ADDR_LOOP_TIME, LOOP_TIME_DEFAULT);
   endtask
 
   // DETECTOR AGAINST THE MODEL
