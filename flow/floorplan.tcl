@@ -11,12 +11,14 @@ read_sdc_checked $::env(SDC)
 check_constraints
 
 # OUTLINE
-# The outline is fixed from the estimate: 5,500 um2 of standard cells and
-# eight SRAMs of 1,404.5 um2 at 53% utilization, in a 2:1 core.
-set cell_area_estimate 5500.0
+# The outline is frozen with the RTL: 7,225.6 um2 of standard cells from the
+# synthesis of the frozen RTL (18,233.2 um2 with the SRAMs' 11,007.5 um2 of
+# Liberty area) and eight SRAMs of 1,404.5 um2 each at 53% utilization, in a
+# 2:1 core.
+set cell_area_synthesized 7225.6
 set macro_area [expr {8 * 16.72 * 84.0}]
 set start_utilization 0.53
-set core_area [expr {($cell_area_estimate + $macro_area) / $start_utilization}]
+set core_area [expr {($cell_area_synthesized + $macro_area) / $start_utilization}]
 
 set block [ord::get_db_block]
 foreach library [[ord::get_db] getLibs] {
