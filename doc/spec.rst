@@ -542,14 +542,55 @@ the shift SDC times the same paths in one 10 ns cycle without the exception.
 The exception only keeps placement from sizing the ``scan_en`` tree for a
 1.111 ns transfer that never takes place.
 
+Size
+----
+
+The architecture's cell plan is corrected here from synthesis. The counts
+come from the synthesis of the whole block with its hierarchy kept, at ten
+taps and before the zero-phase start was added, except the timing loop, which
+was synthesized alone afterwards. The function is as specified throughout.
+
+========================  ========  ===========
+unit                      plan      synthesis
+========================  ========  ===========
+``rdc_final_vd``          20,000    31,175
+``rdc_retry_buffer``      2,500     5,475
+``rdc_tentative_vd``      5,000     4,395
+``rdc_timing_loop``       4,000     4,766
+``rdc_fir`` (10 taps)     7,500     3,353
+``rdc_lms`` (10 taps)     2,500     2,258
+``rdc_regs``              3,500     1,153
+``rdc_sample_in``         300       39
+``rdc_clock_reset``       200       33
+``rdc_ldpc_out``          200       31
+========================  ========  ===========
+
+The final detector is half again its plan: its add-compare-select needs 96
+four-operand comparators and 64 candidate adders, and the soft-output
+survivors about 1,330 flip-flops with their selects. A tap costs about 550
+cells, so ``FIR_TAPS`` is 8, which came nearest 50,000 placed cells. The
+frozen RTL synthesizes to 52,791 cells.
+
 Floorplan
 ---------
 
-The outline comes from the estimate until RTL freeze. The estimate is 5,500
-um2 of standard cells (about 7,000 scan flip-flops at 0.36 um2 and 43,000
-other cells at about 0.07 um2) and 11,236 um2 of SRAM (eight macros of 16.72 x
-84 um). At 53% utilization the core needs 31,600 um2, which as a 2:1
-rectangle is 251 x 126 um.
+The RTL is frozen, and the outline with it. From the freeze on, every RTL
+change needs a reason from a report, a review or a failing test.
+
+The outline first came from the estimate: 5,500 um2 of standard cells and
+11,236 um2 of SRAM (eight macros of 16.72 x 84 um) at 53% utilization gave a
+core of 251 x 126 um. At the freeze it comes from the synthesis of the frozen
+RTL instead, 52,791 cells of which 7,382 are registers, in 7,225.6 um2 of
+standard cells:
+
+- core area at 53%: (7,225.6 + 11,235.8) / 0.53 = 34,833 um2;
+- a 2:1 core, long east to west: 263.94 x 131.97 um, on the site grid
+  263.952 x 132.03 um (4,888 sites of 0.054 um and 489 rows of 0.27 um);
+- the die adds 40 sites and 8 rows on each side, 2.16 um, for 268.272 x
+  136.35 um and a ``die_area_um2`` of 36,579.
+
+Scan flip-flops, taps, the clock tree and repair then add about 9 points of
+utilization in the layout.
 
 - The SRAMs form four facing pairs along the north edge of the east 70% of
   the core, flush with it. The left macro of a pair is rotated by 180 degrees
