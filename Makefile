@@ -14,6 +14,7 @@ PNR_DIR = $(BUILD)/pnr
 LOG_DIR = $(BUILD)/logs
 STAMP_DIR = $(BUILD)/stamps
 SDC = constraints/rdc_flow.sdc
+SDC_FILES = $(SDC) constraints/rdc_timing.sdc
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 PLACED_NETLIST = $(PNR_DIR)/3_place.v
 
@@ -45,13 +46,13 @@ gds: $(PNR_DIR)/6_final.gds
 # when that checksum changes, so a stage reruns on new content, not on new
 # dates.
 STACK_INPUTS = flow/stack.py
-SYNTH_INPUTS = $(SYNTH_SCRIPT) tools/tools.mk $(SDC) $(DESIGN_JSON) $(RTL_FILES) $(PLATFORM_DIR)/lib/SS.list
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/checks.tcl $(SDC) $(SYNTH_NETLIST) $(PLATFORM_DIR)/platform.tcl
+SYNTH_INPUTS = $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FILES) $(DESIGN_JSON) $(RTL_FILES) $(PLATFORM_DIR)/lib/SS.list
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/checks.tcl $(SDC_FILES) $(SYNTH_NETLIST) $(PLATFORM_DIR)/platform.tcl
 SCAN_INPUTS = flow/scan_swap.tcl $(PNR_DIR)/2_floorplan.odb
 PDN_INPUTS = flow/pdn.tcl flow/checks.tcl $(PNR_DIR)/2_scan.odb
-PLACE_INPUTS = flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(SDC) $(PNR_DIR)/3_pdn.odb
-CTS_INPUTS = flow/cts.tcl flow/checks.tcl $(SDC) $(PNR_DIR)/3_place.odb
-ROUTE_INPUTS = flow/route.tcl flow/checks.tcl $(SDC) $(PNR_DIR)/4_cts.odb
+PLACE_INPUTS = flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(SDC_FILES) $(PNR_DIR)/3_pdn.odb
+CTS_INPUTS = flow/cts.tcl flow/checks.tcl $(SDC_FILES) $(PNR_DIR)/3_place.odb
+ROUTE_INPUTS = flow/route.tcl flow/checks.tcl $(SDC_FILES) $(PNR_DIR)/4_cts.odb
 GDS_INPUTS = flow/gds.py $(PNR_DIR)/6_final.def $(PLATFORM_DIR)/asap7.lyt
 
 define content_stamp
@@ -363,11 +364,12 @@ $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_ODB) $(HANDO
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(TOP)_$*.lib \
 	    $(pnr_command) flow/handoff_timing.tcl 2>&1 | tee $(LOG_DIR)/7_handoff_$*.log
 
-# The functional SDC with the flow's SDC written in place of its source
-# line, so that it stands alone.
-inline_flow_sdc = sed -e '\|^source $(SDC)|{r $(SDC)' -e 'd}' $(FUNC_SDC)
+# The functional SDC with the timing constraints written in place of their
+# source line, so that it stands alone.
+TIMING_SDC = constraints/rdc_timing.sdc
+inline_flow_sdc = sed -e '\|^source $(TIMING_SDC)|{r $(TIMING_SDC)' -e 'd}' $(FUNC_SDC)
 
-$(HANDOFF_DIR)/$(TOP)_func.sdc: $(FUNC_SDC) $(SDC)
+$(HANDOFF_DIR)/$(TOP)_func.sdc: $(FUNC_SDC) $(TIMING_SDC)
 	@mkdir -p $(dir $@)
 	$(inline_flow_sdc) > $@
 
@@ -376,6 +378,6 @@ $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(SHIFT_SDC)
 	cp $< $@
 
 # The timing models are written without driving cells on the inputs.
-$(HANDOFF_MODEL_SDC): $(FUNC_SDC) $(SDC)
+$(HANDOFF_MODEL_SDC): $(FUNC_SDC) $(TIMING_SDC)
 	@mkdir -p $(dir $@)
 	$(inline_flow_sdc) | sed '/^\s*set_driving_cell/d' > $@

@@ -1,7 +1,7 @@
 # FUNCTIONAL MODE
 # Clocks, derates and port budgets are the flow's own, so that the flow and
 # sign-off time the same paths.
-source constraints/rdc_flow.sdc
+source constraints/rdc_timing.sdc
 
 # TEST PINS
 # Both test pins are held low in functional operation. The flow's SDC leaves

@@ -529,18 +529,19 @@ The constraints are arranged by mode. ``func`` times ``core_clk`` at 1.111 ns
 and ``reg_clk`` as a clock generated at the divider gate's output, with the
 port budgets counted from the mean clock arrival at the port registers. It
 holds ``test_mode`` and ``scan_en`` low. ``shift`` times ``core_clk`` at 10 ns
-with both test pins high and every port at 3 ns. The flow's own SDC is the
-functional one without the case analysis, so that shift paths through clock
-gates get hold repair.
+with both test pins high and every port at 3 ns. Both functional SDCs, the
+flow's and sign-off's, source one file of clocks, derates and port budgets.
+The flow's leaves the test pins free, so that shift paths through clock gates
+get hold repair.
 
-The block has one timing exception. Paths from ``scan_en`` and ``scan_in``
-into ``core_clk`` registers get a second cycle for setup, and hold keeps its
-first-edge check. The proof is by the modes. In functional use ``scan_en`` is
-0, so no flip-flop selects its scan input and no data travels on these paths,
-and ``scan_en`` itself never changes. In shift, where the data does travel,
-the shift SDC times the same paths in one 10 ns cycle without the exception.
-The exception only keeps placement from sizing the ``scan_en`` tree for a
-1.111 ns transfer that never takes place.
+The sign-off SDCs have no timing exception. The flow's SDC has one: paths
+from ``scan_en`` and ``scan_in`` into ``core_clk`` registers get a second
+cycle for setup, and hold keeps its first-edge check. The proof is by the
+modes. In functional use ``scan_en`` is 0, so no flip-flop selects its scan
+input and no data travels on these paths, and ``scan_en`` itself never
+changes. In shift, where the data does travel, the shift SDC times the same
+paths in one 10 ns cycle. The exception only keeps placement from sizing the
+``scan_en`` tree for a 1.111 ns transfer that never takes place.
 
 Size
 ----
