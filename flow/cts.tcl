@@ -26,6 +26,20 @@ set tech [$db getTech]
 # the pin do not depend on the logic behind it.
 buffer_ports -inputs -outputs
 
+# Timing repair removes buffers that it judges needless, and at one outline it
+# took the buffer of axi_araddr[3], which sign-off then failed. Each port's own
+# buffer is therefore held.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match "BUF*" [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # CLOCK WIRES
 # Clock nets above the last buffer level are routed on M6 and M7, as in the
 # routing stage, and the last level's wires are priced as M5 rather than with
