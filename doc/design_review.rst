@@ -58,7 +58,7 @@ repository, and the status gives the result of its last run.
      - Case analysis of ``scan_en`` and ``test_mode`` in the flow hid every gated register from hold repair in shift mode.
      - Only the sign-off SDCs hold them. The flow's SDC leaves both free.
      - Sign-off hold in ``shift`` at FF; scan shift simulation through every chain.
-     - closed: shift hold at FF is +6.45 ps in sign-off, and the scan shift simulation passes on all eight chains
+     - closed: shift hold at FF is +5.9 ps in sign-off, and the scan shift simulation passes on all eight chains
    * - R8
      - medium
      - ``rst_n`` in mid-sector dropped ``ldpc_valid`` with no ``ldpc_last``, so the decoder merged two sectors.
@@ -70,13 +70,13 @@ repository, and the status gives the result of its last run.
      - At a 30% M7 share a column under an SRAM pair reaches 2.3 to 3.0% of static drop on M7 alone, 3.2 to 3.5% with M5 and vias.
      - Dense M5 straps over the SRAM row tied to M6 and M7 near the north edge. The specification derives the drop per SRAM column.
      - Sign-off ``ir`` on the routed layout; the grid-share script on M6 and M7.
-     - closed: 2.89% on VDD and 2.20% on VSS in sign-off at 83 mW, after the core M5 straps were widened from 0.12 to 0.312 um (3.05% before); M6 13.5% and M7 27.0% of tracks
+     - closed: 2.96% on VDD and 2.28% on VSS in sign-off at 83 mW, after the core M5 straps were widened from 0.12 to 0.312 um (3.05% before); the grid takes 13.8% of M6 and 27.5% of M7 tracks
    * - R10
      - medium
      - Against 50 ps SRAM hold, an early SRAM clock spends 52 to 56 ps of the 80 ps skew limit at SS.
      - SRAM inputs are launched from falling-edge flops in the wrappers, and the SRAM clock pins are balanced with the tree.
      - Sign-off hold at every corner on the SRAM pins; the skew script with SRAM clock pins.
-     - closed: hold passes at every corner, and the skew over registers and SRAM clock pins is 41 ps in sign-off
+     - closed: hold passes at every corner in sign-off, and the skew over registers and SRAM clock pins is 55.0 ps at SS (``make clock-tree``)
    * - R11
      - medium
      - A 0.064 um trunk wire is not a legal width on M6 and M7.
