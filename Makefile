@@ -171,7 +171,7 @@ picture: $(PNR_DIR)/3_place.odb $(PNR_DIR)/6_final.odb
 	    openroad -no_init -no_splash -exit flow/picture.tcl
 	cp $(PNR_DIR)/6_final.png doc/images/layout_routed.png
 
-ci: bench place netlist eqcheck early check-floorplan check-floorplan-fault
+ci: bench place netlist equivalence early check-floorplan check-floorplan-fault
 
 # SIGN-OFF
 # Every result from the RTL to the GDS, then the whole sign-off run and the
