@@ -38,3 +38,15 @@ The drop on VDD is the figure with the least margin. It rose from 2.89% to
 2.96% with the larger core, in the channels between the SRAM pairs, where the
 retry buffer's clock gates and their trees sit. The SRAMs take 52 mW of the
 83 mW.
+
+Against the hand calculation
+----------------------------
+
+The specification's calculation per SRAM column, at the plan's 57 mW, put the
+peak at 1.3% on M7 and the dense M5 over the SRAMs, and about 1.8% with the
+rails and vias. Sign-off's 2.96% comes at 83 mW, with each SRAM at its
+Liberty's own power plus 4 mW, and it peaks in the channels between the pairs
+rather than over the macros, where the calculation assumed no logic. Scaled
+to 57 mW, the measured peak would be about 2.0%, near the calculation. The
+calculation did not foresee the channel's clock load, which the wider M5
+straps now carry.

@@ -42,7 +42,9 @@ Open and left alone:
 ## Targets and results
 
 Figures are from the whole sign-off run of commit f436efa unless the
-source column says otherwise. SS is 0.63 V and 100 C.
+source column says otherwise. SS is 0.63 V and 100 C. The block is one flat
+level, so there is no flat-timing script across a hierarchy: sign-off's own
+timing is flat.
 
 | target | limit | measured | source |
 |---|---|---|---|
