@@ -183,12 +183,14 @@ def min_index(values):
 class Record:
     """A pair as it moves from the FIR input down the pipeline."""
 
-    __slots__ = ("cycle", "live", "replay", "window", "y0", "y1", "t0", "t1", "adapt", "f0", "f1", "r0", "r1")
+    __slots__ = ("cycle", "live", "replay", "replay_adapt", "window", "y0", "y1", "t0", "t1", "adapt", "f0", "f1",
+                 "r0", "r1")
 
     def __init__(self, cycle=-1):
         self.cycle = cycle
         self.live = 0
         self.replay = 0
+        self.replay_adapt = 0
         self.window = (0,) * (FIR_TAPS + 1)
         self.y0 = 0
         self.y1 = 0
@@ -202,6 +204,7 @@ class Record:
 
 
 PIPE = 19  # FIR input (edge 2) to final decision (edge 20)
+TRACK_DELAY = 10  # recorded pairs between a pair and its loop decision
 
 
 class Block:
@@ -212,6 +215,7 @@ class Block:
         self.acc = [signed(t, 16) for t in registers.taps]
         self.reset_pipe = [0, 0, 0]
         self.memory = []
+        self.s_pin = 0
         self._tables()
         self.clear()
         self.lms_updates = 0
@@ -279,6 +283,9 @@ class Block:
         self.replaying = 0
         self.replay_index = 0
         self.replay_pending = 0
+        self.tracked = 0
+        self.track = 0
+        self.l_adapt_live = 0
 
     # OUTPUTS
 
@@ -349,7 +356,7 @@ class Block:
 
     def request_replay(self):
         """CONTROL.REPLAY as the core domain sees it."""
-        if self.s_gate or self.pipe[0].live or self.recording or self.replaying or self.length == 0:
+        if self.s_pin or self.recording or self.replaying or self.length == 0:
             self.refused = 1
         else:
             self.replaying = 1
@@ -366,8 +373,16 @@ class Block:
         if in_reset:
             self.clear()
             self.o_abort = int(bool(frame_open))
+            self.s_pin = gate
             return
         regs = self.regs
+        replaying_before = self.replaying
+
+        # tracking point of the recording, from the loop decision of the last
+        # edge, which is ten pairs behind the recorded length
+        if self.recording and self.l_adapt_live and not self.tracked and self.length >= TRACK_DELAY:
+            self.tracked = 1
+            self.track = self.length - TRACK_DELAY
         pipe = self.pipe
         c = [a >> 8 for a in self.acc]
 
@@ -495,7 +510,8 @@ class Block:
         self.l_mode = mode
         self.l_pe = pe
         self.l_ge = ge
-        loop_pair.adapt = int((self.l_live and mode == TRACK) or loop_pair.replay)
+        self.l_adapt_live = int(self.l_live and mode == TRACK)
+        loop_pair.adapt = int(self.l_adapt_live or loop_pair.replay_adapt)
 
         # timing loop error terms, edge 10
         rec = pipe[7]
@@ -549,6 +565,7 @@ class Block:
                     self.full = 1
         elif live and not self.gate_seen and regs.record and not self.replaying:
             self.recording = 1
+            self.tracked = 0
             self.memory = [self.s_pair]
             self.length = 1
         self.gate_seen = live
@@ -558,6 +575,7 @@ class Block:
         if self.replaying:
             x0, x1 = self.memory[self.replay_index]
             new.replay = 1
+            new.replay_adapt = int(self.tracked and self.replay_index >= self.track)
             self.replay_index += 1
             if self.replay_index == self.length:
                 self.replaying = 0
@@ -580,7 +598,8 @@ class Block:
 
         # sample input, edge 1
         self.s_pair = (signed(sample0, 6), signed(sample1, 6))
-        self.s_gate = gate
+        self.s_gate = int(gate and (self.s_gate or (not self.s_pin and not replaying_before)))
+        self.s_pin = gate
 
     def snapshot(self):
         return copy.deepcopy(self)

@@ -50,6 +50,7 @@ module rdc #(
     logic       stream_rst_n;
     logic       reg_rst_n;
     logic       reg_rst_hold;
+    logic       core_rst_hold;
 
     rdc_clock_reset u_clock_reset (
         .clk           (clk),
@@ -61,13 +62,17 @@ module rdc #(
         .core_rst_n    (core_rst_n),
         .stream_rst_n  (stream_rst_n),
         .reg_rst_n     (reg_rst_n),
-        .reg_rst_hold  (reg_rst_hold)
+        .reg_rst_hold  (reg_rst_hold),
+        .core_rst_hold (core_rst_hold)
     );
 
     // SAMPLE INPUT
     logic [5:0] live_sample0;
     logic [5:0] live_sample1;
     logic       live_gate;
+    logic       gate_pin;
+    logic       replaying;
+    logic       replay_start;
 
     rdc_sample_in u_sample_in (
         .clk           (clk),
@@ -75,9 +80,12 @@ module rdc #(
         .adc_sample0   (adc_sample0),
         .adc_sample1   (adc_sample1),
         .adc_read_gate (adc_read_gate),
+        .replaying     (replaying),
+        .replay_start  (replay_start),
         .live_sample0  (live_sample0),
         .live_sample1  (live_sample1),
-        .live_gate     (live_gate)
+        .live_gate     (live_gate),
+        .gate_pin      (gate_pin)
     );
 
     // RETRY BUFFER
@@ -88,8 +96,9 @@ module rdc #(
     logic [5:0]  replay_sample0;
     logic [5:0]  replay_sample1;
     logic        replay_valid;
+    logic        replay_adapt;
+    logic        adapt_live;
     logic        recording;
-    logic        replaying;
     logic        buffer_full;
     logic        replay_refused;
     logic [11:0] buffer_words;
@@ -102,6 +111,8 @@ module rdc #(
         .live_sample0        (live_sample0),
         .live_sample1        (live_sample1),
         .live_gate           (live_gate),
+        .gate_pin            (gate_pin),
+        .adapt_live          (adapt_live),
         .record_enable       (record_enable),
         .replay_toggle       (replay_toggle),
         .status_clear_toggle (status_clear_toggle),
@@ -109,6 +120,8 @@ module rdc #(
         .replay_sample0      (replay_sample0),
         .replay_sample1      (replay_sample1),
         .replay_valid        (replay_valid),
+        .replay_adapt        (replay_adapt),
+        .replay_start        (replay_start),
         .recording           (recording),
         .replaying           (replaying),
         .full                (buffer_full),
@@ -127,6 +140,7 @@ module rdc #(
     logic [5:0]            x1;
     logic                  x_live;
     logic                  x_replay;
+    logic                  x_replay_adapt;
 
     rdc_fir #(
         .FIR_TAPS (FIR_TAPS)
@@ -139,6 +153,7 @@ module rdc #(
         .replay_sample0 (replay_sample0),
         .replay_sample1 (replay_sample1),
         .replay_valid   (replay_valid),
+        .replay_adapt   (replay_adapt),
         .replay_active  (replaying),
         .taps           (taps),
         .y0             (y0),
@@ -148,7 +163,8 @@ module rdc #(
         .x0             (x0),
         .x1             (x1),
         .x_live         (x_live),
-        .x_replay       (x_replay)
+        .x_replay       (x_replay),
+        .x_replay_adapt (x_replay_adapt)
     );
 
     // TENTATIVE DETECTOR
@@ -170,7 +186,6 @@ module rdc #(
     logic [31:0] loop_track;
     logic [31:0] loop_time;
     logic [1:0]  loop_state;
-    logic        adapt_live;
 
     rdc_timing_loop u_timing_loop (
         .clk        (clk),
@@ -250,7 +265,7 @@ module rdc #(
         .x0               (x0),
         .x1               (x1),
         .x_live           (x_live),
-        .x_replay         (x_replay),
+        .x_replay_adapt   (x_replay_adapt),
         .y0               (y0),
         .y1               (y1),
         .fd0              (fd0),
@@ -273,6 +288,7 @@ module rdc #(
         .reg_clk             (reg_clk),
         .reg_rst_n           (reg_rst_n),
         .reg_rst_hold        (reg_rst_hold),
+        .core_rst_hold       (core_rst_hold),
         .axi_awvalid         (axi_awvalid),
         .axi_awready         (axi_awready),
         .axi_awaddr          (axi_awaddr),

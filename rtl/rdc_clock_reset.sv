@@ -9,7 +9,8 @@ module rdc_clock_reset (
     output logic [6:0] core_rst_n,
     output logic       stream_rst_n,
     output logic       reg_rst_n,
-    output logic       reg_rst_hold
+    output logic       reg_rst_hold,
+    output logic       core_rst_hold
 );
 
     // REGISTER CLOCK
@@ -57,6 +58,15 @@ module rdc_clock_reset (
     // exactly while any stage is low.
     always_ff @(posedge reg_clk) begin
         reg_rst_hold <= ~(axi_aresetn & axi_port_q & axi_stage2_q);
+    end
+
+    // CORE RESET SEEN BY THE REGISTERS
+    // The AXI readies are held while the core is in reset. The hold flop runs
+    // on the register clock and takes the pin and the next values of the core
+    // stages, so a request accepted at a register edge always reaches a core
+    // that is out of reset at the next core edge.
+    always_ff @(posedge reg_clk) begin
+        core_rst_hold <= ~(rst_n & core_port_q & core_stage2_q);
     end
 
 endmodule

@@ -10,6 +10,7 @@ module rdc_fir #(
     input  logic [5:0]            replay_sample0,
     input  logic [5:0]            replay_sample1,
     input  logic                  replay_valid,
+    input  logic                  replay_adapt,
     input  logic                  replay_active,
     input  logic [FIR_TAPS*8-1:0] taps,
     output logic [7:0]            y0,
@@ -19,7 +20,8 @@ module rdc_fir #(
     output logic [5:0]            x0,
     output logic [5:0]            x1,
     output logic                  x_live,
-    output logic                  x_replay
+    output logic                  x_replay,
+    output logic                  x_replay_adapt
 );
 
     // Products are below 2**12 in magnitude, so a sum of n of them fits in
@@ -68,6 +70,7 @@ module rdc_fir #(
             x1 <= '0;
             x_live <= 1'b0;
             x_replay <= 1'b0;
+            x_replay_adapt <= 1'b0;
             for (int j = 0; j < OLDER; j++) begin
                 older_q[j] <= '0;
             end
@@ -80,6 +83,7 @@ module rdc_fir #(
             x1 <= select_sample1;
             x_live <= select_live;
             x_replay <= select_replay;
+            x_replay_adapt <= select_replay & replay_adapt;
             older_q[0] <= x1;
             older_q[1] <= x0;
             for (int j = 2; j < OLDER; j++) begin

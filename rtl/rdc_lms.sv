@@ -8,7 +8,7 @@ module rdc_lms #(
     input  logic [5:0]             x0,
     input  logic [5:0]             x1,
     input  logic                   x_live,
-    input  logic                   x_replay,
+    input  logic                   x_replay_adapt,
     input  logic [7:0]             y0,
     input  logic [7:0]             y1,
     input  logic                   fd0,
@@ -64,7 +64,7 @@ module rdc_lms #(
             for (int i = 2; i < SIGN_LINE; i++) begin
                 sign_line[i] <= sign_line[i-2];
             end
-            replay_delay[0] <= x_replay;
+            replay_delay[0] <= x_replay_adapt;
             for (int i = 1; i < SIGN_DELAY; i++) begin
                 replay_delay[i] <= replay_delay[i-1];
             end

@@ -5,6 +5,7 @@ module rdc_regs #(
     input  logic                   reg_clk,
     input  logic                   reg_rst_n,
     input  logic                   reg_rst_hold,
+    input  logic                   core_rst_hold,
     input  logic                   axi_awvalid,
     output logic                   axi_awready,
     input  logic [11:0]            axi_awaddr,
@@ -64,8 +65,11 @@ module rdc_regs #(
 
     // HANDSHAKES
     // Ready rises in the cycle after the request is seen, so that every AXI
-    // output leaves a flop. The hold input keeps every ready and valid output
-    // low, and every handshake off, while any reset stage is asserted.
+    // output leaves a flop. The register reset hold keeps every ready and
+    // valid output low, and every handshake off, while any of its stages is
+    // asserted. The core reset hold keeps only the readies low, so responses
+    // already owed still complete, and a request waiting through it is
+    // accepted as soon as it ends.
     logic awready_q;
     logic arready_q;
     logic bvalid_q;
@@ -73,9 +77,9 @@ module rdc_regs #(
     logic write_fire;
     logic read_fire;
 
-    assign axi_awready = awready_q & ~reg_rst_hold;
-    assign axi_wready = awready_q & ~reg_rst_hold;
-    assign axi_arready = arready_q & ~reg_rst_hold;
+    assign axi_awready = awready_q & ~reg_rst_hold & ~core_rst_hold;
+    assign axi_wready = awready_q & ~reg_rst_hold & ~core_rst_hold;
+    assign axi_arready = arready_q & ~reg_rst_hold & ~core_rst_hold;
     assign axi_bvalid = bvalid_q & ~reg_rst_hold;
     assign axi_rvalid = rvalid_q & ~reg_rst_hold;
     assign axi_bresp = 2'b00;
@@ -89,7 +93,7 @@ module rdc_regs #(
             awready_q <= 1'b0;
             bvalid_q <= 1'b0;
         end else begin
-            awready_q <= ~awready_q & axi_awvalid & axi_wvalid & (~bvalid_q | axi_bready);
+            awready_q <= ~(awready_q & ~core_rst_hold) & axi_awvalid & axi_wvalid & (~bvalid_q | axi_bready);
             if (write_fire) begin
                 bvalid_q <= 1'b1;
             end else if (axi_bvalid & axi_bready) begin
@@ -103,7 +107,7 @@ module rdc_regs #(
             arready_q <= 1'b0;
             rvalid_q <= 1'b0;
         end else begin
-            arready_q <= ~arready_q & axi_arvalid & (~rvalid_q | axi_rready);
+            arready_q <= ~(arready_q & ~core_rst_hold) & axi_arvalid & (~rvalid_q | axi_rready);
             if (read_fire) begin
                 rvalid_q <= 1'b1;
             end else if (axi_rvalid & axi_rready) begin

@@ -6,6 +6,8 @@ module rdc_retry_buffer (
     input  logic [5:0]  live_sample0,
     input  logic [5:0]  live_sample1,
     input  logic        live_gate,
+    input  logic        gate_pin,             // read gate pin as sampled, whether the gate counts or not
+    input  logic        adapt_live,           // loop tracking decision of the pair at edge 11
     input  logic        record_enable,
     input  logic        replay_toggle,
     input  logic        status_clear_toggle,
@@ -13,6 +15,8 @@ module rdc_retry_buffer (
     output logic [5:0]  replay_sample0,
     output logic [5:0]  replay_sample1,
     output logic        replay_valid,
+    output logic        replay_adapt,
+    output logic        replay_start,
     output logic        recording,
     output logic        replaying,
     output logic        full,
@@ -142,7 +146,8 @@ module rdc_retry_buffer (
     logic        unpack_wrap;
     logic        buffer_shift;
 
-    assign replay_accept = replay_request & ~live_gate & ~recording & ~replaying & (length != 15'd0);
+    assign replay_accept = replay_request & ~gate_pin & ~recording & ~replaying & (length != 15'd0);
+    assign replay_start = replay_accept;
     assign starting = replaying & ~running_q & ~replay_valid;
     assign read_more = read_word_q < words;
     assign unpack_wrap = running_q & (unpack_slot_q >= 5'd19);
@@ -194,6 +199,38 @@ module rdc_retry_buffer (
             if (read_issue) begin
                 read_word_q <= read_word_q + 12'd1;
             end
+        end
+    end
+
+    // TRACKING POINT
+    // The loop decides tracking for a pair ten edges after the pair is
+    // recorded, so that pair's index is the length less ten. Tail pairs of an
+    // earlier gate reach the loop while the length is still below ten.
+    localparam int TRACK_DELAY = 10;
+
+    logic        tracked_q;
+    logic [14:0] track_q;
+    logic [14:0] adapt_wait_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            tracked_q <= 1'b0;
+            track_q <= 15'd0;
+        end else if (record_start) begin
+            tracked_q <= 1'b0;
+        end else if (recording & adapt_live & ~tracked_q & (length >= 15'(TRACK_DELAY))) begin
+            tracked_q <= 1'b1;
+            track_q <= length - 15'(TRACK_DELAY);
+        end
+    end
+
+    // The replay adapts from the pair at the tracking point on, and not at
+    // all when the live gate never reached tracking.
+    always_ff @(posedge clk) begin
+        if (replay_accept) begin
+            adapt_wait_q <= track_q;
+        end else if (running_q && adapt_wait_q != 15'd0) begin
+            adapt_wait_q <= adapt_wait_q - 15'd1;
         end
     end
 
@@ -393,8 +430,10 @@ module rdc_retry_buffer (
             replay_sample0 <= 6'd0;
             replay_sample1 <= 6'd0;
             replay_valid <= 1'b0;
+            replay_adapt <= 1'b0;
         end else begin
             replay_valid <= running_q;
+            replay_adapt <= running_q & tracked_q & (adapt_wait_q == 15'd0);
             if (running_q) begin
                 replay_sample0 <= unpack_sample0;
                 replay_sample1 <= unpack_sample1;
