@@ -29,7 +29,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=acquire", "+test=partial", "+test=full", "+test=target", "+test=lms", "+test=rstmid", "+test=axi", "+test=resets"]
+    "plusargs": ["+test=workload", "+test=acquire", "+test=partial", "+test=full", "+test=target", "+test=lms", "+test=rstmid", "+test=axi", "+test=resets", "+test=gates", "+test=replay_lms", "+test=core_axi"]
   },
   "spec": "doc/spec.rst",
   "model": "model/rdc_model.py",

@@ -326,6 +326,8 @@ module rdc_tb;
   // AXI RULES
   // Checked once per reg_clk cycle, in the middle of its first core cycle.
   // The reset stages are followed from the pin as the register domain sees it.
+  // rst_n holds the ready outputs until two core edges after its last low
+  // sample, and a request that waits through that hold is due at once.
 
   // ready is registered: it rises in the cycle after the request is seen
   localparam int ACCEPT_LATENCY = 1;
@@ -338,6 +340,8 @@ module rdc_tb;
   bit reset_pin_seen = 1'b0;
   bit [2:0] reset_stage = 3'b000;
   bit reset_hold = 1'b1;
+  bit [2:0] core_reset_samples = 3'b111;  // rst_n low at the last three core edges, newest in bit 0
+  bit core_hold = 1'b1;
   bit last_aw_handshake = 1'b0;
   bit last_write_request = 1'b0;
   bit last_read_request = 1'b0;
@@ -353,10 +357,13 @@ module rdc_tb;
       reset_stage = {reset_stage[1:0], reset_pin_seen};
       reset_pin_seen = axi_aresetn;
       reset_hold = (reset_stage != 3'b111);
+      core_hold = |core_reset_samples;
       if (monitors_on) begin
         if (reset_hold)
           check(!axi_awready && !axi_wready && !axi_arready && !axi_bvalid && !axi_rvalid,
                 "AXI ready or valid output high while a register reset stage holds");
+        if (core_hold && (axi_awready || axi_wready || axi_arready))
+          fail("AXI ready high in a reg_clk cycle that the core reset holds", "ready in core reset hold");
         if (axi_awready != axi_wready)
           fail("axi_awready and axi_wready differ");
         if (axi_awready && !last_write_request)
@@ -368,14 +375,14 @@ module rdc_tb;
         if (axi_arready && axi_rvalid)
           fail("read accepted while its response is pending");
         if (!reset_hold && axi_awvalid && axi_wvalid && !axi_bvalid && !axi_awready) begin
-          if (write_waiting >= ACCEPT_LATENCY)
+          if (write_waiting >= ACCEPT_LATENCY && !core_hold)
             fail("write not accepted in the cycle with both valids high and no response pending");
           write_waiting = write_waiting + 1;
         end else begin
           write_waiting = 0;
         end
         if (!reset_hold && axi_arvalid && !axi_rvalid && !axi_arready) begin
-          if (read_waiting >= ACCEPT_LATENCY)
+          if (read_waiting >= ACCEPT_LATENCY && !core_hold)
             fail("read not accepted in the cycle with axi_arvalid high and no response pending");
           read_waiting = read_waiting + 1;
         end else begin
@@ -412,6 +419,7 @@ module rdc_tb;
       last_rready = axi_rready;
       last_rdata = axi_rdata;
     end
+    core_reset_samples = {core_reset_samples[1:0], !rst_n};
   end
 
   // STREAM RULES
@@ -421,13 +429,21 @@ module rdc_tb;
   // k + 3 and the output stream at edges k + 2 and k + 3, so a longer pulse
   // holds the stream from one edge ahead of the core until the core's last
   // clear. A pair is lost when the core is cleared while it is inside, or the
-  // stream when it arrives.
+  // stream when it arrives. A gate that is high when the core reset ends, or
+  // that rises during a replay, is ignored until the pin falls.
 
   bit gate_at [HISTORY];
+  bit gate_open_at [HISTORY];
   bit reset_at [HISTORY];
+  bit gate_open = 1'b0;
+  bit gate_ignored = 1'b0;
   longint last_reset_edge = 0;
   bit replay_window = 1'b0;
   longint replay_request_edge = -1;
+  longint replay_busy_from = -1;
+  longint replay_busy_to = -1;
+  longint valid_cycles = 0;
+  longint phy_moves = 0;
   logic [7:0] last_phase = '0;
   logic [5:0] last_gain = '0;
   bit last_valid = 1'b0;
@@ -450,6 +466,7 @@ module rdc_tb;
   initial begin
     for (int i = 0; i < HISTORY; i++) begin
       gate_at[i] = 1'b0;
+      gate_open_at[i] = 1'b0;
       reset_at[i] = 1'b1;
     end
   end
@@ -460,6 +477,14 @@ module rdc_tb;
 
   function automatic bit gate_sampled(input longint e);
     return gate_at[slot(e)];
+  endfunction
+
+  function automatic bit gate_live(input longint e);
+    return gate_open_at[slot(e)];
+  endfunction
+
+  function automatic bit replay_busy(input longint e);
+    return e >= replay_busy_from && e <= replay_busy_to;
   endfunction
 
   function automatic bit reset_acts(input longint e);
@@ -480,8 +505,27 @@ module rdc_tb;
     core_resetting = reset_acts(core_edge);
     stream_resetting = stream_reset_acts(core_edge);
     phy = {phy_phase, phy_gain};
+
+    if (core_resetting) begin
+      gate_open = 1'b0;
+      gate_ignored = gate_sampled(core_edge);
+    end else if (!gate_sampled(core_edge)) begin
+      gate_open = 1'b0;
+      gate_ignored = 1'b0;
+    end else if (!gate_open && !gate_ignored) begin
+      if (gate_sampled(core_edge - 1) || replay_busy(core_edge))
+        gate_ignored = 1'b1;
+      else
+        gate_open = 1'b1;
+    end
+    gate_open_at[slot(core_edge)] = gate_open;
+    if (ldpc_valid)
+      valid_cycles = valid_cycles + 1;
+    if (phy != {last_phase, last_gain})
+      phy_moves = phy_moves + 1;
+
     if (monitors_on) begin
-      live = gate_sampled(core_edge - 20) && (last_reset_edge < core_edge - 20) && !stream_resetting;
+      live = gate_live(core_edge - 20) && (last_reset_edge < core_edge - 20) && !stream_resetting;
       if (stream_resetting) begin
         if (ldpc_valid || ldpc_last)
           fail("ldpc_valid or ldpc_last high while the core reset acts on the stream");
@@ -493,11 +537,11 @@ module rdc_tb;
           fail("ldpc_abort high with no core reset");
         if (live && !ldpc_valid)
           fail("live pair missing on the stream (gate sampled 20 edges earlier)");
-        if (ldpc_valid && !live && !(replay_window && !gate_sampled(core_edge - 20)))
+        if (ldpc_valid && !live && !(replay_window && !gate_live(core_edge - 20)))
           fail("ldpc_valid high with no live pair 20 edges earlier and no replay running");
-        if (live && ldpc_last != !gate_sampled(core_edge - 19))
-          fail($sformatf("ldpc_last is %0d on a live pair, the gate fell: %0d", ldpc_last,
-                         !gate_sampled(core_edge - 19)), "last rule");
+        if (live && ldpc_last != !gate_live(core_edge - 19))
+          fail($sformatf("ldpc_last is %0d on a live pair, the gate closed: %0d", ldpc_last,
+                         !gate_live(core_edge - 19)), "last rule");
         if (ldpc_last && !ldpc_valid)
           fail("ldpc_last without ldpc_valid");
       end
@@ -507,7 +551,7 @@ module rdc_tb;
         if (phy_phase != 8'd0 || phy_gain != 6'd32)
           fail($sformatf("PHY codes %0d/%0d while the core reset acts, expected 0/32", phy_phase, phy_gain), "phy in reset");
       end else if (phy != {last_phase, last_gain}
-                   && !(gate_sampled(core_edge - 11) && last_reset_edge < core_edge - 11)) begin
+                   && !(gate_live(core_edge - 11) && last_reset_edge < core_edge - 11)) begin
         fail("PHY code moved with no live pair at pipeline edge 12");
       end
       // frame records
@@ -936,13 +980,18 @@ module rdc_tb;
     return s;
   endfunction
 
-  task automatic replay_request();
+  task automatic start_replay(input logic [31:0] control, input int length);
     longint handshake_edge;
     replay_window = 1'b1;
     replay_request_edge = core_edge;
-    axi_write_strobe(ADDR_CONTROL, (control_programmed & (CONTROL_RECORD | CONTROL_LMS)) | CONTROL_REPLAY,
-                     4'hF, handshake_edge);
+    axi_write_strobe(ADDR_CONTROL, control | CONTROL_REPLAY, 4'hF, handshake_edge);
     replay_handshake_edge = handshake_edge;
+    replay_busy_from = handshake_edge + 1;
+    replay_busy_to = handshake_edge + 5 + length;
+  endtask
+
+  task automatic replay_request();
+    start_replay(control_programmed & (CONTROL_RECORD | CONTROL_LMS), case_replay_pairs);
   endtask
 
   // Stim line k is captured at edge k of the case, and expect line k holds
@@ -1054,11 +1103,21 @@ module rdc_tb;
     check(design_taps == case_taps, $sformatf("the design has %0d taps, the case %0d", design_taps, case_taps));
   endtask
 
+  // The slave takes no request while rst_n is low, so a case is programmed
+  // with the core running and the core is then held in reset until cycle 0.
+  task automatic hold_core_reset();
+    @(posedge drive_clk);
+    rst_n = 1'b0;
+    cycles(8);
+  endtask
+
   task automatic run_case(input string name, output int replay_frame);
     load_case(name);
     power_up();
+    release_core_reset();
     check_case_fits();
     program_case();
+    hold_core_reset();
     play_case();
     check_replay_frame(replay_frame);
     cycles(4);
@@ -1291,8 +1350,10 @@ module rdc_tb;
     load_case("lms");
     check(control_bits_of_case() != 0, "lms case does not enable LMS");
     power_up();
+    release_core_reset();
     check_case_fits();
     program_case();
+    hold_core_reset();
     fork
       play_case();
       lms_tap_reads();
@@ -1819,12 +1880,12 @@ module rdc_tb;
     model_settings(TARGET_DEFAULT, taps);
     source_noise = 3;
     source_reset(41);
-    sector(600);
+    sector(2000);
     wait_frames_done(100);
 
     // target 1 2 -2 -1 0 with its fitted taps, samples within +-16, and a
-    // core reset in the middle of the gate. Many candidates then lie within a
-    // few units of each other.
+    // core reset in the middle of the gate, whose rest is ignored. Many
+    // candidates then lie within a few units of each other.
     taps = '{1, -11, -33, 127, -33, -11, 2, -2, 0, 0, 0, 0, 0, 0, 0, 0};
     if (fir_taps != 8)
       foreach (taps[k])
@@ -1957,8 +2018,11 @@ module rdc_tb;
     join
     wait_frames_done(100);
     check(abort_count == aborts_before + 1, "rst_n in a sector did not abort exactly one frame");
+    check(frame_count == frames_before + 1, "a frame came from the rest of a gate cut by rst_n");
+    sector(80);
+    wait_frames_done(100);
     f = frame_count - 1;
-    check(f > frames_before && !frame_aborted[f] && frame_length[f] > 0, "no clean frame after the core reset");
+    check(f > frames_before && !frame_aborted[f] && frame_length[f] == 80, "no clean frame after the core reset");
     check_settings("after rst_n");
     expect_register(ADDR_CONTROL, 32'h0, "CONTROL after rst_n");
     expect_register(ADDR_LENGTH, 32'h0, "LENGTH after rst_n");
@@ -2099,6 +2163,528 @@ module rdc_tb;
     test_lms_after_reset();
   endtask
 
+  // TEST: GATES
+
+  task automatic read_taps(output logic [31:0] taps [MAX_TAPS]);
+    for (int k = 0; k < fir_taps; k++)
+      axi_read(ADDR_TAP0 + 12'(4 * k), taps[k]);
+  endtask
+
+  task automatic expect_gate_ignored(input string when, input logic [11:0] words, input logic [31:0] length,
+                                     input logic [13:0] codes);
+    logic [31:0] data;
+    axi_read(ADDR_STATUS, data);
+    check(!data[0], $sformatf("STATUS.RECORDING set %s: STATUS 0x%08h", when, data), "ignored gate recorded");
+    check(data[27:16] == words, $sformatf("STATUS.WORDS %0d %s, expected %0d", data[27:16], when, words),
+          "ignored gate recorded");
+    axi_read(ADDR_LENGTH, data);
+    check_value($sformatf("LENGTH %s", when), data, length, "ignored gate recorded");
+    axi_read(ADDR_LOOP_STATE, data);
+    check_value($sformatf("LOOP_STATE %s", when), data, {18'h0, codes}, "loops ran on an ignored gate");
+  endtask
+
+  task automatic gate_across_core_reset();
+    logic [31:0] taps_before [MAX_TAPS];
+    logic [31:0] taps_after [MAX_TAPS];
+    logic [31:0] data;
+    longint valid_before;
+    longint moves_before;
+    int frames_before;
+    int aborts_before;
+    int f;
+    axi_write(ADDR_LMS, 32'h0000_0007);
+    axi_write(ADDR_CONTROL, CONTROL_RECORD | CONTROL_LMS);
+    read_taps(taps_before);
+    frames_before = frame_count;
+    aborts_before = abort_count;
+    source_reset(51);
+    fork
+      sector(700);
+      begin
+        cycles(150);
+        core_reset(2);
+        cycles(4);
+        valid_before = valid_cycles;
+        moves_before = phy_moves;
+        check(phy_phase == 8'd0 && phy_gain == 6'd32,
+              $sformatf("PHY codes %0d/%0d after rst_n in a gate, expected 0/32", phy_phase, phy_gain));
+        repeat (4) begin
+          cycles(80);
+          expect_gate_ignored("in a gate that stayed high through rst_n", 12'h0, 32'h0, 14'h2000);
+        end
+        check(adc_read_gate, "the gate fell before its ignored rest was checked");
+      end
+    join
+    cycles(40);
+    check(valid_cycles == valid_before,
+          $sformatf("%0d ldpc_valid cycles from a gate that stayed high through rst_n", valid_cycles - valid_before),
+          "stream from an ignored gate");
+    check(phy_moves == moves_before && phy_phase == 8'd0 && phy_gain == 6'd32,
+          $sformatf("PHY codes moved %0d times in a gate that stayed high through rst_n, now %0d/%0d",
+                    phy_moves - moves_before, phy_phase, phy_gain), "loops ran on an ignored gate");
+    check(frame_count == frames_before + 1 && abort_count == aborts_before + 1,
+          $sformatf("%0d frames and %0d aborts from a gate cut by rst_n, expected one aborted frame",
+                    frame_count - frames_before, abort_count - aborts_before), "stream from an ignored gate");
+    expect_gate_ignored("after the ignored gate fell", 12'h0, 32'h0, 14'h2000);
+    read_taps(taps_after);
+    for (int k = 0; k < fir_taps; k++)
+      check_value($sformatf("TAP%0d after a gate that stayed high through rst_n, with LMS on", k),
+                  taps_after[k], taps_before[k], "LMS adapted on an ignored gate");
+
+    axi_write(ADDR_CONTROL, CONTROL_RECORD);
+    fork
+      sector(300);
+      begin
+        cycles(120);
+        axi_read(ADDR_STATUS, data);
+        check(data[0], $sformatf("STATUS.RECORDING clear in the gate after an ignored one: 0x%08h", data));
+        axi_read(ADDR_LOOP_STATE, data);
+        check(data[17:16] != 2'd0, "loops idle in the gate after an ignored one");
+      end
+    join
+    wait_frames_done(100);
+    f = frame_count - 1;
+    check(frame_count == frames_before + 2 && !frame_aborted[f] && frame_length[f] == 300
+          && frame_start[f] == sector_first_edge + 20,
+          $sformatf("the gate after an ignored one gave %0d frames, the last of %0d pairs",
+                    frame_count - frames_before - 1, frame_length[f]));
+    check(frame_phy_moved[f], "PHY codes held through the gate after an ignored one");
+    expect_register(ADDR_LENGTH, 32'd300, "LENGTH after the gate that follows an ignored one");
+  endtask
+
+  task automatic gate_during_replay();
+    logic [31:0] data;
+    logic [31:0] status_before;
+    logic [13:0] codes;
+    longint moves_before;
+    int frames_before;
+    int f;
+    int polls;
+    bit replay_ended;
+    axi_write(ADDR_CONTROL, CONTROL_RECORD);
+    source_reset(52);
+    sector(300);
+    wait_frames_done(100);
+    expect_register(ADDR_LENGTH, 32'd300, "LENGTH of the gate to replay");
+    axi_read(ADDR_STATUS, status_before);
+    codes = {phy_gain, phy_phase};
+    moves_before = phy_moves;
+    frames_before = frame_count;
+    start_replay(CONTROL_RECORD, 300);
+    fork
+      begin
+        cycles(60);
+        source_reset(53);
+        sector(900);
+      end
+      begin
+        replay_ended = 1'b0;
+        polls = 0;
+        while (!replay_ended && polls < 40) begin
+          cycles(20);
+          axi_read(ADDR_STATUS, data);
+          replay_ended = !data[1];
+          polls = polls + 1;
+        end
+        check(replay_ended && adc_read_gate, "the replay did not end while the later gate was high");
+        expect_gate_ignored("in a gate that rose during a replay", status_before[27:16], 32'd300, codes);
+        axi_write(ADDR_CONTROL, CONTROL_RECORD | CONTROL_REPLAY);
+        axi_read(ADDR_STATUS, data);
+        check(data[3] && !data[1],
+              $sformatf("replay request while an ignored gate is high not refused, STATUS 0x%08h", data));
+        axi_write(ADDR_STATUS, STATUS_REFUSED);
+        cycles(200);
+        expect_gate_ignored("late in a gate that rose during a replay", status_before[27:16], 32'd300, codes);
+        check(adc_read_gate, "the gate that rose during the replay fell too early");
+      end
+    join
+    cycles(40);
+    f = frames_before;
+    check(frame_count == frames_before + 1,
+          $sformatf("%0d frames from a replay and a gate that rose during it, expected the replay's only",
+                    frame_count - frames_before), "stream from an ignored gate");
+    check(frame_count > f && !frame_aborted[f] && frame_length[f] == 300 && frame_start[f] == replay_handshake_edge + 26,
+          $sformatf("replay frame of %0d pairs from edge %0d, expected 300 from edge %0d", frame_length[f],
+                    frame_start[f], replay_handshake_edge + 26));
+    check(phy_moves == moves_before && {phy_gain, phy_phase} == codes,
+          $sformatf("PHY codes moved %0d times during a replay and the gate that rose in it",
+                    phy_moves - moves_before), "loops ran on an ignored gate");
+    expect_gate_ignored("after the gate that rose during a replay", status_before[27:16], 32'd300, codes);
+
+    source_reset(54);
+    sector(200);
+    wait_frames_done(100);
+    f = frame_count - 1;
+    check(frame_count == frames_before + 2 && !frame_aborted[f] && frame_length[f] == 200
+          && frame_start[f] == sector_first_edge + 20,
+          $sformatf("the gate after an ignored one gave %0d frames, the last of %0d pairs",
+                    frame_count - frames_before - 1, frame_length[f]));
+    expect_register(ADDR_LENGTH, 32'd200, "LENGTH after the gate that follows an ignored one");
+  endtask
+
+  task automatic replay_after_gate_fall();
+    logic [31:0] data;
+    longint handshake_edge;
+    longint fall_edge;
+    int gate_length;
+    int frames_before;
+    int live;
+    int replayed;
+    bit refused;
+    bit last_refused;
+    bit refused_with_gate_high;
+    gate_length = 120;
+    refused_with_gate_high = 1'b0;
+    last_refused = 1'b1;
+    axi_write(ADDR_CONTROL, CONTROL_RECORD);
+    for (int i = 0; i < 18; i++) begin
+      frames_before = frame_count;
+      source_reset(60 + i);
+      if (i % 2 == 1)
+        @(posedge drive_clk);
+      fork
+        sector(gate_length);
+        begin
+          cycles(gate_length - 6 + 2 * (i / 2));
+          replay_window = 1'b1;
+          replay_request_edge = core_edge;
+          axi_write_strobe(ADDR_CONTROL, CONTROL_RECORD | CONTROL_REPLAY, 4'hF, handshake_edge);
+          replay_handshake_edge = handshake_edge;
+        end
+      join
+      fall_edge = sector_first_edge + gate_length;
+      cycles(gate_length + 60);
+      axi_read(ADDR_STATUS, data);
+      refused = data[3];
+      if (refused)
+        replay_window = 1'b0;
+      wait_frames_done(100);
+      if (refused)
+        $display("replay request taken %0d core edges after the gate fell: refused", handshake_edge - fall_edge);
+      else
+        $display("replay request taken %0d core edges after the gate fell: accepted", handshake_edge - fall_edge);
+      live = frames_before;
+      check(frame_count > live && !frame_aborted[live] && frame_length[live] == gate_length
+            && frame_start[live] == sector_first_edge + 20 && frame_end[live] == fall_edge + 19,
+            $sformatf("live frame of %0d pairs ending at edge %0d, expected %0d ending at edge %0d",
+                      frame_length[live], frame_end[live], gate_length, fall_edge + 19), "live frame joined by a replay");
+      if (handshake_edge + 1 < fall_edge) begin
+        check(refused, "replay request seen with the gate high not refused");
+        refused_with_gate_high = 1'b1;
+      end
+      if (refused) begin
+        check(frame_count == live + 1, "a refused replay request gave a frame");
+      end else begin
+        replayed = live + 1;
+        check(frame_count == live + 2, $sformatf("%0d frames after an accepted replay request, expected 2",
+                                                 frame_count - frames_before));
+        check(frame_count > replayed && frame_start[replayed] > frame_end[live] + 1,
+              "replay frame follows the live frame with no idle cycle", "live frame joined by a replay");
+        check(frame_count > replayed && !frame_aborted[replayed] && frame_length[replayed] == gate_length
+              && frame_start[replayed] == handshake_edge + 26,
+              $sformatf("replay frame of %0d pairs from %0d edges after the handshake, expected %0d from 26",
+                        frame_length[replayed], frame_start[replayed] - handshake_edge, gate_length),
+              "live frame joined by a replay");
+      end
+      expect_register(ADDR_LENGTH, 32'(gate_length), "LENGTH after a gate with a replay request at its end");
+      axi_write(ADDR_STATUS, STATUS_REFUSED);
+      last_refused = refused;
+    end
+    check(refused_with_gate_high, "no replay request was seen with the gate high");
+    check(!last_refused, $sformatf("replay request taken %0d core edges after the gate fell was refused",
+                                   handshake_edge - fall_edge));
+  endtask
+
+  task automatic test_gates();
+    power_up();
+    release_core_reset();
+    find_taps();
+    fir_taps = design_taps;
+    gate_across_core_reset();
+    gate_during_replay();
+    replay_after_gate_fall();
+  endtask
+
+  // TEST: REPLAY WITH LMS
+  // With the default loop times the live gate reaches tracking at pair 260.
+
+  task automatic replay_with_lms(input int gate_length, input int seed, input bit tracking);
+    logic [31:0] taps_before [MAX_TAPS];
+    logic [31:0] taps_after [MAX_TAPS];
+    int frames_before;
+    int side_moved;
+    int f;
+    axi_write(ADDR_CONTROL, CONTROL_RECORD);
+    read_taps(taps_before);
+    source_reset(seed);
+    sector(gate_length);
+    wait_frames_done(100);
+    expect_register(ADDR_LENGTH, 32'(gate_length), "LENGTH of the gate to replay with LMS");
+    read_taps(taps_after);
+    for (int k = 0; k < fir_taps; k++)
+      check_value($sformatf("TAP%0d after a live gate with LMS off", k), taps_after[k], taps_before[k]);
+    axi_write(ADDR_CONTROL, CONTROL_LMS);
+    frames_before = frame_count;
+    start_replay(CONTROL_LMS, gate_length);
+    wait_frames_done(gate_length + 200);
+    f = frames_before;
+    check(frame_count == frames_before + 1 && !frame_aborted[f] && frame_length[f] == gate_length,
+          $sformatf("replay with LMS on gave %0d frames, the first of %0d pairs, expected one of %0d",
+                    frame_count - frames_before, frame_length[f], gate_length));
+    axi_write(ADDR_CONTROL, CONTROL_RECORD);
+    read_taps(taps_after);
+    check_value("main tap after a replay with LMS on", taps_after[main_tap], taps_before[main_tap]);
+    if (tracking) begin
+      side_moved = 0;
+      if (taps_after[main_tap - 1] != taps_before[main_tap - 1])
+        side_moved = side_moved + 1;
+      if (taps_after[main_tap + 1] != taps_before[main_tap + 1])
+        side_moved = side_moved + 1;
+      check(side_moved > 0, $sformatf("no side tap moved in an LMS replay of a %0d-cycle gate that reached tracking",
+                                      gate_length), "LMS idle in a replay after tracking");
+    end else begin
+      for (int k = 0; k < fir_taps; k++)
+        check_value($sformatf("TAP%0d after an LMS replay of a %0d-cycle gate that never reached tracking", k,
+                              gate_length), taps_after[k], taps_before[k], "LMS adapted in a replay before tracking");
+    end
+  endtask
+
+  task automatic test_replay_lms();
+    power_up();
+    release_core_reset();
+    find_taps();
+    fir_taps = design_taps;
+    axi_write(ADDR_LMS, 32'h0000_0007);
+    replay_with_lms(200, 71, 1'b0);
+    replay_with_lms(3000, 72, 1'b1);
+  endtask
+
+  // TEST: CORE RESET AT THE AXI PORT
+
+  task automatic owe_responses(input logic [11:0] write_addr, input logic [31:0] write_data,
+                               input logic [11:0] read_addr);
+    bit write_taken;
+    bit read_taken;
+    int waited;
+    reg_align();
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    axi_awaddr = write_addr;
+    axi_wdata = write_data;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    axi_araddr = read_addr;
+    axi_arvalid = 1'b1;
+    write_taken = 1'b0;
+    read_taken = 1'b0;
+    waited = 0;
+    while (!(write_taken && read_taken) && waited < 10) begin
+      reg_wait();
+      if (axi_awvalid && axi_awready_seen) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        write_taken = 1'b1;
+      end
+      if (axi_arvalid && axi_arready_seen) begin
+        axi_arvalid = 1'b0;
+        read_taken = 1'b1;
+      end
+      waited = waited + 1;
+    end
+    check(write_taken && read_taken, "write and read to be answered later were never accepted");
+  endtask
+
+  function automatic string pulse_name(input int width, input bit on_reg_edge);
+    if (on_reg_edge)
+      return $sformatf("%0d-cycle rst_n pulse starting at a reg_clk edge", width);
+    return $sformatf("%0d-cycle rst_n pulse starting between reg_clk edges", width);
+  endfunction
+
+  function automatic bit in_hold_window(input longint e, input longint pulse_start, input int width);
+    return e >= pulse_start + 2 && e <= pulse_start + width + 3;
+  endfunction
+
+  // The owed responses are taken at the first reg_clk edge of the pulse, so
+  // from then on only the core reset holds the waiting write and read.
+  task automatic pulse_with_waiting(input int width, input bit on_reg_edge, input logic [11:0] write_addr,
+                                    input logic [31:0] write_data, input logic [31:0] read_back);
+    logic [31:0] target;
+    logic [31:0] read_data;
+    longint reg_edge_before;
+    longint pulse_start;
+    longint first_free;
+    longint write_edge;
+    longint read_edge;
+    string pulse;
+    int waited;
+    pulse = pulse_name(width, on_reg_edge);
+    axi_read(ADDR_TARGET, target);
+    owe_responses(ADDR_LMS, 32'h0, ADDR_ID);
+    axi_awaddr = write_addr;
+    axi_wdata = write_data;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    axi_araddr = ADDR_TARGET;
+    axi_arvalid = 1'b1;
+    repeat (2) reg_wait();
+    @(negedge clk);
+    check(axi_bvalid && axi_rvalid && axi_rdata === ID_VALUE && !axi_awready && !axi_arready,
+          $sformatf("responses not owed before the %s", pulse));
+    reg_wait();
+    reg_edge_before = core_edge;
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    if (on_reg_edge)
+      cycles(1);
+    rst_n = 1'b0;
+    pulse_start = core_edge + 1;
+    first_free = reg_edge_before;
+    while (first_free < pulse_start + width + 2)
+      first_free = first_free + 2;
+    write_edge = -1;
+    read_edge = -1;
+    fork
+      begin
+        cycles(width);
+        rst_n = 1'b1;
+      end
+      begin
+        waited = 0;
+        while ((write_edge < 0 || read_edge < 0) && waited < 20) begin
+          reg_wait();
+          if (axi_awvalid && axi_awready_seen) begin
+            write_edge = core_edge;
+            axi_awvalid = 1'b0;
+            axi_wvalid = 1'b0;
+            check(!in_hold_window(core_edge, pulse_start, width),
+                  $sformatf("write handshake at edge p+%0d in the %s", core_edge - pulse_start, pulse),
+                  "handshake in core reset hold");
+          end
+          if (axi_arvalid && axi_arready_seen) begin
+            read_edge = core_edge;
+            axi_arvalid = 1'b0;
+            read_data = axi_rdata;
+            check(axi_rvalid, $sformatf("no read data after the read handshake in the %s", pulse));
+            check(!in_hold_window(core_edge, pulse_start, width),
+                  $sformatf("read handshake at edge p+%0d in the %s", core_edge - pulse_start, pulse),
+                  "handshake in core reset hold");
+          end
+          waited = waited + 1;
+        end
+      end
+    join
+    repeat (2) reg_wait();
+    check(write_edge == first_free + 2 && read_edge == first_free + 2,
+          $sformatf("waiting write and read taken at edges p+%0d and p+%0d across a %s, expected p+%0d",
+                    write_edge - pulse_start, read_edge - pulse_start, pulse, first_free + 2 - pulse_start),
+          "waiting request after core reset");
+    check_value($sformatf("read taken after a %s", pulse), read_data, target);
+    check(!axi_bvalid && !axi_rvalid, $sformatf("responses still owed well after the %s", pulse));
+    if (write_addr != ADDR_CONTROL)
+      expect_register(write_addr, read_back, $sformatf("register written after a %s", pulse));
+  endtask
+
+  task automatic pulse_with_owed_responses(input int width, input bit on_reg_edge, input logic [31:0] write_data);
+    logic [31:0] target;
+    longint pulse_start;
+    string pulse;
+    bit write_answered;
+    bit read_answered;
+    int waited;
+    pulse = pulse_name(width, on_reg_edge);
+    axi_read(ADDR_TARGET, target);
+    owe_responses(ADDR_LMS, write_data, ADDR_TARGET);
+    reg_wait();
+    if (on_reg_edge)
+      cycles(1);
+    rst_n = 1'b0;
+    pulse_start = core_edge + 1;
+    write_answered = 1'b0;
+    read_answered = 1'b0;
+    fork
+      begin
+        cycles(width);
+        rst_n = 1'b1;
+      end
+      begin
+        waited = 0;
+        while (!(write_answered && read_answered) && waited < 20) begin
+          reg_wait();
+          if (!write_answered) begin
+            if (axi_bready) begin
+              check(!axi_bvalid, "axi_bvalid high after its handshake");
+              write_answered = 1'b1;
+            end else begin
+              check(axi_bvalid, $sformatf("owed write response dropped at edge p+%0d of a %s",
+                                          core_edge - pulse_start, pulse), "response held by core reset");
+              if (core_edge + 2 >= pulse_start + 3)
+                axi_bready = 1'b1;
+            end
+          end
+          if (!read_answered) begin
+            if (axi_rready) begin
+              check(!axi_rvalid, "axi_rvalid high after its handshake");
+              read_answered = 1'b1;
+            end else begin
+              check(axi_rvalid && axi_rdata === target,
+                    $sformatf("owed read data %0d/0x%08h at edge p+%0d of a %s, expected 1/0x%08h", axi_rvalid,
+                              axi_rdata, core_edge - pulse_start, pulse, target), "response held by core reset");
+              if (core_edge + 2 >= pulse_start + width + 4)
+                axi_rready = 1'b1;
+            end
+          end
+          waited = waited + 1;
+        end
+      end
+    join
+    check(write_answered && read_answered, $sformatf("owed responses never completed after a %s", pulse));
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    expect_register(ADDR_LMS, write_data, $sformatf("register written before a %s", pulse));
+  endtask
+
+  task automatic replay_request_across_reset(input bit on_reg_edge);
+    logic [31:0] data;
+    bit ran;
+    axi_write(ADDR_CONTROL, CONTROL_RECORD);
+    source_reset(81);
+    sector(100);
+    wait_frames_done(100);
+    expect_register(ADDR_LENGTH, 32'd100, "LENGTH before a replay request across rst_n");
+    axi_write(ADDR_STATUS, STATUS_REFUSED);
+    replay_window = 1'b1;
+    replay_request_edge = core_edge;
+    pulse_with_waiting(4, on_reg_edge, ADDR_CONTROL, CONTROL_RECORD | CONTROL_REPLAY, CONTROL_RECORD);
+    cycles(60);
+    axi_read(ADDR_STATUS, data);
+    ran = frame_after(replay_request_edge) >= 0;
+    check(ran || data[3], $sformatf("replay request held across a %s was lost: no replay, STATUS 0x%08h",
+                                    pulse_name(4, on_reg_edge), data), "replay request lost in core reset");
+    if (!ran)
+      replay_window = 1'b0;
+    wait_frames_done(200);
+    axi_write(ADDR_STATUS, STATUS_REFUSED);
+  endtask
+
+  task automatic test_core_axi();
+    int widths [3];
+    widths = '{1, 2, 4};
+    power_up();
+    release_core_reset();
+    find_taps();
+    fir_taps = design_taps;
+    foreach (widths[i])
+      for (int phase = 0; phase < 2; phase++)
+        pulse_with_waiting(widths[i], phase[0], ADDR_LMS, 32'(2 * i + phase + 1), 32'(2 * i + phase + 1));
+    foreach (widths[i])
+      for (int phase = 0; phase < 2; phase++)
+        pulse_with_owed_responses(widths[i], phase[0], 32'(7 - 2 * i - phase));
+    replay_request_across_reset(1'b0);
+    replay_request_across_reset(1'b1);
+  endtask
+
   // MAIN
 
   initial begin : main
@@ -2114,6 +2700,9 @@ module rdc_tb;
       "rstmid":   test_rstmid();
       "axi":      test_axi();
       "resets":   test_resets();
+      "gates":    test_gates();
+      "replay_lms": test_replay_lms();
+      "core_axi": test_core_axi();
       default:    stop_run($sformatf("unknown test %s", test_name));
     endcase
     cycles(30);
