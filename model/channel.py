@@ -75,9 +75,14 @@ class Channel:
 
     Bit k of the sector is written at time start + k * (1 + offset), in core
     bit periods T, where start is the time of the first gated sample.
+
+    With a rotation limit the PHY moves its sampling phase by at most that
+    many codes a cycle toward earlier, and toward later as well if both_ways
+    is set, and carries the rest of a code step over to the next cycles.
     """
 
-    def __init__(self, bits, lead, gate_start, gate_cycles, offset, phase, gain, sigma, seed):
+    def __init__(self, bits, lead, gate_start, gate_cycles, offset, phase, gain, sigma, seed,
+                 rotation_limit=None, both_ways=False):
         a = 2 * bits - 1
         step = np.diff(np.concatenate(([a[0]], a))) / 2.0
         where = np.nonzero(step)[0]
@@ -95,6 +100,9 @@ class Channel:
         self.rng = np.random.default_rng(seed)
         self.codes = []
         self.unwrapped = 0.0
+        self.applied = 0.0
+        self.rotation_limit = rotation_limit
+        self.both_ways = both_ways
         self.last_code = 0
         self.times_log = {}
 
@@ -108,12 +116,22 @@ class Channel:
         step = (phase_code - self.last_code + 128) % 256 - 128
         self.unwrapped += step / 256.0
         self.last_code = phase_code
+
+        # rotation limit
+        if self.rotation_limit is None:
+            self.applied = self.unwrapped
+        else:
+            move = max(self.unwrapped - self.applied, -self.rotation_limit / 256.0)
+            if self.both_ways:
+                move = min(move, self.rotation_limit / 256.0)
+            self.applied += move
+
         if not (self.gate_start <= cycle < self.gate_end):
             return 0, 0
         scale = self.gain * 2.0 ** ((gain_code - 32) / 24.0)
         out = []
         for n in (2 * cycle, 2 * cycle + 1):
-            t = n + self.unwrapped + self.phase0
+            t = n + self.applied + self.phase0
             self.times_log[n] = t
             v = scale * (self.readback(t) + self.sigma * self.rng.standard_normal())
             out.append(int(min(31, max(-32, np.floor(v + 0.5)))))

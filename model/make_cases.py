@@ -26,13 +26,14 @@ def target_word(target):
 class Sector:
     """One read gate over a freshly written sector."""
 
-    def __init__(self, seed, start, cycles, offset, phase, gain_error=1.0, sigma=NOISE, gain=None):
+    def __init__(self, seed, start, cycles, offset, phase, gain_error=1.0, sigma=NOISE, gain=None,
+                 rotation_limit=None, both_ways=False):
         rng = np.random.default_rng(seed)
         self.bits, self.lead = sector_bits(rng, cycles)
         self.start = start
         self.cycles = cycles
         self.channel = Channel(self.bits, self.lead, start, cycles, offset, phase,
-                               gain * gain_error, sigma, seed + 1)
+                               gain * gain_error, sigma, seed + 1, rotation_limit, both_ways)
 
 
 class Run:
@@ -49,6 +50,7 @@ class Run:
         self.codes = deque([(0, 32)] * PHY_LATENCY)
         self.stim = []
         self.outputs = []
+        self.modes = []
         self.cycle = 0
 
     def step(self, rst_n=1, request=0):
@@ -66,6 +68,7 @@ class Run:
         self.block.edge(x0, x1, gate, rst_n)
         out = self.block.outputs()
         self.outputs.append(out)
+        self.modes.append(self.block.l_mode)
         self.codes.append((out["phase"], out["gain"]))
         self.codes.popleft()
         self.cycle += 1
@@ -356,36 +359,40 @@ def report(fig):
 # LOCK SCAN
 
 def scan_one(job):
-    target, offset, phase, seed = job
+    target, offset, phase, seed, rotation_limit, both_ways = job
     taps, gain, tau, delay, _ = design_fir(EPR4)
     writes = tap_writes(taps)
     if target != EPR4:
         taps, _, tau, delay, _ = design_fir(target, gain=gain)
         writes = [(TARGET, target_word(target))] + tap_writes(taps)
-    sector = Sector(seed, GATE_START, 2000, offset, tau + phase, gain=gain)
+    sector = Sector(seed, GATE_START, 2000, offset, tau + phase, gain=gain,
+                    rotation_limit=rotation_limit, both_ways=both_ways)
     fig = run_case(Case("scan", writes, [sector]), {sector: (tau, delay)})
     s = fig["sectors"][0]
     return job, s["lock"], s["tentative"][0], s["final"][0], s["final"][1]
 
 
-def scan():
+def scan(rotation_limit=None, both_ways=False):
     from multiprocessing import Pool
     jobs = []
     seed = 500
     for offset in (0.0, 0.005, -0.005, OFFSET, -OFFSET, 0.0125, -0.0125, 0.015, -0.015):
         for phase in np.arange(-0.5, 0.5, 0.05):
             seed += 1
-            jobs.append((EPR4, offset, round(float(phase), 2), seed))
+            jobs.append((EPR4, offset, round(float(phase), 2), seed, rotation_limit, both_ways))
     for target in (WIDE, (1, 2, 0, -2, -1), (2, 3, 0, -3, -2), (1, 0, -1, 0, 0), (1, 1, 0, -1, -1),
                    (2, 1, -1, -2, 0), (2, 2, -2, -2, 0), (0, 1, -1, 0, 0)):
         for offset in (OFFSET, -OFFSET):
             for phase in (-0.3, 0.2):
                 seed += 1
-                jobs.append((target, offset, phase, seed))
+                jobs.append((target, offset, phase, seed, rotation_limit, both_ways))
     with Pool(8) as pool:
         results = pool.map(scan_one, jobs, chunksize=1)
+    if rotation_limit is not None:
+        print("PHY rotation limit %d codes a cycle toward earlier%s" %
+              (rotation_limit, " and later" if both_ways else ""))
     print("target offset phase: lock cycles, tentative and final errors")
-    for (target, offset, phase, _), lock, tentative, final, count in results:
+    for (target, offset, phase, *_), lock, tentative, final, count in results:
         print("%-20s %+.4f %+.2f: lock %s, %d and %d of %d" %
               (" ".join(map(str, target)), offset, phase, lock, tentative, final, count))
 
@@ -395,9 +402,11 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--scan", action="store_true", help="scan start phase, offset and target instead")
+    parser.add_argument("--rotation-limit", type=int, help="largest PHY phase step toward earlier, codes a cycle")
+    parser.add_argument("--both-ways", action="store_true", help="limit the steps toward later as well")
     args = parser.parse_args()
     if args.scan:
-        scan()
+        scan(args.rotation_limit, args.both_ways)
         return
     cases, design, taps, trained = build_cases()
     print("designed taps", taps)

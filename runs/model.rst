@@ -114,10 +114,97 @@ offset              before (from ``F = 0``)       now (zero-phase start)
 +-1.5%              not tried                     34 of 40, 61 to 152
 ==================  ============================  ============================
 
-Lock times are in cycles from the gate. The limit is an angle difference of
-half a bit between the halves, an offset of 1.56% with 16-pair halves. With
+Lock times are in cycles from the gate. These are the scan's own noise seeds.
+With six more seed sets over 0 to +-1.25% (840 starts, ``phase_study.py
+lockscan``), 7 starts were lost, at 0% and +0.5% among others, each settling
+half a bit off, so "every start" holds for the scan's seeds only. The limit is
+an angle difference of half a bit between the halves, an offset of 1.56% with
+16-pair halves. With
 the gain 20% low, 4 of 60 starts at +-1% were lost, and with noise 0.07, 6 of
 60. With the gain 20% high none were lost.
+
+Phase code, wraps and the clock
+-------------------------------
+
+The PHY model samples bit time ``n + phase(n)`` for sample ``n`` of core cycle
+``n/2``, with the code unwrapped by the shortest step, so its core clock
+follows the turned sampling clock. We measured the code steps in each loop
+state and ran full sectors through many wraps (``phase_study.py steps`` and
+``sectors``, 46 and 47 s). A step is ``code[n] - code[n-1]``, negative toward
+earlier, over the seven cases and 20 start phases at each of +-1%.
+
+=======  ===================  ========  =========  ========  ============
+offset   loop state           cycles    earliest   latest    0.1 to 99.9%
+=======  ===================  ========  =========  ========  ============
++1%      the step             24        -127       +118
++1%      coast                384       +4         +6
++1%      acquisition          4,608     +3         +7
++1%      tracking             82,749    +1         +9        +4 to +6
+-1%      the step             23        -119       +127
+-1%      coast                368       -6         -4
+-1%      acquisition          4,416     -7         0
+-1%      tracking             40,520    -6         -2        -6 to -3
+=======  ===================  ========  =========  ========  ============
+
+Before the step the code holds. The tracking tails reach -9 and +9 with the
+target 1 2 -2 -1 0. A core reset in mid-sector returns the code to 0, a jump
+of up to 128 codes (34 in ``rstmid``).
+
+Full sectors, final-detector errors from the sync mark to the end, and the
+best bit alignment found separately in each quarter of the sector:
+
+==================  ======  =====  ====  ===========  ============  =========
+offset, phase,      cycles  wraps  lock  final        last quarter  alignment
+seed                                                                by quarter
+==================  ======  =====  ====  ===========  ============  =========
++1%, +0.30, 1       18,500  368    117   0 / 36,136   0 / 9,034     2 2 2 2
++1%, -0.20, 3       22,000  440    94    3 / 43,136   3 / 10,784    3 3 3 3
++1%, -0.40, 21      18,500  370    66    4 / 36,136   0 / 9,034     3 3 3 3
+-1%, +0.15, 22      18,500  370    66    8 / 36,136   0 / 9,034     0 0 0 0
+-1%, -0.45, 23      18,500  369    98    2 / 36,136   0 / 9,034     0 0 0 0
++1%, +0.05, 24      18,500  369    66    2 / 36,136   0 / 9,034     2 2 2 2
+==================  ======  =====  ====  ===========  ============  =========
+
+No sector slipped: the alignment is the same in every quarter, and the
+tentative decisions have no error in any of them. The first two rows are the
+``workload`` and ``full`` cases. The final errors are single events in one
+quarter each. We did not look at their data patterns.
+
+A step of ``d`` codes makes that core cycle ``1 + d/512`` of the reference's
+two bit periods. The step of the zero-phase start (up to -128) would make one
+cycle 0.75 of it, so the PHY must spread such a step. With the option
+``--rotation-limit S`` the PHY turns toward earlier by at most ``S`` codes a
+cycle and carries the rest over. Lock scans over 0 to +-1.25%, start phases
+-0.5 to +0.45 T (``make_cases.py --scan --rotation-limit S`` and
+``phase_study.py lockscan``, 38 s to 4 min each):
+
+====================  ==============  ===========================
+PHY                   locked          worst lock, cycles
+====================  ==============  ===========================
+unlimited             973 of 980      216
+S = 16                973 of 980      216 (the same 7 lost)
+S = 12                972 of 980      216
+S = 16 both ways      973 of 980      231
+S = 12 both ways      969 of 980      214
+====================  ==============  ===========================
+
+S = 8 was scanned over three of the seed sets only: 413 of 420 starts locked,
+and 407 with both ways limited, against 418 unlimited, with locks up to 270
+cycles.
+
+At -1% the PHY already spends 5.12 codes a cycle on the offset, so a step of
+-128 takes 128 / (S - 5.12) cycles: 44 at S = 8, 19 at 12 and 12 at 16. The
+coast after the step leaves about two cycles beyond the PHY's latency and the
+pipeline, so at S = 8 acquisition starts on pairs sampled mid-step. With the
+limit the four new full sectors gave the same wraps, errors and alignment, and
+lock at -1% (seed 22) took 74 cycles at S = 16 against 66. The shortest cycle
+measured from the PHY's sample times was exactly ``1 - S/512``.
+
+So the interface asks for S = 16, and the shortest core cycle is
+``2 * Tref * (1 - 16/512)``. For it to be at least 1.111 ns the PHY's reference
+runs at 872 MHz at most (879 at S = 12, 886 at S = 8), and the core clock
+averages 881 MHz at a 1% offset. Tracking alone at -1% would allow 884 MHz. A
+reference at 900 MHz would need the block timed at 1.076 ns.
 
 Target range
 ------------
@@ -215,6 +302,15 @@ Not settled
   drift is measured a few percent low. A longer window would halve the noise
   but also the range (0.78% at 64 pairs). A second, shorter zero-phase pass
   after the step, or a gain preset from the CORDIC magnitude, would help.
+- The zero-phase step needs a PHY that spreads a large step toward earlier
+  (16 codes a cycle), because the core clock follows the sampling clock. The
+  coast has only about two cycles of slack for a slower PHY. Taking the step
+  always toward later, which the loop allows since it needs the phase modulo
+  one bit, would let the PHY's limit cover only the offset and tracking.
+  Not tried.
+- The model's rotation limit carries the rest of a step along the code's
+  shortest path. A PHY that takes the shortest path from where it stands
+  differs when the rest is near 128 codes. Not modelled.
 - The step assumes the PHY applies a code to the pair captured four edges
   later. Each cycle of a different PHY latency moves the phase after the step
   by 0.02 T at 1%.
