@@ -22,7 +22,7 @@ repository, and the status gives the result of its last run.
      - The divider's phase flop was cleared by the resets, so the block's first ``reg_clk`` edge could differ from the AXI master's by an odd number of core cycles. AXI inputs then arrived 11 ps before the capture edge.
      - ``reg_clk_phase`` from the chip's divider is registered once (never reset) and enables the divider gate, so the phase is fixed at the boundary.
      - Bench: every run drives the AXI master on the divider phase. Interface document: exact relation between ``reg_clk_phase`` and ``reg_clk``.
-     - closed: every bench run drives the AXI master on the divider phase, and all nine pass
+     - closed: every bench run drives the AXI master on the divider phase, and all twelve pass
    * - R2
      - high
      - With ``reg_clk`` stopped in chip reset, ``axi_aresetn`` reached the register tree on at most one edge, so registers kept power-up values and ``reg_clk`` was unknown.
@@ -89,3 +89,31 @@ repository, and the status gives the result of its last run.
      - The tentative detector updates its register exchange in the add-compare-select cycle.
      - Bench figure ``loop_latency_cycles``.
      - closed: the bench measures 12 cycles
+   * - R13
+     - medium
+     - A 1% offset turns the 8-bit phase code through a whole bit every 50 cycles. The plan gave no wrap rule and did not say whether ``clk`` follows the sampling clock. With a fixed ``clk`` each wrap would repeat or skip a sample, and with ``clk`` following, the core cycle shortens with the offset and with every step toward earlier.
+     - The specification now says that the code turns continuously by the shortest step and that ``clk`` is the sampling clock divided by two, as the model already sampled. 1.111 ns is the shortest core cycle, offset and rotation included. The PHY turns toward earlier by at most 16 codes a cycle, since the zero-phase step and ``rst_n`` ask for up to 128, so its reference runs at 872 MHz at most.
+     - Model: full sectors at +-1% through 368 to 440 wraps, and lock scans with the PHY's rotation limit. Bench runs ``workload`` and ``full`` follow the model through 368 and 440 wraps.
+     - fixed in the specification and the model, no RTL change: no sector slipped, and with the 16-code limit 973 of 980 starts lock, as without it. The average core clock is 881 MHz at most, below the 900 MHz of the timing
+   * - R14
+     - medium
+     - A gate still high when a replay ends, or when the core reset ends, looked like a gate rising in mid-sector. The zero-phase start ran on user data, the decoder got a frame of the sector's tail, and after a core reset the tail was recorded over the saved sector. A replay started during a live read could also have joined two sectors in one frame.
+     - A gate counts only from a rise seen out of reset and outside a replay, and one already high is ignored until it falls. A replay is refused while the gate pin is high, as an ignored gate's too. Replay after a gate was already refused until recording stopped, which keeps the live pairs seven cycles ahead in the pipeline, so the frames never joined.
+     - Bench run ``gates``: a gate held through ``rst_n``, a gate rising in a replay, replay requests at every ``reg_clk`` cycle from 4 edges before to 13 after a gate's fall.
+     - fixed: on the previous RTL the held gate gave a second frame, 545 valid cycles and a recording, and the gate from the replay stretched the replay frame to 958 pairs; both pass now. The frame-join part passed before the fix as well
+   * - R15
+     - medium
+     - In a replay the loops hold, so nothing froze LMS, and it adapted on the recorded preamble sampled before the live loop had settled.
+     - The retry buffer keeps the recorded pair at which the live loop reached tracking, and replayed pairs adapt only from there on, or not at all if the live gate never reached tracking.
+     - Bench run ``replay_lms``; run ``workload`` against the model, whose replay now adapts 260 pairs fewer (36,480 updates).
+     - fixed: on the previous RTL a 200-cycle gate replayed with LMS on moved seven taps; no tap moves now
+   * - R16
+     - medium
+     - With ``rst_n`` asserted and ``axi_aresetn`` high, the AXI port accepted a write whose core action was then dropped, a replay request above all, with an OKAY response.
+     - A register-clock flop holds the three ready outputs low while any core reset stage is asserted, taking the pin so that no request reaches a core in reset. Owed responses complete.
+     - Bench run ``core_axi``: pulses of 1, 2 and 4 cycles on both ``reg_clk`` phases with a write and a read waiting, owed responses, and a replay request held across the reset.
+     - fixed: on the previous RTL handshakes completed inside the reset and a held replay request was lost without REFUSED; all pass now
+
+Rows R13 to R16 come from a second reading of the plan against the
+requirements after the RTL freeze. Each case was first run on the design as it
+then stood.

@@ -12,7 +12,9 @@ Ports
 =====================  ====  =====  =========  ===================================
 port                   dir   bits   clock      function
 =====================  ====  =====  =========  ===================================
-``clk``                in    1      (clock)    core clock, 900 MHz
+``clk``                in    1      (clock)    core clock, the PHY's sampling
+                                               clock divided by two, 900 MHz
+                                               at most
 ``rst_n``              in    1      core       core reset, active low, synchronous
 ``reg_clk_phase``      in    1      core       register clock phase from the
                                                chip's divider
@@ -77,9 +79,33 @@ ADC and PHY
 
 A sample pair and the read gate are captured together at a core edge (edge 1
 of the pipeline). The gate must be held high for the samples of a sector,
-preamble included. The block answers a pair captured at edge 1 on
+preamble included. A gate counts only from a rise that the block sees, so it
+opens at an edge where ``adc_read_gate`` is captured high after it was
+captured low at the edge before, with the core out of reset and no replay
+running or starting at that edge. A gate that is already high when the core
+reset ends, or that rises during a replay, is ignored until it falls. It is
+not recorded, the loops hold, LMS does not adapt and it gives no frame. The
+block answers a pair captured at edge 1 on
 ``phy_phase`` and ``phy_gain`` at edge 12, and on the ``ldpc_*`` outputs at
 edge 21.
+
+``phy_phase`` is the sampling phase in 1/256 of a bit, modulo one bit, and a
+larger code samples later. The PHY must turn its sampling clock continuously,
+taking the change between successive codes as the shortest step (-128 to +127
+codes, so 255 then 0 is one code later), and ``clk`` must be that sampling
+clock divided by two, so that every core cycle carries exactly two samples. A
+frequency offset then turns the code steadily, 5.12 codes a cycle at 1%, and
+the code wraps every 50 cycles or so without a sample repeated or skipped.
+
+A step of ``d`` codes makes that ``clk`` cycle ``2 * Tref * (1 + d / 512)``
+long, with ``Tref`` the bit period of the PHY's reference. The block is timed
+for no ``clk`` cycle shorter than 1.111 ns, offset and rotation included. It
+asks for steps of up to 128 codes at the zero-phase step and when ``rst_n``
+returns the code to 0, so the PHY must turn toward earlier by at most 16 codes
+a cycle and carry the rest over. Its reference must then run at 872 MHz at
+most, where ``clk`` averages 881 MHz at a 1% offset. In the reference model
+the loop locks as well with such a PHY as with one that applies every step at
+once.
 
 ``phy_phase`` and ``phy_gain`` change every cycle in which the loops update.
 They hold between sectors and during a replay. After ``rst_n`` they are 0 and
@@ -119,6 +145,8 @@ request is seen.
 - Read. When ``axi_arvalid`` is high and no read response is pending,
   ``axi_arready`` is high in the next cycle. ``axi_rvalid`` with the data rises
   in the cycle after the handshake and stays high until ``axi_rready``.
+- While the core is in reset the three ready outputs are held low, and a
+  request waits (Resets below). Responses already owed are not held.
 - ``axi_bresp`` and ``axi_rresp`` are always OKAY. Unmapped addresses read as
   zero and ignore writes. Byte strobes are honoured for every register. A tap
   written with some strobes low keeps the other bytes as they stood at the
@@ -141,12 +169,17 @@ Where requests meet:
   write and a sector is free.
 - A STATUS bit that is set by the core and cleared by a write in the same
   cycle stays set.
-- CONTROL.REPLAY written while a gate is active, while recording or while a
-  replay runs, or with LENGTH zero: the request is dropped and STATUS.REFUSED
-  is set.
-- A read gate that rises during a replay is not recorded, and its live pairs
-  are not equalized while the replay runs, since the replayed samples take the
-  FIR input. The loops hold through them.
+- CONTROL.REPLAY written while ``adc_read_gate`` is captured high (an ignored
+  gate too), while recording or while a replay runs, or with LENGTH zero: the
+  request is dropped and STATUS.REFUSED is set.
+- A replay that starts right after a gate never joins the live frame. The
+  request is refused until the gate's fall has been captured, and the first
+  replayed pair enters the FIR six core edges after the request is taken, so it
+  follows the gate's last pair by at least seven cycles and the live frame
+  closes with its own ``ldpc_last``.
+- A read gate that rises during a replay, or at the edge where one starts, is
+  ignored until it falls, even when the replay ends first. Its pairs give no
+  frame and are not recorded, and the loops hold through them.
 - Recording starts with the first pair of a gate. Clearing CONTROL.RECORD in
   mid-gate does not stop a recording in progress.
 
@@ -168,7 +201,8 @@ reset               minimum width     effect
                                       controller and output stream cleared,
                                       ``ldpc_abort`` for an open frame; acts
                                       three core edges after the pin, two on
-                                      the ``ldpc_*`` outputs
+                                      the ``ldpc_*`` outputs; AXI readies low
+                                      while the core is in reset
 ``axi_aresetn``     1 ``reg_clk``     every register to its default, taps
                     cycle             included; AXI ready and valid outputs low
                                       from the first registered stage until
@@ -184,6 +218,20 @@ edge ``Q + 2``, the registers work normally from edge ``Q + 3``, and a request
 that is valid in the first cycle after the reset ends completes its handshake
 at edge ``Q + 4``. After ``rst_n`` rises, the core runs normally from the third
 core edge.
+
+The core reset holds ``axi_awready``, ``axi_wready`` and ``axi_arready`` low
+in every ``reg_clk`` cycle that begins at a ``reg_clk`` edge ``k`` at which
+``rst_n`` is captured low, or was captured low at core edge ``k - 1`` or
+``k - 2``. With ``rst_n`` captured low at core edges ``p`` to ``p + w - 1``,
+no write or read handshake therefore completes at a ``reg_clk`` edge from
+``p + 2`` to ``p + w + 3``. A request taken at edge ``E`` reaches the core at
+``E + 1``, and the core is in reset at edges ``p + 3`` to ``p + w + 2``, so no
+request meets a core in reset. ``axi_bvalid`` and ``axi_rvalid`` are not held,
+so a response already owed completes during the core reset. With ``q`` the
+first core edge at which ``rst_n`` is captured high again and ``k0`` the first
+``reg_clk`` edge at or after ``q + 2``, a request that is waiting, or that is
+first valid at ``k0``, sees its ready in the cycle after ``k0`` and completes
+its handshake at ``k0 + 2``.
 
 Register map
 ------------

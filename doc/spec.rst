@@ -81,9 +81,23 @@ pair.
 Sample input
 ------------
 
-At edge 1 ``rdc_sample_in`` registers the two samples and the gate. It has no
-other state. The pins are read every cycle, so the FIR delay line holds the
-last live samples whenever no replay is running.
+At edge 1 ``rdc_sample_in`` registers the two samples and the gate. The pins
+are read every cycle, so the FIR delay line holds the last live samples
+whenever no replay is running.
+
+The gate counts only from a rise that the block sees. A copy of the pin,
+``gate_pin``, is registered every edge and never reset, and the registered
+gate, which gives the live flag, follows::
+
+    gate = pin and (gate or (not gate_pin and not replaying and not replay_start))
+
+where ``replaying`` is the retry buffer's state before the edge and
+``replay_start`` is high at the edge where a replay request is taken. Reset
+clears ``gate``. A gate that is already high when the core reset ends, or that
+rises during a replay or at the edge where one starts, therefore stays
+ignored until the pin falls. Its pairs are not live, so they are not recorded,
+the loops hold through them, LMS does not adapt and the output stream gives no
+frame.
 
 FIR
 ---
@@ -270,7 +284,8 @@ register):
 
 ``t`` saturates once tracking is reached. During a replay the live flag is
 low, so the loop holds its codes. The pair's *adapt flag* for the LMS is set
-when the pair is live and in tracking, or when it is a replayed pair.
+when the pair is live and in tracking, or when it is a replayed pair at or
+after the recording's tracking point (Retry buffer).
 
 The state is decided for the pair at edge 11 and registered with it, and edge
 12 acts on that registered state, so a pair's ``P`` update follows its own
@@ -384,18 +399,43 @@ reference model, with a PHY that applies a code to the pair captured four
 edges later. The zero-phase start then takes 68 pairs and acquisition ends
 260 pairs into the gate. With the model's noise the loop locks from every
 start phase tried (-0.5 to +0.45 T in steps of 0.05 T) at offsets of 0,
-+-0.5%, +-1% and +-1.25%, within 180 cycles of the gate, and from 34 of 40
++-0.5%, +-1% and +-1.25% with the scan's noise seeds, within 180 cycles of the
+gate. Over the scan's seeds and six more sets, 973 of 980 such starts locked,
+and the seven lost ones settled half a bit off. It locks from 34 of 40
 starts at +-1.5%. The limit is ``|D| < 0.5`` bit, an offset of
 ``0.25 / H``, 1.56% at the default window. With the gain 20% low or more noise
 (0.07 of the transition peak) one start in 10 to 15 at +-1% is lost, because
 the drift measured over a half window of 16 pairs is then too noisy.
 
 PHY codes. The phase code is the sampling phase in 1/256 of the bit period
-``T``, wrapping, and a larger code samples later. The PHY's interpolator takes
-the shortest step between successive codes, so the phase is continuous across
-the wrap. The gain code scales the signal by ``2**((code - 32) / 24)``. The
-reference model takes both codes into the PHY with a fixed latency, given with
-its cases.
+``T``, modulo one bit, and a larger code samples later. The PHY turns its
+sampling clock continuously. It takes the change between successive codes as
+the shortest step, from -128 to +127 codes, so 255 followed by 0 is one code
+later. ``clk`` is the sampling clock divided by two, so every core cycle
+carries exactly two samples however far the phase has turned, and a wrap
+repeats or skips no sample. With a frequency offset the code turns steadily,
+by 5.12 codes a cycle at 1%, and ``clk`` follows the data rate. Over a full
+sector the code wraps 370 to 440 times, and the model's decisions line up with
+the written bits at one alignment from the sync mark to the end. The gain code
+scales the signal by ``2**((code - 32) / 24)``. The reference model takes both
+codes into the PHY with a fixed latency, given with its cases.
+
+Clock period. A step of ``d`` codes makes that core cycle
+``2 * Tref * (1 + d / 512)`` long, where ``Tref`` is the bit period of the
+PHY's reference. The block is timed at 1.111 ns, and that is the shortest core
+cycle it accepts, offset and rotation included. In tracking the steps stay
+within 6 codes of their mean with EPR4 (9 with 1 2 -2 -1 0), but the
+zero-phase step and a core reset, which returns ``phy_phase`` to 0, ask for up
+to 128 codes in one cycle. The PHY must therefore turn toward earlier by at
+most 16 codes a cycle and carry the rest over to the next cycles. With that
+limit the model locks as with an unlimited PHY (973 of 980 starts each, at
+offsets up to 1.25%). With 8 codes it loses starts, because at -1% the PHY
+already spends 5.12 codes a cycle on the offset and a step then takes 44
+cycles, against the 16 of the coast. So ``2 * Tref * (1 - 16 / 512)`` must be
+at least 1.111 ns, which puts the PHY's reference at 872 MHz at most. The
+core clock then averages 881 MHz at a 1% offset, and 900 MHz is its
+instantaneous maximum. A reference at 900 MHz would need the block timed at
+1.076 ns.
 
 LMS
 ---
@@ -426,7 +466,9 @@ valid or not, and reset clears them. ``e`` is not clipped.
   register.
 - The update is applied for a pair only when LMS is enabled (CONTROL) and the
   pair's adapt flag is set, so LMS is frozen through zero-phase start and
-  acquisition. A replayed pair may adapt.
+  acquisition, live or replayed. A replay has no acquisition of its own, since
+  the loops hold, so it adapts only on the pairs that were recorded after the
+  live loop reached tracking.
 - An AXI write of a tap in the cycle of an LMS update of the same tap wins, and
   that update is lost.
 - The taps are registers of the register map: ``axi_aresetn`` sets them to
@@ -454,12 +496,25 @@ Recording.
 - When word 2047 is written (exactly 21,504 cycles), recording stops and the
   FULL status bit is set. Later pairs of that gate are not recorded.
 - LENGTH counts the recorded cycles. It is cleared when a new recording starts.
+- The tracking point is the index (0 for the first recorded pair) of the first
+  pair that the loop took in tracking. The loop decides a pair's state at
+  edge 11, ten edges after the pair was recorded, so at the next edge the index
+  is LENGTH less ten, and it is kept only while the recording still runs and
+  LENGTH is at least ten. A gate that reaches tracking in its last ten pairs,
+  or a full buffer in its last eleven, keeps no tracking point. A new recording
+  and the core reset clear it.
 
 Replay.
 
-- A write of 1 to CONTROL.REPLAY starts a replay when no gate is active, no
-  recording is running, no replay is running and LENGTH is not zero. Otherwise
-  the request is dropped and STATUS.REFUSED is set.
+- A write of 1 to CONTROL.REPLAY starts a replay when the gate pin was
+  captured low at the edge before (``gate_pin`` low, whether the gate counts or
+  not), no recording is running, no replay is running and LENGTH is not zero.
+  Otherwise the request is dropped and STATUS.REFUSED is set. The live pairs of
+  the last gate are ahead of the replayed ones in the same pipeline, at least
+  seven cycles ahead, so the live frame closes with its own ``ldpc_last``
+  before the replayed frame begins.
+- Each replayed pair carries an adapt flag, set from the tracking point on. With
+  no tracking point no replayed pair adapts.
 - Replay reads the words in order into a two-word buffer ahead of the unpacker,
   and feeds exactly LENGTH pairs, one a cycle and without a gap, into the FIR
   with the replay flag. The replayed stream therefore has the live stream's
@@ -521,6 +576,14 @@ clock after the pin.
   the last stage releases, so no transfer is accepted or answered while any
   part of the register domain is in reset. The core keeps running and uses the
   defaults from the next cycle.
+- The register domain also sees the core reset. A ``reg_clk`` flop,
+  ``core_rst_hold``, registers ``not (rst_n and core_port_q and core_stage2_q)``,
+  the pin and the next values of the core reset's stages, and holds
+  ``axi_awready``, ``axi_wready`` and ``axi_arready`` low while it is set. A
+  request taken at a ``reg_clk`` edge reaches the core at the next core edge,
+  and the core is then never in reset, so no replay request or tap write is
+  accepted and then dropped. The responses are not held. The exact cycles are
+  in the interface document.
 
 Timing constraints
 ------------------
@@ -535,13 +598,17 @@ The flow's leaves the test pins free, so that shift paths through clock gates
 get hold repair.
 
 The sign-off SDCs have no timing exception. The flow's SDC has one: paths
-from ``scan_en`` and ``scan_in`` into ``core_clk`` registers get a second
-cycle for setup, and hold keeps its first-edge check. The proof is by the
-modes. In functional use ``scan_en`` is 0, so no flip-flop selects its scan
-input and no data travels on these paths, and ``scan_en`` itself never
-changes. In shift, where the data does travel, the shift SDC times the same
-paths in one 10 ns cycle. The exception only keeps placement from sizing the
-``scan_en`` tree for a 1.111 ns transfer that never takes place.
+from ``scan_en`` into ``core_clk`` registers get a second cycle for setup, and
+hold keeps its first-edge check. The proof is by the modes. In functional use
+``scan_en`` is 0 and never changes, so no data travels on these paths. In
+shift, where it does, the shift SDC times the same paths in one 10 ns cycle.
+The exception only keeps placement from sizing the ``scan_en`` tree for a
+1.111 ns transfer that never takes place. ``scan_in`` had the same exception
+until a run showed that it hides the paths that sign-off's functional mode
+still times: each ``scan_in`` bit feeds the first flop of its chain, often a
+falling-edge SRAM input flop with half a cycle, and with the exception the
+flow let placement put 115 ps of inverters on one of them (run record
+"Gate, replay and core-reset rules").
 
 Size
 ----
