@@ -423,10 +423,10 @@ codes into the PHY with a fixed latency, given with its cases.
 Clock period. A step of ``d`` codes makes that core cycle
 ``2 * Tref * (1 + d / 512)`` long, where ``Tref`` is the bit period of the
 PHY's reference. The block is timed at 1.111 ns, and that is the shortest core
-cycle it accepts, offset and rotation included. In tracking the steps stay
-within 6 codes of their mean with EPR4 (9 with 1 2 -2 -1 0), but the
-zero-phase step and a core reset, which returns ``phy_phase`` to 0, ask for up
-to 128 codes in one cycle. The PHY must therefore turn toward earlier by at
+cycle it accepts, offset and rotation included. In tracking at 1% no step
+exceeds 9 codes, and 99.8% of them are 4 to 6 codes, but the zero-phase step
+and a core reset, which returns ``phy_phase`` to 0, ask for up to 128 codes in
+one cycle. The PHY must therefore turn toward earlier by at
 most 16 codes a cycle and carry the rest over to the next cycles. With that
 limit the model locks as with an unlimited PHY (973 of 980 starts each, at
 offsets up to 1.25%). With 8 codes it loses starts, because at -1% the PHY

@@ -140,14 +140,16 @@ offset   loop state           cycles    earliest   latest    0.1 to 99.9%
 +1%      coast                384       +4         +6
 +1%      acquisition          4,608     +3         +7
 +1%      tracking             82,749    +1         +9        +4 to +6
--1%      the step             23        -119       +127
+-1%      the step             23        -119       +107
 -1%      coast                368       -6         -4
--1%      acquisition          4,416     -7         0
+-1%      acquisition          4,416     -6         0
 -1%      tracking             40,520    -6         -2        -6 to -3
 =======  ===================  ========  =========  ========  ============
 
-Before the step the code holds. The tracking tails reach -9 and +9 with the
-target 1 2 -2 -1 0. A core reset in mid-sector returns the code to 0, a jump
+Before the step the code holds. The tracking tails come from the target
+1 2 -2 -1 0. One of the 40 start phases (-1%, -0.10 T, seed 711) did not lock
+and settled with 1,362 final errors, a lost start like those of the seed sets
+above. A core reset in mid-sector returns the code to 0, a jump
 of up to 128 codes (34 in ``rstmid``).
 
 Full sectors, final-detector errors from the sync mark to the end, and the
