@@ -149,3 +149,23 @@ the paths, causes and fixes.
      - 19,348
      - 56,825
      - signoff
+   * - 2843fdf
+     - routed, review-case RTL: setup missed on scan_in[4] (-84.9 ps at SS)
+     - -84.9
+     - -84.9
+     - +6.1
+     -
+     - 0
+     - 19,528
+     - 58,025
+     - gate_replay_reset
+   * - 75f52be
+     - whole sign-off after the review cases: SIGNOFF PASS, drop 2.77%
+     - +13.8
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 19,579
+     - 58,123
+     - signoff

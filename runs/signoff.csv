@@ -1,17 +1,17 @@
 name,figure,value
-rdc,bench_cycles,38081
+rdc,bench_cycles,38095
 rdc,bench_decisions_per_cycle,2
 rdc,bench_loop_latency_cycles,12
 rdc,bench_replay_decisions_per_cycle,2
-rdc,cell_area_um2,8112.37
+rdc,cell_area_um2,8343.62
 rdc,core_area_um2,34849.6
 rdc,die_area_um2,36578.9
 rdc,excepted_endpoints,0
 rdc,exceptions,4
-rdc,hold_slack_ns,0.005927
+rdc,hold_slack_ns,0.006261
 rdc,period_ns,1.111
-rdc,power_mw,83.4891
-rdc,setup_slack_ns,0.027456
-rdc,synth_cells,52783
-rdc,timed_endpoints,31966
-rdc,wire_length_um,390695
+rdc,power_mw,84.64
+rdc,setup_slack_ns,0.013813
+rdc,synth_cells,53861
+rdc,timed_endpoints,32106
+rdc,wire_length_um,428118

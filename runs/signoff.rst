@@ -1,5 +1,68 @@
-Whole sign-off at RTL freeze
-============================
+Whole sign-off runs
+===================
+
+After the review cases
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on commit 75f52be in a clean
+clone, from the RTL to the GDS, every sign-off check and the project's own
+checks, in about 35 minutes on eight threads. It recorded
+``runs/signoff.csv``. The RTL is that of the review cases R13 to R16 (gate
+qualification, replay adaptation, AXI readies in core reset), and the flow's
+SDC no longer puts ``scan_in`` under the shift multicycle (run record "Gate,
+replay and core-reset rules"). As before, the clone had no locked limits beside
+it, so the lock check printed N/A. Excerpts of the report::
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+           note: 80184 markers lie in 15 rules that stock blocks break too, and are not judged
+   SIGNOFF PASS rdc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS 0.013813 ns (at least 0), scan_in[4] to u_retry_buffer.u_sram_2.wdata_q[17]$_DFF_N_/SI
+   hold/func/FF 0.006261 ns (at least 0), u_retry_buffer.u_sram_4.wdata_q[55]$_DFF_N_/QN to ...wdata_q[50]$_DFF_N_/SI
+   port_skew/func/SS/core_clk 0.02064 ns (at most 0.05555); 0 of 58 port registers over
+   drop/VDD 2.7677 % (at most 3), 19.4 mV at clkbuf_1_1_0_clock_tap_4_out (238.464, 76.95)
+   drop/VSS 2.263 % (at most 3), 15.8 mV at clkbuf_leaf_33_clock_tap_3_out (192.564, 78.3)
+
+==========================  ==============  ==============
+figure                      f436efa         75f52be
+==========================  ==============  ==============
+setup at SS, func           +27.5 ps        +13.8 ps
+hold at FF                  +5.9 ps         +6.3 ps
+drop on VDD, VSS            2.96%, 2.28%    2.77%, 2.26%
+power at TT, workload       83.5 mW         84.6 mW
+synthesized cells           52,783          53,861
+placed cells                56,825          58,123
+utilization                 55.9%           56.6%
+clock skew (sign-off)       54.6 ps         46.1 ps
+port registers from mean    28.3 ps         20.6 ps
+==========================  ==============  ==============
+
+The worst setup path is now the one from the record above, a scan input into
+the first flop of its chain, a falling-edge SRAM input flop, which the flow
+times as sign-off does since the change. It met by 13.8 ps. The new
+``core_rst_hold`` flop takes ``rst_n`` on the register clock, and the port
+registers of ``rst_n`` stay within the limit (0 of 137 on ``reg_clk`` over).
+The drop on VDD fell to 2.77% with a different placement, although the power
+rose by 1.1 mW.
+
+Own checks of the same run: core_clk insertion 303.4 ps at SS, 241.3 at TT
+and 209.2 at FF (latest register or SRAM pin), reg_clk 280.0 ps at SS, skew
+over registers and SRAM clock pins 49.7, 37.6 and 32.1 ps, SLVT 16.5% of
+instances, grid share M6 13.8% (worst window 15.5%) and M7 27.5% (28.1%),
+loop latency 10 register stages, utilization 56.6%, four-state power-up and
+scan shift through all eight chains pass, no shape on a removed layer. Each
+check failed on its bad input, as it must.
+
+At RTL freeze
+-------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on commit f436efa in a clean
 clone, from the RTL to the GDS and then every sign-off check, in 31 minutes on
@@ -40,7 +103,7 @@ retry buffer's clock gates and their trees sit. The SRAMs take 52 mW of the
 83 mW.
 
 Against the hand calculation
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification's calculation per SRAM column, at the plan's 57 mW, put the
 peak at 1.3% on M7 and the dense M5 over the SRAMs, and about 1.8% with the
