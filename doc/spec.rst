@@ -637,13 +637,16 @@ The final detector is half again its plan: its add-compare-select needs 96
 four-operand comparators and 64 candidate adders, and the soft-output
 survivors about 1,330 flip-flops with their selects. A tap costs about 550
 cells, so ``FIR_TAPS`` is 8, which came nearest 50,000 placed cells. The
-frozen RTL synthesizes to 52,791 cells.
+frozen RTL synthesized to 52,791 cells, and with the changes of review cases
+R14 to R16 it synthesizes to 53,861.
 
 Floorplan
 ---------
 
 The RTL is frozen, and the outline with it. From the freeze on, every RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. The one change
+so far came from review cases R14 to R16, and it left the outline as it was,
+at 56.6% placed utilization.
 
 The outline first came from the estimate: 5,500 um2 of standard cells and
 11,236 um2 of SRAM (eight macros of 16.72 x 84 um) at 53% utilization gave a
