@@ -90,3 +90,15 @@ min = 2.0
 [[goal]]
 figure = "bench_replay_decisions_per_cycle"
 min = 2.0
+
+# TIMING LOOP
+[[goal]]
+figure = "bench_loop_latency_cycles"
+max = 12
+
+# OUTLINE
+# Fixed at RTL freeze: 2:1 core from the synthesized area at 53% utilization,
+# die 268.272 x 136.35 um.
+[[goal]]
+figure = "die_area_um2"
+max = 36579
