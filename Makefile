@@ -27,7 +27,7 @@ export TMPDIR = /tmp
 
 include tools/tools.mk
 
-.PHONY: all stack synth floorplan scan pdn place netlist cts route gds clean ci bench early check-floorplan check-floorplan-fault check-gds check-gds-fault picture signoff FORCE
+.PHONY: all stack synth floorplan scan pdn place netlist cts route eco fill gds clean ci bench early check-floorplan check-floorplan-fault check-gds check-gds-fault picture signoff FORCE
 all: place
 
 stack: $(PLATFORM_DIR)/platform.tcl
@@ -38,7 +38,9 @@ pdn: $(PNR_DIR)/3_pdn.odb
 place: $(PNR_DIR)/3_place.odb
 netlist: $(PLACED_NETLIST)
 cts: $(PNR_DIR)/4_cts.odb
-route: $(PNR_DIR)/6_final.odb
+route: $(PNR_DIR)/5_route.odb
+eco: $(PNR_DIR)/5_eco.odb
+fill: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds
 
 # CONTENT STAMPS
@@ -53,6 +55,8 @@ PDN_INPUTS = flow/pdn.tcl flow/checks.tcl $(PNR_DIR)/2_scan.odb
 PLACE_INPUTS = flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(SDC_FILES) $(PNR_DIR)/3_pdn.odb
 CTS_INPUTS = flow/cts.tcl flow/checks.tcl $(SDC_FILES) $(PNR_DIR)/3_place.odb
 ROUTE_INPUTS = flow/route.tcl flow/checks.tcl $(SDC_FILES) $(PNR_DIR)/4_cts.odb
+ECO_INPUTS = flow/eco.tcl flow/checks.tcl $(SDC_FILES) $(PNR_DIR)/5_route.odb
+FILL_INPUTS = flow/fill.tcl flow/checks.tcl $(PNR_DIR)/5_eco.odb
 GDS_INPUTS = flow/gds.py $(PNR_DIR)/6_final.def $(PLATFORM_DIR)/asap7.lyt
 
 define content_stamp
@@ -77,6 +81,10 @@ $(STAMP_DIR)/cts.sum: $(PNR_DIR)/3_place.odb FORCE
 	$(call content_stamp,$(CTS_INPUTS))
 $(STAMP_DIR)/route.sum: $(PNR_DIR)/4_cts.odb FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
+$(STAMP_DIR)/eco.sum: $(PNR_DIR)/5_route.odb FORCE
+	$(call content_stamp,$(ECO_INPUTS))
+$(STAMP_DIR)/fill.sum: $(PNR_DIR)/5_eco.odb FORCE
+	$(call content_stamp,$(FILL_INPUTS))
 $(STAMP_DIR)/gds.sum: $(PNR_DIR)/6_final.odb FORCE
 	$(call content_stamp,$(GDS_INPUTS),$(FLOW_HOME) $(TOP))
 
@@ -105,9 +113,16 @@ $(PNR_DIR)/3_place.odb: $(STAMP_DIR)/place.sum
 $(PNR_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sum
 	$(pnr_command) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
 
-# Routing writes 5_route (routed) and 6_final (filled), which sign-off reads.
-$(PNR_DIR)/6_final.odb: $(STAMP_DIR)/route.sum
+$(PNR_DIR)/5_route.odb: $(STAMP_DIR)/route.sum
 	$(pnr_command) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
+
+# The ECO stage repairs what the extracted wires show, or passes the routed
+# layout on unchanged. Fill writes 6_final, which sign-off reads.
+$(PNR_DIR)/5_eco.odb: $(STAMP_DIR)/eco.sum
+	$(pnr_command) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_eco.log
+
+$(PNR_DIR)/6_final.odb: $(STAMP_DIR)/fill.sum
+	$(pnr_command) flow/fill.tcl 2>&1 | tee $(LOG_DIR)/6_fill.log
 
 $(PNR_DIR)/6_final.gds: $(STAMP_DIR)/gds.sum
 	klayout -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/6_final.def -rd gds_file=$@ -rd top=$(TOP) \

@@ -21,10 +21,6 @@ read_sdc_checked $::env(SDC)
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
-set block [ord::get_db_block]
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-
 proc report_timing_summary {stage} {
     foreach corner {slow typical fast} {
         puts [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $corner \
@@ -105,20 +101,9 @@ if {[file exists $drc_report]} {
 }
 puts "detailed route: $markers DRC markers"
 
+# The DEF is written ahead of extraction, which drops the router's patches.
 write_db $::env(PNR_DIR)/5_route.odb
 write_def $::env(PNR_DIR)/5_route.def
-
-# FILL
-# Only plain fillers go into the gaps. Taps stay where the floorplan put
-# them.
-filler_placement {FILLER*}
-global_connect
-check_placement -verbose
-check_supply_pins $block
-
-# The DEF is written ahead of extraction, which drops the router's patches.
-write_db $::env(PNR_DIR)/6_final.odb
-write_def $::env(PNR_DIR)/6_final.def
 
 # REPORTS
 extract_parasitics -ext_model_file $rcx_rules -for_timing
