@@ -226,7 +226,7 @@ CELL_MODELS = $(CELL_MODEL_DIR)/empty.v $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5
 OPENROAD ?= openroad
 
 OWN_CHECKS = clock-tree slvt-share grid-share loop-latency utilization xcheck scan-shift
-OWN_FAULTS = $(addsuffix -fault,$(OWN_CHECKS))
+OWN_FAULTS = $(addsuffix -fault,$(OWN_CHECKS)) unpack-slot-fault
 .PHONY: own-checks own-faults final-netlist $(OWN_CHECKS) $(OWN_FAULTS)
 own-checks: final-netlist $(OWN_CHECKS)
 own-faults: final-netlist $(OWN_FAULTS)
@@ -330,6 +330,17 @@ xcheck-fault:
 	@if cmp -s rtl/rdc_regs.sv $(XCHECK_FAULT_RTL); then echo "FAIL: no reset was removed"; exit 1; fi
 	@diff rtl/rdc_regs.sv $(XCHECK_FAULT_RTL) || true
 	$(call expect_failure,$(call simulate,$(subst rtl/rdc_regs.sv,$(XCHECK_FAULT_RTL),$(RTL_FILES)) $(SRAM_MODEL) tb/xcheck_tb.sv,$(CELL_MODELS),xcheck_tb),$(FAULT_DIR)/xcheck.log,axi_bvalid is unknown)
+
+# The bench's check on the retry buffer's unpack slot, on a copy whose slot
+# steps from 19 to 21 in place of 0. The partial-sector run must stop on it.
+UNPACK_FAULT_RTL = $(FAULT_DIR)/unpack/rdc_retry_buffer.sv
+unpack-slot-fault:
+	@mkdir -p $(dir $(UNPACK_FAULT_RTL))
+	sed "/if (unpack_slot_q == 5'd19) begin/{n;s/unpack_slot_q <= 5'd0;/unpack_slot_q <= 5'd21;/}" \
+	    rtl/rdc_retry_buffer.sv > $(UNPACK_FAULT_RTL)
+	@if cmp -s rtl/rdc_retry_buffer.sv $(UNPACK_FAULT_RTL); then echo "FAIL: no slot step was changed"; exit 1; fi
+	@diff rtl/rdc_retry_buffer.sv $(UNPACK_FAULT_RTL) || true
+	$(call expect_failure,$(call simulate,$(subst rtl/rdc_retry_buffer.sv,$(UNPACK_FAULT_RTL),$(RTL_FILES)) $(SRAM_MODEL) tb/rdc_tb.sv,$(CELL_MODELS),rdc_tb) +test=partial,$(FAULT_DIR)/unpack_slot.log,unpack slot [0-9]* passed 20)
 
 # The first scan input pin in the netlist tied low, against the chains of the
 # intact netlist.

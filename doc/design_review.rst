@@ -113,6 +113,12 @@ repository, and the status gives the result of its last run.
      - A register-clock flop holds the three ready outputs low while any core reset stage is asserted, taking the pin so that no request reaches a core in reset. Owed responses complete.
      - Bench run ``core_axi``: pulses of 1, 2 and 4 cycles on both ``reg_clk`` phases with a write and a read waiting, owed responses, and a replay request held across the reset.
      - fixed: on the previous RTL handshakes completed inside the reset and a held replay request was lost without REFUSED; all pass now
+   * - R17
+     - medium
+     - Synthesis warned that the retry buffer's indexed unpack read could pass the end of its 21 samples, where simulation gives x and the netlist any value, and the reference for equivalence named x sources there and in the zero-phase half select. The equivalence check therefore took an x of the RTL as any value, so a netlist that differed from the RTL wherever the RTL gives x still proved equal.
+     - Both reads are plain selects with no x: the unpack slot selects from the two-word buffer slot by slot, and the half select masks. Equivalence now takes an x of the RTL as free, so an x that reaches a register or a port fails, and names both resets. Every bench run asserts that the unpack slot never passes 20.
+     - ``make equivalence`` with x free; ``make equivalence-x-fault`` (an x on ``axi_rresp``) must not pass; ``make unpack-slot-fault`` (a slot that steps from 19 to 21) must stop the ``partial`` run on the assertion; all twelve bench runs.
+     - fixed: the placed netlist proves equal with x free; the x on ``axi_rresp`` gives no pass, as a difference that rests on an x of the RTL; the slot fault stops on the assertion
 
 Rows R13 to R16 come from a second reading of the plan against the
 requirements after the RTL freeze. Each case was first run on the design as it

@@ -516,7 +516,10 @@ Replay.
 - Each replayed pair carries an adapt flag, set from the tracking point on. With
   no tracking point no replayed pair adapts.
 - Replay reads the words in order into a two-word buffer ahead of the unpacker,
-  and feeds exactly LENGTH pairs, one a cycle and without a gap, into the FIR
+  whose slot (0 to 20) selects the pair's two samples, the second from the
+  next word when the slot is 20. Slots 21 to 31 never occur and select zero,
+  so no x reaches the netlist's reference, and every bench run asserts the
+  bound. Replay feeds exactly LENGTH pairs, one a cycle and without a gap, into the FIR
   with the replay flag. The replayed stream therefore has the live stream's
   length, and ``ldpc_last`` falls on the same decision.
 - The macros take one access a cycle, and the controller never reads and
@@ -644,9 +647,9 @@ Floorplan
 ---------
 
 The RTL is frozen, and the outline with it. From the freeze on, every RTL
-change needs a reason from a report, a review or a failing test. The one change
-so far came from review cases R14 to R16, and it left the outline as it was,
-at 56.6% placed utilization.
+change needs a reason from a report, a review or a failing test. Two changes
+have been made: review cases R14 to R16, and the two x sources that synthesis
+reported (R17), which became plain selects. Both left the outline as it was.
 
 The outline first came from the estimate: 5,500 um2 of standard cells and
 11,236 um2 of SRAM (eight macros of 16.72 x 84 um) at 53% utilization gave a

@@ -415,14 +415,29 @@ module rdc_retry_buffer (
         end
     end
 
+    // The slot is a 5-bit count that stops at 20. A select for each slot,
+    // in place of an indexed read, leaves slots 21 to 31 at zero rather than
+    // out of range, so the netlist has no unspecified value to differ in.
+    logic [SLOTS:0][5:0] unpack_window;
+
+    assign unpack_window = {word_b_q[0], word_a_q};
+
     always_comb begin
-        unpack_sample0 = word_a_q[unpack_slot_q];
-        if (unpack_slot_q == 5'd20) begin
-            unpack_sample1 = word_b_q[0];
-        end else begin
-            unpack_sample1 = word_a_q[unpack_slot_q + 5'd1];
+        unpack_sample0 = 6'd0;
+        unpack_sample1 = 6'd0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            if (unpack_slot_q == 5'(slot)) begin
+                unpack_sample0 = unpack_window[slot];
+                unpack_sample1 = unpack_window[slot + 1];
+            end
         end
     end
+
+    // The unpack select covers slots 0 to 20 only, so every bench run checks
+    // that the slot never passes 20. The check waits for a known reset, since
+    // a four-state power-up holds the reset at x for its first cycles.
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) unpack_slot_q <= 5'd20)
+        else $error("retry buffer unpack slot %0d passed 20", unpack_slot_q);
 
     // REPLAY OUTPUT
     always_ff @(posedge clk) begin

@@ -249,7 +249,7 @@ module rdc_timing_loop (
 
     assign window_offset = count_q - 17'(SKIP);
     assign half_mask = 7'((8'd1 << half_shift) - 8'd1);
-    assign half_index = window_offset[5'(half_shift)];
+    assign half_index = (window_offset[7:0] & (8'd1 << half_shift)) != 8'd0;
     assign half_first = (window_offset[6:0] & half_mask) == 7'd0;
 
     always_comb begin
