@@ -5,7 +5,7 @@ EQCHECK_DIR = $(BUILD)/eqcheck
 EQCHECK_BUDGET_S ?= 1800
 eqcheck_command = SYNTH_HINTS=$(SYNTH_DIR)/hints EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) tools/eqcheck.sh
 
-.PHONY: equivalence equivalence-fault
+.PHONY: equivalence equivalence-fault equivalence-x-fault
 equivalence: $(PLACED_NETLIST)
 	$(eqcheck_command) $(PLACED_NETLIST) $(EQCHECK_DIR)/placed
 
@@ -22,3 +22,25 @@ equivalence-fault: $(PLACED_NETLIST)
 	@status=0; $(eqcheck_command) $(EQCHECK_FAULT_NETLIST) $(EQCHECK_DIR)/fault/run || status=$$?; \
 	    if [ $$status -eq 1 ]; then echo "swapped gate found: eqcheck exit 1"; \
 	    else echo "swapped gate not found: eqcheck exit $$status"; exit 1; fi
+
+# X IN THE REFERENCE
+# The placed netlist against a reference whose read response is x in its
+# low bit, where the RTL ties it to OKAY. The netlist drives zero there, so
+# the job, with the x free, must not pass. eqcheck gives a difference that
+# rests on an x of the reference as no answer (exit 2) with the verdict
+# golden-x, and a plain difference as exit 1; any other outcome fails the
+# target. With golden_x: dont_care the same job passes.
+EQCHECK_X_DIR = $(EQCHECK_DIR)/x_fault
+EQCHECK_X_RTL = $(EQCHECK_X_DIR)/rdc_regs.sv
+equivalence-x-fault: EQCHECK_BUDGET_S = 300
+equivalence-x-fault: $(PLACED_NETLIST)
+	@mkdir -p $(EQCHECK_X_DIR)
+	sed -E "s/^( *assign axi_rresp = )2'b00;/\12'b0x;/" rtl/rdc_regs.sv > $(EQCHECK_X_RTL)
+	@if cmp -s rtl/rdc_regs.sv $(EQCHECK_X_RTL); then echo "no response was changed"; exit 1; fi
+	@diff rtl/rdc_regs.sv $(EQCHECK_X_RTL) || true
+	jq '.files |= map(if . == "rtl/rdc_regs.sv" then "$(EQCHECK_X_RTL)" else . end)' $(DESIGN_JSON) > $(EQCHECK_X_DIR)/design.json
+	@status=0; DESIGN_JSON=$(EQCHECK_X_DIR)/design.json $(eqcheck_command) $(PLACED_NETLIST) $(EQCHECK_X_DIR)/run || status=$$?; \
+	    if [ $$status -eq 1 ]; then echo "x of the reference found: eqcheck exit 1"; \
+	    elif [ $$status -eq 2 ] && grep -q 'Verdict: INCONCLUSIVE.*golden-x' $(EQCHECK_X_DIR)/run/run.log; then \
+	        echo "x of the reference found: eqcheck exit 2, verdict golden-x"; \
+	    else echo "x of the reference not found: eqcheck exit $$status"; exit 1; fi

@@ -26,12 +26,13 @@ gatesyn ref --top "$TOP" "${lib_args[@]}" --remove-port scan_out \
     --findings "$run/in/ref.findings" -o "$run/in/ref.v" "${sources[@]}" > "$run/ref.log" 2>&1 \
     || { cat "$run/ref.log"; exit 4; }
 
-# An x or an undriven net of the RTL may take any value in the netlist.
+# An x of the reference is free: the netlist must agree whatever value it
+# holds, so an x that reaches a register or an output is a difference. The
+# findings that name an x are listed for the log; the proof decides.
 golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$run/in/ref.findings"; then
-    golden_x=dont_care
-    echo "reference findings that let an x pass:"
-    grep -E '^(x|undriven|full_case|parallel_case) ' "$run/in/ref.findings" | sed 's/^/  /'
+if grep -qE '^(x|undriven|full_case|parallel_case|z) ' "$run/in/ref.findings"; then
+    echo "reference findings on x, taken as free values:"
+    grep -E '^(x|undriven|full_case|parallel_case|z) ' "$run/in/ref.findings" | sed 's/^/  /'
 fi
 
 # NETLIST
@@ -57,6 +58,9 @@ cp -r "$SYNTH_HINTS" "$run/in/hints"
 # Only clk enters as a clock; reg_clk comes from the divider's clock gate, so
 # two clocks meet and control_rule is off. scan_en and test_mode are held at
 # their functional values, which turn the scan muxes and the gate SE pins off.
+# Both resets are named and held for eight clk ticks, the longest that the
+# reset synchronizers and the register clock's divider take, so that a
+# difference that needs a state reached after reset can be traced to a port.
 quote_list() {
     local item first=1
     printf '['
@@ -81,6 +85,8 @@ clock: ['clk']
 control_rule: off
 clock_gates: as_enables
 constants: {scan_en: 0, test_mode: 0}
+reset: {rst_n: 0, axi_aresetn: 0}
+reset_cycles: 8
 hints: ['in/hints']
 threads: $threads
 budget_wall_s: $budget
