@@ -225,7 +225,7 @@ CELL_MODELS = $(CELL_MODEL_DIR)/empty.v $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5
     OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
 OPENROAD ?= openroad
 
-OWN_CHECKS = clock-tree slvt-share grid-share loop-latency utilization xcheck scan-shift
+OWN_CHECKS = clock-tree slvt-share grid-share loop-latency utilization xcheck scan-shift lms-reset-proof
 OWN_FAULTS = $(addsuffix -fault,$(OWN_CHECKS)) unpack-slot-fault
 .PHONY: own-checks own-faults final-netlist $(OWN_CHECKS) $(OWN_FAULTS)
 own-checks: final-netlist $(OWN_CHECKS)
@@ -352,6 +352,19 @@ scan-shift-fault:
 	@diff $(SCAN_NETLIST) $(SCAN_FAULT_DIR)/cut_si.v || true
 	python3 scripts/scan_chains.py $(SCAN_FAULT_DIR)/cut_si.v --expect-from $(SCAN_NETLIST) --out $(SCAN_FAULT_DIR)
 	$(call expect_failure,$(call simulate_netlist,$(SCAN_FAULT_DIR)/netlist.v $(SRAM_MODEL) tb/scan_shift_tb.sv,$(CELL_MODELS),scan_shift_tb,$(SCAN_FAULT_DIR)),$(FAULT_DIR)/scan_shift.log,SCAN SHIFT FAIL)
+
+# LMS RESET PROOF
+# The LMS unit against a copy whose input-sign entry 36 keeps its value
+# through rst_n, from the power-up reset over all inputs. Entry 0 kept instead
+# reaches the first tap update after a short reset, so that copy must give a
+# counterexample.
+.PHONY: lms-reset-proof lms-reset-proof-fault
+lms-reset-proof:
+	python3 scripts/lms_reset_proof.py --entry 36 --out $(OWN_DIR)/lms_reset
+
+lms-reset-proof-fault:
+	@mkdir -p $(FAULT_DIR)
+	$(call expect_failure,python3 scripts/lms_reset_proof.py --entry 0 --out $(FAULT_DIR)/lms_reset,$(FAULT_DIR)/lms_reset.log,PROOF FAIL: counterexample)
 
 # HAND-OFF VIEWS
 # The views that chip integration takes, written from the final layout into

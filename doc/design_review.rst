@@ -119,7 +119,14 @@ repository, and the status gives the result of its last run.
      - Both reads are plain selects with no x: the unpack slot selects from the two-word buffer slot by slot, and the half select masks. Equivalence now takes an x of the RTL as free, so an x that reaches a register or a port fails, and names both resets. Every bench run asserts that the unpack slot never passes 20.
      - ``make equivalence`` with x free; ``make equivalence-x-fault`` (an x on ``axi_rresp``) must not pass; ``make unpack-slot-fault`` (a slot that steps from 19 to 21) must stop the ``partial`` run on the assertion; all twelve bench runs.
      - fixed: the placed netlist proves equal with x free; the x on ``axi_rresp`` gives no pass, as a difference that rests on an x of the RTL; the slot fault stops on the assertion
+   * - R18
+     - low
+     - Sign-off's mutant check left one control survivor, mutant 94: the reset of entry 36 of the LMS input-sign line lost, so that the entry keeps a sample sign from before ``rst_n``. No test caught it, and its proof in sign-off was undecided.
+     - No change, because no port can show it. The kept sign moves to entries 38, 40 and 42 in the three edges after the reset and leaves the line at the fourth. A tap update needs the adapt flag through the unit's own delay of nine edges (eighteen for a replayed pair), which the same reset clears, so the first update that can follow a reset comes at its eleventh edge. At the block's pins the earliest is edge 22, for a pair captured at the first edge after the reset with zero-length zero-phase start and acquisition. Tap writes and ``mu`` act on the accumulators alone and do not change this.
+     - ``make lms-reset-proof``: the LMS unit against a copy without that reset, every input shared and free after a power-up reset at the first edge, taps and accumulators compared in every cycle (unbounded, ABC's PDR). ``make lms-reset-proof-fault`` keeps entry 0 instead, which reaches the first update after a one-cycle reset and also fails the bench run ``resets`` (TAP5 to TAP7 read 0xFFF0).
+     - closed as unobservable: the proof passes in 160 to 260 s, and the copy that keeps entry 0 gives a counterexample at step 20 in 17 s
 
 Rows R13 to R16 come from a second reading of the plan against the
 requirements after the RTL freeze. Each case was first run on the design as it
-then stood.
+then stood. Rows R17 and R18 come from the closure work after the
+first whole sign-off: a synthesis report and the one surviving mutant.
