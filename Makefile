@@ -190,7 +190,8 @@ ci: bench place netlist equivalence early check-floorplan check-floorplan-fault
 
 # SIGN-OFF
 # Every result from the RTL to the GDS, then the whole sign-off run and the
-# project's own checks with their bad-input runs. Each part runs even when an
+# project's own checks with their bad-input runs, the equivalence of the
+# placed netlist and its two bad-input runs. Each part runs even when an
 # earlier one fails, and the target fails if any did. SIGNOFF_FLAGS takes
 # --record when the figures are to be renewed in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -198,7 +199,7 @@ signoff: gds
 	@mkdir -p $(LOG_DIR)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full $(SIGNOFF_FLAGS) 2>&1 | tee $(LOG_DIR)/signoff.log || failed="$$failed signoff"; \
-	$(MAKE) -k own-checks own-faults check-gds check-gds-fault 2>&1 | tee $(LOG_DIR)/own_checks.log || failed="$$failed own-checks"; \
+	$(MAKE) -k own-checks own-faults check-gds check-gds-fault equivalence equivalence-fault equivalence-x-fault 2>&1 | tee $(LOG_DIR)/own_checks.log || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 clean:
