@@ -8,20 +8,20 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach liberty_file $liberty($corner) { read_liberty $liberty_file }
 read_db $::env(HANDOFF_ODB)
-
-# PARASITICS
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $::env(HANDOFF_SPEF)
 read_spef $::env(HANDOFF_SPEF)
 
+# TIMER SETTINGS
+# A file of the place-and-route program's own timer settings, when the
+# tools' make include names one, brings the model's delay calculation to
+# that of sign-off's timer.
+if {[info exists ::env(HANDOFF_TIMER_SETTINGS)] && $::env(HANDOFF_TIMER_SETTINGS) ne ""} {
+    source $::env(HANDOFF_TIMER_SETTINGS)
+}
+
 # CONSTRAINTS
-# The SDC has no driving cells on the inputs, since the model would count
-# the driver's delay into every arc from an input, the clock port included.
-# It is read once with ideal clocks, so that the library warnings of the
-# first timing come before the port budgets are taken from the tree.
-read_sdc_checked $::env(HANDOFF_SDC)
-worst_slack -max
-set ::clock_tree_built 1
+# The stand-alone functional SDC of this corner without driving cells, since
+# the model would count the driver's delay into every arc from an input, the
+# clock port included.
 read_sdc_checked $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 check_constraints

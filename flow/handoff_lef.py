@@ -1,0 +1,168 @@
+#!/usr/bin/env python3
+"""Write the block's abstract LEF from the pin shapes of the routed layout."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+import klayout.db as db
+
+ROUTING = [f"M{level}" for level in range(1, 8)]
+SUPPLY_LAYER = "M7"
+
+
+def tcl_words(line):
+    return [braced if braced else bare for braced, bare in re.findall(r"\{([^}]*)\}|(\S+)", line)]
+
+
+def read_pins(path):
+    units, die, pins = None, None, defaultdict(list)
+    kinds = {}
+    for line in Path(path).read_text().splitlines():
+        words = tcl_words(line)
+        if not words:
+            continue
+        if words[0] == "units":
+            units = int(words[1])
+        elif words[0] == "die":
+            die = db.Box(*(int(word) for word in words[1:5]))
+        elif words[0] == "pin" and len(words) == 9:
+            name, direction, use, layer = words[1:5]
+            kinds[name] = (direction, use)
+            pins[(name, layer)].append(db.Box(*(int(word) for word in words[5:9])))
+        else:
+            sys.exit(f"{path}: unreadable line: {line}")
+    if units is None or die is None or not pins:
+        sys.exit(f"{path}: no units, outline or pins")
+    return units, die, pins, kinds
+
+
+# SPACING
+# The obstruction stays one spacing away from every pin, the widest spacing
+# that the layer's rules ask for, so that a wire of the top can reach the
+# pin and run along it.
+
+def layer_spacing(tech_lef):
+    text = Path(tech_lef).read_text()
+    spacing = {}
+    for layer in ROUTING:
+        match = re.search(rf"^LAYER {layer}\s*$(.*?)^END {layer}\s*$", text, re.M | re.S)
+        if not match:
+            sys.exit(f"{tech_lef}: no layer {layer}")
+        body = re.sub(r'PROPERTY\s+\w+\s+".*?"\s*;', "", match[1], flags=re.S)
+        values = [float(value) for value in re.findall(r"^\s*SPACING\s+([\d.]+)", body, re.M)]
+        table = re.search(r"SPACINGTABLE(.*?);", body, re.S)
+        if table:
+            values += [float(row.split()[-1]) for row in re.findall(r"WIDTH\s+[\d.]+(?:\s+[\d.]+)+", table[1])]
+        if not values:
+            sys.exit(f"{tech_lef}: layer {layer} has no spacing")
+        spacing[layer] = max(values)
+    return spacing
+
+
+def edge_of(box, die):
+    edges = []
+    if box.left == die.left:
+        edges.append("west")
+    if box.right == die.right:
+        edges.append("east")
+    if box.bottom == die.bottom:
+        edges.append("south")
+    if box.top == die.top:
+        edges.append("north")
+    return edges
+
+
+def microns(value, units):
+    return f"{value / units:.3f}".rstrip("0").rstrip(".")
+
+
+def rect(box, units):
+    return " ".join(microns(value, units) for value in (box.left, box.bottom, box.right, box.top))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("pins", help="pin shapes written by flow/handoff_block.tcl")
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    units, die, shapes, kinds = read_pins(args.pins)
+    spacing = layer_spacing(args.tech_lef)
+    if die.left != 0 or die.bottom != 0:
+        sys.exit(f"the outline does not start at the origin: {die}")
+
+    # PIN SHAPES
+    # Overlapping shapes of one pin on one layer are merged.
+    merged = {}
+    table = defaultdict(int)
+    for (name, layer), boxes in sorted(shapes.items()):
+        if layer not in ROUTING:
+            sys.exit(f"pin {name} is on {layer}, which is not a routing layer of the block")
+        region = db.Region()
+        for box in boxes:
+            region.insert(box)
+        merged[(name, layer)] = sorted((polygon.bbox() for polygon in region.merged().each()),
+                                       key=lambda box: (box.bottom, box.left))
+        use = kinds[name][1]
+        for box in merged[(name, layer)]:
+            edges = edge_of(box, die)
+            if not edges:
+                sys.exit(f"pin {name} on {layer} at ({rect(box, units)}) does not touch the outline")
+            if use in ("POWER", "GROUND") and (layer != SUPPLY_LAYER or edges[0] not in ("north", "south")):
+                sys.exit(f"supply pin {name} on {layer} is not an {SUPPLY_LAYER} pin on the north or south edge")
+            table[(edges[0], layer, "supply" if use in ("POWER", "GROUND") else "signal")] += 1
+
+    # OBSTRUCTIONS
+    obstructions = {}
+    for layer in ROUTING:
+        region = db.Region(die)
+        bloat = round(spacing[layer] * units)
+        for (name, pin_layer), boxes in merged.items():
+            if pin_layer == layer:
+                for box in boxes:
+                    region -= db.Region(box.enlarged(bloat, bloat))
+        obstructions[layer] = sorted((polygon.bbox() for polygon in region.merged().decompose_trapezoids_to_region().each()),
+                                     key=lambda box: (box.bottom, box.left))
+
+    lines = [
+        f"# Generated by flow/handoff_lef.py from the routed layout of {args.top}.",
+        "VERSION 5.8 ;",
+        'BUSBITCHARS "[]" ;',
+        'DIVIDERCHAR "/" ;',
+        "",
+        f"MACRO {args.top}",
+        "  CLASS BLOCK ;",
+        f"  FOREIGN {args.top} 0 0 ;",
+        "  ORIGIN 0 0 ;",
+        f"  SIZE {microns(die.width(), units)} BY {microns(die.height(), units)} ;",
+    ]
+    names = sorted({name for name, _ in merged}, key=lambda name: (kinds[name][1] in ("POWER", "GROUND"), name))
+    for name in names:
+        direction, use = kinds[name]
+        lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", f"    USE {use} ;"]
+        for layer in ROUTING:
+            for box in merged.get((name, layer), []):
+                lines += ["    PORT", f"      LAYER {layer} ;", f"        RECT {rect(box, units)} ;", "    END"]
+        lines.append(f"  END {name}")
+    lines.append("  OBS")
+    for layer in ROUTING:
+        lines.append(f"    LAYER {layer} ;")
+        lines += [f"      RECT {rect(box, units)} ;" for box in obstructions[layer]]
+    lines += ["  END", f"END {args.top}", "", "END LIBRARY", ""]
+    Path(args.out).write_text("\n".join(lines))
+
+    print(f"{args.out}: {len(names)} pins, outline {microns(die.width(), units)} x {microns(die.height(), units)} um")
+    print(f"{'edge':6} {'layer':5} {'kind':6} {'shapes':>6}")
+    for (edge, layer, kind), count in sorted(table.items()):
+        print(f"{edge:6} {layer:5} {kind:6} {count:6d}")
+    for layer in ROUTING:
+        print(f"obstruction {layer}: {len(obstructions[layer])} rectangles, clearance {spacing[layer]} um around pins")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,250 @@
+Hand-off views
+==============
+
+``make handoff`` writes the views that chip integration takes from the routed
+database into ``build/handoff``. Every view is meant to be usable with the
+hand-off folder and the installed ASAP7 kit alone. The figures below come
+from the routed layout of a whole flow run of commit f6672be, whose hand-off
+netlist has 58,131 instances (taps and fillers left out), and from the
+hand-off scripts of the commit of this record. Make ran on four threads a session, two
+sessions at a time::
+
+    make -k -j2 BUILD=B HANDOFF_FROM=F THREADS=4 handoff handoff-checks
+    make -k -j2 BUILD=B HANDOFF_FROM=F HANDOFF_DIR=B/handoff_joint \
+        HANDOFF_WORK=B/handoff_work_joint HANDOFF_TIMER_SETTINGS=S \
+        THREADS=4 check-handoff-lib check-handoff-lib-fault
+
+A whole first call takes about 18 minutes. The second call wrote only the
+timing models again, into a copy of the hand-off folder, with a settings file
+``S`` that turns off the router's timing of inputs that switch together (see
+Timing models).
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``rdc.v``
+     - netlist without taps and fillers
+   * - ``rdc_SS.spef``, ``_TT``, ``_FF``
+     - parasitics of the routed wires, the kit's one set of extraction rules
+   * - ``rdc_func_SS.sdc`` ... ``rdc_shift_FF.sdc``
+     - stand-alone SDC for each mode and corner
+   * - ``rdc_SS.lib``, ``_TT``, ``_FF``
+     - timing model, one corner a session
+   * - ``rdc.lef``
+     - abstract with pins, M7 supply pins and obstructions on M1 to M7
+   * - ``rdc.gds``
+     - copy of the final GDS, checked for removed layers
+   * - ``stack/stack.py``, ``stack/README.rst``
+     - the script that derives the seven-metal platform, with its note
+   * - ``reports/rdc_MODE_CORNER.rpt``
+     - timing reports of the hand-off netlist and parasitics
+
+The GDS copy passed the removed-layer check in the hand-off folder::
+
+    PASS: no shape on V7 75/0, M8 80/0, M8.LABEL 80/2, M8.PIN 80/251, V8 85/0, M9 90/0, M9.LABEL 90/2, M9.PIN 90/251
+
+Stand-alone SDCs
+----------------
+
+The project's SDCs take their port budgets from ``at_mean_arrival``, a
+procedure of the sign-off program that picks the register clock pin nearest
+the mean clock arrival.
+``flow/handoff_sdc.tcl`` reads the project's SDC as sign-off does, in
+openroad with the tree built, one corner a session, and writes the SDC again
+with the sourced file in place and each budget's reference pin as a plain
+``-reference_pin [get_pins {...}]``. The pick depends on the corner, so each
+mode has one file a corner. The clock arrival at the pin is given in the
+file's head.
+
+======  =========  ==========================================  ===============
+mode    corner     core_clk reference pin                      late arrival
+======  =========  ==========================================  ===============
+func    SS         ``u_final_vd.second_metric[181]``           245.0 ps
+func    TT         ``u_retry_buffer.read_select1_q[7]``        190.4 ps
+func    FF         ``u_lms.y1_delay[2][1]``                    161.6 ps
+shift   SS         ``u_retry_buffer.pair_data_q[117]``         244.8 ps
+======  =========  ==========================================  ===============
+
+``reg_clk`` counts from ``u_regs.axi_rdata[30]``, ``[13]`` and ``[23]`` at
+SS, TT and FF. One file for all corners would not give sign-off's slacks:
+the SS file timed at FF moves the worst core_clk setup slack from 54.02 to
+55.68 ps and the ADC hold slack from 9.92 to 8.54 ps.
+
+``make check-handoff-sdc`` times each stand-alone SDC in sta with the
+hand-off netlist, SPEF and the kit's Liberty only, and the project's SDC in
+openroad with the platform LEFs, on the same netlist and SPEF. The worst
+setup and hold slack of every clock and of every port interface must agree
+to 0.001 ps. All six cases passed (18 slacks each in func, 16 in shift).
+
+======  ======  ===========================  ===========================
+mode    corner  setup core_clk / reg_clk     hold core_clk / reg_clk
+======  ======  ===========================  ===========================
+func    SS      11.3322 / 484.4888           23.1765 / 34.2903
+func    TT      35.6184 / 543.5533           12.5683 / 18.6693
+func    FF      54.0222 / 575.8828           6.4936 / 10.7303
+shift   SS      1856.0213                    23.1766
+shift   TT      1879.7579                    12.5686
+shift   FF      1898.2098                    6.4935
+======  ======  ===========================  ===========================
+
+Worst slack in ps, the same from both SDCs in every case.
+
+``make check-handoff-sdc-fault`` gives the ``scan_in`` budget of the func SS
+file 410 ps in place of 400, and failed as it must::
+
+    FAIL: SS setup core_clk: 11.3322 against 1.3322 ps
+    FAIL: SS setup scan_in ports: 11.3322 against 1.3322 ps
+
+The picks hold for the hand-off SPEF. With sign-off's own parasitics of the
+same layout the procedure picks ``u_final_vd.reliability[5][32]`` and
+``u_regs.axi_rdata[18]`` at SS, so the stand-alone files match sign-off
+exactly only on the hand-off SPEF.
+
+Timing models
+-------------
+
+The model of each corner is written by the place-and-route program from the
+stand-alone func SDC of that corner without driving cells.
+``make check-handoff-lib`` sets every port delay to 0 against ``core_clk``
+and compares the slack of each port, data edge and check in two sta
+sessions: the flat hand-off netlist with its SPEF, and a wrapper whose one
+instance is the model. The slack difference is the difference of the
+setup or hold constraint at an input and of the clock-to-output delay at an
+output. It is judged at the SDC's conditions (ideal input slew, clock
+included, and 5 fF on outputs) with a tolerance of 1.5 ps, and shown at
+40 ps of input slew.
+
+The tolerance covers the model's rounding to 0.01 ps, the clock-to-output
+delays at 5 fF, which lie between the pin's own load and the next table point
+and differ by up to 0.6 ps, and the remaining differences of the two delay
+calculators, which reach 1.1 ps on AXI address inputs. It is 0.14% of the
+period and a sixth of the 10 ps hold uncertainty.
+
+As the repository writes them, the models fail at every corner. Every
+failing arc is an AXI input, where the model's constraints are larger than
+the flat ones. The router's timer counts inputs of one gate that switch
+together, which sign-off's timer does not, and the AXI address and data
+decode has such gates. With that timing turned off in the model's session
+(one command of the router, kept in a settings file outside the
+repository), all three models pass:
+
+=======  ===================  ===================  ===================  ===================
+corner   setup constraint     hold constraint      clock to output,     clock to output,
+                                                   late                 early
+=======  ===================  ===================  ===================  ===================
+SS       +1.06 (+16.10)       -0.14 (+20.94)       +0.59 (+0.59)        -0.40 (-0.40)
+TT       +0.78 (+11.76)       -0.10 (+14.28)       +0.41 (+0.41)        -0.32 (-0.32)
+FF       +0.84 (+8.97)        -0.08 (+10.58)       +0.37 (+0.37)        -0.26 (-0.26)
+=======  ===================  ===================  ===================  ===================
+
+Largest model minus flat difference in ps over 152 input and 144 output
+arcs, with the joint inputs off and, in brackets, as the repository writes
+the model. No port path touches an SRAM, so no arc is an estimate.
+
+At 40 ps of input slew the two part further. With the joint inputs off, at
+SS the model's late clock-to-output is up to 8.6 ps early, its setup
+constraints up to 9.1 ps small and its hold constraints up to 10.0 ps large
+(6.1, 7.6 and 8.3 ps at TT, 4.5, 6.1 and 6.7 ps at FF). The model therefore
+follows a slew at ``clk`` less than the flat timing does, and is optimistic
+for setup there. This point is not judged.
+
+``make check-handoff-lib-fault`` makes the setup arc of ``adc_read_gate`` in
+the SS model 20 ps longer, and failed on that arc as it must. With the joint
+inputs off it was the only failure::
+
+    FAIL: 0ps/5fF adc_read_gate rise setup constraint: model +19.91 ps from flat
+
+Abstract LEF
+------------
+
+``flow/handoff_lef.py`` writes the abstract from the pin shapes of the routed
+database. The outline is 268.272 x 136.35 um. Every signal pin stays on its
+edge and layer as placed, VDD and VSS are the M7 pins at both ends of the
+chip straps, and M1 to M7 are obstructed everywhere else, 0.072 um clear of
+the pins on M4, M5 and M7 (the widest spacing of those layers)::
+
+    edge   layer kind   shapes
+    east   M4    signal     13
+    north  M5    signal    107
+    north  M7    supply    103
+    south  M5    signal     18
+    south  M7    supply    103
+    west   M4    signal     30
+
+      PIN axi_araddr[0]
+        DIRECTION INPUT ;
+        USE SIGNAL ;
+        PORT
+          LAYER M5 ;
+            RECT 79.296 136.266 79.32 136.35 ;
+        END
+      END axi_araddr[0]
+      ...
+      PIN clk
+        DIRECTION INPUT ;
+        USE SIGNAL ;
+        PORT
+          LAYER M4 ;
+            RECT 0 4.128 0.084 4.152 ;
+        END
+      END clk
+      ...
+      PIN VDD
+        DIRECTION INOUT ;
+        USE POWER ;
+        PORT
+          LAYER M7 ;
+            RECT 5.696 0 6.24 1 ;
+        END
+      ...
+      OBS
+        LAYER M1 ;
+          RECT 0 0 268.272 136.35 ;
+
+OpenROAD reads it back as one block of 170 pins. The writer refused a copy
+of the pin list with ``adc_read_gate`` moved 0.5 um into the block.
+
+Reports
+-------
+
+Each report holds the worst slack of every clock and port interface, the
+clock latency and skew with each SRAM clock pin, the slew and capacitance
+limits and the largest fanouts, and the worst setup and hold path of each
+clock and interface. From the func reports (ps):
+
+======  ========  ========  ==============================  ==================
+corner  setup     hold      core_clk latency late           SRAM clock pins,
+        core_clk  core_clk  min / mean / max, skew          late
+======  ========  ========  ==============================  ==================
+SS      11.3      23.2      220.9 / 244.9 / 278.3, 57.4     241.0 to 256.0
+TT      35.6      12.6      170.3 / 190.7 / 211.7, 41.4     189.4 to 199.8
+FF      54.0      6.5       142.9 / 161.6 / 177.6, 34.8     160.0 to 170.7
+======  ========  ========  ==============================  ==================
+
+::
+
+    reg_clk: 139 registers, latency early min 230.2, late min 270.6 mean 271.4 max 272.2
+    limit violations: none
+    _086132_/B3                           320.0  252.3   67.7 (MET)
+    _091761_/Y                             23.0    8.9   14.1 (MET)
+    nets by fanout: 32696 with 0 or 1, 28458 with 2 to 8, 3108 with 9 to 32, 117 above 32
+
+The shift reports time 6,996 registers. The other 429, such as
+``u_clock_reset.axi_port_q``, sit behind clock gates that ``test_mode``
+holds open, which pass no clock edge in OpenSTA. The shift reports also show
+no path to the PHY ports or to and from the AXI ports.
+
+Not checked
+-----------
+
+- The LEF was not routed to from a top, and it carries no antenna figures.
+- The timing models at clock slews other than 0, and their minimum period,
+  pulse width and clock tree arcs.
+- The hand-off SPEF against sign-off's own extraction, beyond the different
+  reference pins above.
+- The shift timing of the 429 registers behind open clock gates.
