@@ -7,4 +7,7 @@ synth_command = SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_HINTS=$(SYNTH_DIR)/hints 
 PNR_TOOL ?= laypnr
 pnr_command = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
+# Timer settings that bring laypnr's timing models to sign-off's timer
+handoff_timer_settings = tools/handoff_timer.tcl
+
 include tools/eqcheck.mk
