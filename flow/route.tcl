@@ -54,8 +54,12 @@ estimate_parasitics -global_routing
 report_timing_summary "global route"
 
 # REPAIR ON GLOBAL ROUTES
+# Hold is repaired to 12 ps. With 5 ps, every one of the 223 ends under
+# 10 ps at FF in sign-off was a scan input between neighbouring flops of a
+# chain, at +6.0 ps, where a hold buffer on the shift path costs nothing in
+# functional timing. No functional end was under 10 ps.
 repair_design
-repair_timing -setup -hold -hold_margin 5
+repair_timing -setup -hold -hold_margin 12
 global_route -start_incremental
 detailed_placement
 set congestion_report $::env(PNR_DIR)/5_route_congestion_repair.rpt
