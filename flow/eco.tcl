@@ -59,10 +59,11 @@ set pins_before [dict create]
 foreach net [$block getNets] { dict set pins_before [$net getName] [net_pins $net] }
 
 # REPAIR
-# Hold is repaired to 1 ps. Sign-off read the fast corner's hold 0.2 ps
-# below this extraction on the same layout, and routing the new cells moved
-# their ends by up to 0.2 ps from the estimate.
-set hold_margin 1.0
+# Hold is repaired to 12 ps, so that sign-off keeps 10 ps at FF. Routing
+# repairs to 12 ps on its estimate, and sign-off then read six scan hops
+# between 8.6 and 10 ps at FF, 1.6 ps below this stage's extraction of the
+# same layout.
+set hold_margin 12.0
 set design_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set setup_faults [expr {[worst_slack -max] < 0}]
 set hold_faults [expr {[worst_slack -min] < $hold_margin}]
