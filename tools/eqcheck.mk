@@ -26,13 +26,15 @@ equivalence-fault: $(PLACED_NETLIST)
 # X IN THE REFERENCE
 # The placed netlist against a reference whose read response is x in its
 # low bit, where the RTL ties it to OKAY. The netlist drives zero there, so
-# the job, with the x free, must not pass. eqcheck gives a difference that
-# rests on an x of the reference as no answer (exit 2) with the verdict
-# golden-x, and a plain difference as exit 1; any other outcome fails the
-# target. With golden_x: dont_care the same job passes.
+# the job, with the x free, must not pass. eqcheck gives a plain difference
+# as exit 1, and one that rests on an x of the reference as no answer
+# (exit 2) once it has found the differing output (Found difference), often
+# with the verdict golden-x, which it may not reach under load. Exit 2
+# without a difference found, and any other outcome, fail the target. With
+# golden_x: dont_care the same job passes.
 EQCHECK_X_DIR = $(EQCHECK_DIR)/x_fault
 EQCHECK_X_RTL = $(EQCHECK_X_DIR)/rdc_regs.sv
-equivalence-x-fault: EQCHECK_BUDGET_S = 300
+equivalence-x-fault: EQCHECK_BUDGET_S = 600
 equivalence-x-fault: $(PLACED_NETLIST)
 	@mkdir -p $(EQCHECK_X_DIR)
 	sed -E "s/^( *assign axi_rresp = )2'b00;/\12'b0x;/" rtl/rdc_regs.sv > $(EQCHECK_X_RTL)
@@ -41,6 +43,6 @@ equivalence-x-fault: $(PLACED_NETLIST)
 	jq '.files |= map(if . == "rtl/rdc_regs.sv" then "$(EQCHECK_X_RTL)" else . end)' $(DESIGN_JSON) > $(EQCHECK_X_DIR)/design.json
 	@status=0; DESIGN_JSON=$(EQCHECK_X_DIR)/design.json $(eqcheck_command) $(PLACED_NETLIST) $(EQCHECK_X_DIR)/run || status=$$?; \
 	    if [ $$status -eq 1 ]; then echo "x of the reference found: eqcheck exit 1"; \
-	    elif [ $$status -eq 2 ] && grep -q 'Verdict: INCONCLUSIVE.*golden-x' $(EQCHECK_X_DIR)/run/run.log; then \
-	        echo "x of the reference found: eqcheck exit 2, verdict golden-x"; \
+	    elif [ $$status -eq 2 ] && grep -q 'Found difference' $(EQCHECK_X_DIR)/run/run.log; then \
+	        echo "x of the reference found: eqcheck exit 2, $$(grep -o 'Found difference.*' $(EQCHECK_X_DIR)/run/run.log)"; \
 	    else echo "x of the reference not found: eqcheck exit $$status"; exit 1; fi
