@@ -11,13 +11,10 @@ capacitance and fanout violations, and repairs only what fails:
 - ``repair_design`` when a slew or capacitance limit is broken,
 - ``repair_timing -setup`` with sizing and buffering only (no pin swaps, gate
   copies or buffer removal), run again up to three times while it gains,
-- ``repair_timing -hold`` with a margin of 1 ps.
+- ``repair_timing -hold`` with a margin of 12 ps (1 ps in the two runs
+  below; see Hold margin).
 
-The hold margin covers two measured differences. Sign-off read hold at the
-fast corner 0.2 ps below the stage's extraction on the same layout
-(+6.3 against +6.5 ps), and in the degraded run below the repaired ends moved
-by up to 0.17 ps between the estimate and the extraction after routing. No
-setup margin is taken, and the uncertainty and derates of the SDC stay as
+No setup margin is taken, and the uncertainty and derates of the SDC stay as
 they are.
 
 The cells that the repair left alone are locked for the legalization and set
