@@ -175,6 +175,35 @@ split, wrote ``5_route.odb`` and ``5_route.def`` byte for byte equal to those
 of the base build. Extraction took 4 s of each ECO run, and the incremental
 global and detailed route under 6 s.
 
+Hold margin
+-----------
+
+The stage first repaired hold to 1 ps. The whole sign-off run of commit
+e9ea18d, whose routing repairs hold to 12 ps on its estimate, then read six
+scan inputs between 8.6 and 10 ps at FF, where the stage's own extraction of
+the same layout read 10.2 ps, so the stage now repairs hold to 12 ps (commit
+ee696a8). Its run in the whole sign-off of that commit, in a clean clone::
+
+   before fast: setup WNS 66.2 ps, TNS 0.0 ps, hold WNS 10.2 ps, TNS 0.0 ps
+   [INFO RSZ-0046] Found 62 endpoints with hold violations.
+   detailed route: 0 DRC markers
+   after fast: setup WNS 66.2 ps, TNS 0.0 ps, hold WNS 14.1 ps, TNS 0.0 ps
+   eco: 1485 cells inserted, 117 resized (0 in place), 0 moved, 0 removed, 3182 nets rerouted
+
+==============================  ==============  ==============
+figure                          e9ea18d         ee696a8
+==============================  ==============  ==============
+sign-off hold at FF             +8.6 ps         +13.3 ps
+sign-off hold at SS             +27.8 ps        +36.2 ps
+sign-off setup at SS            +31.8 ps        +31.8 ps
+placed cells                    58,456          59,941
+drop on VDD                     2.71%           2.71%
+==============================  ==============  ==============
+
+The repair inserted far more buffers than ends, which costs 0.6% of cell
+area and no setup. A repair that puts one buffer before each scan input
+under the margin would take fewer cells; it is not tried here.
+
 Other inputs
 ------------
 
