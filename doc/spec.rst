@@ -641,7 +641,7 @@ four-operand comparators and 64 candidate adders, and the soft-output
 survivors about 1,330 flip-flops with their selects. A tap costs about 550
 cells, so ``FIR_TAPS`` is 8, which came nearest 50,000 placed cells. The
 frozen RTL synthesized to 52,791 cells, and with the changes of review cases
-R14 to R16 it synthesizes to 53,861.
+R14 to R16 it synthesized to 53,861, and with those of R17 to 53,488.
 
 Floorplan
 ---------

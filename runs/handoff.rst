@@ -2,22 +2,20 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views that chip integration takes from the routed
-database into ``build/handoff``. Every view is meant to be usable with the
-hand-off folder and the installed ASAP7 kit alone. The figures below come
-from the routed layout of a whole flow run of commit f6672be, whose hand-off
-netlist has 58,131 instances (taps and fillers left out), and from the
-hand-off scripts of the commit of this record. Make ran on four threads a session, two
+database into ``build/handoff``, and ``make handoff-checks`` checks them.
+Every view is meant to be usable with the hand-off folder and the installed
+ASAP7 kit alone. The figures of the first sections come from the routed
+layout of a whole flow run of commit f6672be (58,131 instances in the
+hand-off netlist, taps and fillers left out), the last section from the
+release layout of commit ee696a8. Make ran on four threads a session, two
 sessions at a time::
 
-    make -k -j2 BUILD=B HANDOFF_FROM=F THREADS=4 handoff handoff-checks
-    make -k -j2 BUILD=B HANDOFF_FROM=F HANDOFF_DIR=B/handoff_joint \
-        HANDOFF_WORK=B/handoff_work_joint HANDOFF_TIMER_SETTINGS=S \
-        THREADS=4 check-handoff-lib check-handoff-lib-fault
+    make -k -j2 THREADS=4 handoff handoff-checks
 
-A whole first call takes about 18 minutes. The second call wrote only the
-timing models again, into a copy of the hand-off folder, with a settings file
-``S`` that turns off the router's timing of inputs that switch together (see
-Timing models).
+A whole call takes about 18 minutes. On the layout of f6672be the timing
+models were also written a second time, into a copy of the hand-off folder,
+with the router's timing of inputs that switch together turned off (see
+Timing models); that setting is now part of the tools' settings.
 
 Views
 -----
@@ -125,13 +123,12 @@ and differ by up to 0.6 ps, and the remaining differences of the two delay
 calculators, which reach 1.1 ps on AXI address inputs. It is 0.14% of the
 period and a sixth of the 10 ps hold uncertainty.
 
-As the repository writes them, the models fail at every corner. Every
-failing arc is an AXI input, where the model's constraints are larger than
-the flat ones. The router's timer counts inputs of one gate that switch
-together, which sign-off's timer does not, and the AXI address and data
-decode has such gates. With that timing turned off in the model's session
-(one command of the router, kept in a settings file outside the
-repository), all three models pass:
+With the router's timer at its default, the models failed at every corner.
+Every failing arc was an AXI input, where the model's constraints were larger
+than the flat ones. The router's timer counts inputs of one gate that carry
+one signal as switching together, which sign-off's timer does not, and the
+AXI address and data decode has such gates. The tools' settings file for the
+models now turns that off (tools/README.rst), and all three models pass:
 
 =======  ===================  ===================  ===================  ===================
 corner   setup constraint     hold constraint      clock to output,     clock to output,
@@ -143,8 +140,7 @@ FF       +0.84 (+8.97)        -0.08 (+10.58)       +0.37 (+0.37)        -0.26 (-
 =======  ===================  ===================  ===================  ===================
 
 Largest model minus flat difference in ps over 152 input and 144 output
-arcs, with the joint inputs off and, in brackets, as the repository writes
-the model. No port path touches an SRAM, so no arc is an estimate.
+arcs, with the joint inputs off and, in brackets, at the timer's default. No port path touches an SRAM, so no arc is an estimate.
 
 At 40 ps of input slew the two part further. With the joint inputs off, at
 SS the model's late clock-to-output is up to 8.6 ps early, its setup
@@ -238,6 +234,35 @@ The shift reports time 6,996 registers. The other 429, such as
 ``u_clock_reset.axi_port_q``, sit behind clock gates that ``test_mode``
 holds open, which pass no clock edge in OpenSTA. The shift reports also show
 no path to the PHY ports or to and from the AXI ports.
+
+Release layout
+--------------
+
+``make -k -j2 THREADS=4 handoff handoff-checks`` ran again in the clean clone
+of commit ee696a8, on the layout of its whole sign-off run, with the timer
+settings of the tools in place. Every view was written and every check
+passed, and both bad-input runs failed as they must::
+
+    PASS: no shape on V7 75/0, M8 80/0, M8.LABEL 80/2, M8.PIN 80/251, V8 85/0, M9 90/0, M9.LABEL 90/2, M9.PIN 90/251
+    PASS: 18 slacks equal within 0.001 ps        (func, SS, TT and FF)
+    PASS: 16 slacks equal within 0.001 ps        (shift, SS, TT and FF)
+    FAIL: SS setup scan_in ports: 29.3349 against 19.3349 ps        (SDC fault)
+    PASS: every arc at 0ps/5fF within 1.5 ps of flat timing        (SS, TT and FF)
+    FAIL: 0ps/5fF adc_read_gate rise setup constraint: model +19.93 ps from flat        (model fault)
+
+=======  ===================  ===================  ===================  ===================
+corner   setup constraint     hold constraint      clock to output,     clock to output,
+                                                   late                 early
+=======  ===================  ===================  ===================  ===================
+SS       +1.39                +0.11                +0.64                -0.41
+TT       +0.95                -0.09                +0.42                -0.32
+FF       +1.01                +0.08                +0.33                -0.08
+=======  ===================  ===================  ===================  ===================
+
+The worst setup slack of ``core_clk`` at SS on the hand-off SPEF is 25.8 ps,
+against 31.8 ps from sign-off's own extraction of the same layout; the two
+extractions differ, and the stand-alone SDCs are checked on the hand-off
+SPEF, with which they are delivered.
 
 Not checked
 -----------

@@ -169,3 +169,43 @@ the paths, causes and fixes.
      - 19,579
      - 58,123
      - signoff
+   * - f6672be
+     - whole sign-off beside the locked limits, with the outline and loop goals: SIGNOFF PASS, 29 checks
+     - +13.8
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 19,579
+     - 58,123
+     - worst_paths
+   * - a5b3d6d
+     - whole sign-off after R17 (x sources): record failed on wire length only, all else passed
+     - +31.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 19,444
+     - 57,515
+     - worst_paths
+   * - e9ea18d
+     - whole sign-off, routing hold margin 12 ps: SIGNOFF PASS; own x-fault run ran out of budget
+     - +31.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 19,513
+     - 58,456
+     - eco
+   * - ee696a8
+     - whole sign-off, ECO hold margin 12 ps: SIGNOFF PASS, recorded
+     - +31.8
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 19,625
+     - 59,941
+     - signoff

@@ -1,6 +1,58 @@
 Whole sign-off runs
 ===================
 
+Closure and release
+-------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on commit ee696a8 in a clean clone
+beside the locked limits, so the lock check compared the project's limits
+with the locked copy, with the goals of the frozen outline and the 12-cycle
+loop. The RTL is that of R17 (no x in the retry buffer's unpack read or the
+zero-phase half select), and the flow repairs hold to 12 ps in routing and in
+the ECO stage. It took 28 minutes for the sign-off run on eight threads, with
+the flow before it and the own checks after it. Excerpts of the report::
+
+   PASS  lock         2 of 2 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF PASS rdc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS 0.031815 ns (at least 0), u_final_vd.g_acs[14].u_acs.path_metric[1]$_SDFF_PP0_/QN to u_final_vd.g_acs[15].u_acs.margin[0]$_SDFF_PP0_/D
+   hold/func/FF 0.013266 ns (at least 0), u_lms.y1_delay[4][5]$_DFF_P_/QN to u_lms.y1_delay[5][6]$_DFF_P_/SI
+   port_skew/func/SS/core_clk 0.032543 ns (at most 0.05555); 0 of 59 port registers over
+   drop/VDD 2.7129 % (at most 3), 19 mV at rebuffer3283 (155.628, 59.67)
+   drop/VSS 2.1046 % (at most 3), 14.7 mV at u_retry_buffer.pair_data_q[283]$_DFFE_PP_ (192.321, 81)
+   goals: 12 (at most 12) loop latency, 36579 (at most 36579) die area
+
+==========================  ==============  ==============  ==============
+figure                      75f52be         e9ea18d         ee696a8
+==========================  ==============  ==============  ==============
+setup at SS, func           +13.8 ps        +31.8 ps        +31.8 ps
+hold at FF                  +6.3 ps         +8.6 ps         +13.3 ps
+drop on VDD, VSS            2.77%, 2.26%    2.71%, 2.10%    2.71%, 2.10%
+power at TT, workload       84.6 mW         83.4 mW         83.6 mW
+synthesized cells           53,861          53,488          53,488
+placed cells                58,123          58,456          59,941
+utilization                 56.6%           56.4%           56.7%
+clock skew (sign-off)       46.1 ps         51.1 ps         51.1 ps
+port registers from mean    20.6 ps         32.5 ps         32.5 ps
+==========================  ==============  ==============  ==============
+
+The run of e9ea18d passed sign-off too, and recorded; its own check of the
+x fault ran out of budget under the load of the run (run record "Post-route
+ECO stage" and the tools notes), and its hold at FF stayed under 10 ps, which
+led to the ECO stage's margin. The worst setup path is now the final
+detector's add-compare-select, since the changed RTL synthesized differently
+(run record "Worst paths by class").
+
 After the review cases
 ----------------------
 

@@ -1,0 +1,200 @@
+SUTTON-RDC integration notes
+============================
+
+SUTTON-RDC is one hard block of 268.272 x 136.35 um on the seven-metal ASAP7
+stack. It is placed in the north orientation (R0), with the SRAM row along
+its north edge and the clock entry at its southwest corner, next to the ADC
+and PHY. The chip has no metal above M7, so no chip wire crosses the block:
+the abstract blocks M1 to M7 over the whole outline outside the pins. Every
+figure below names the run it comes from. Unless stated otherwise this is
+the whole sign-off run of commit ee696a8 in a clean checkout (runs/index.rst)
+and the hand-off views written from its routed database in the same checkout
+(run record "Hand-off views").
+
+Hand-off folder
+---------------
+
+``make handoff`` writes the folder ``build/handoff`` from the routed
+database, and ``make handoff-checks`` checks it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``rdc.gds``
+     - the routed, filled layout, with no shape on M8, M9, V7 or V8
+   * - ``rdc.lef``
+     - abstract with the pins as placed, supply pins on M7 and obstructions on M1 to M7
+   * - ``rdc.v``
+     - netlist without taps and fillers
+   * - ``rdc_SS.spef``, ``rdc_TT.spef``, ``rdc_FF.spef``
+     - parasitics of the routed wires
+   * - ``rdc_SS.lib``, ``rdc_TT.lib``, ``rdc_FF.lib``
+     - timing models, one corner each
+   * - ``rdc_func_SS.sdc`` to ``rdc_shift_FF.sdc``
+     - stand-alone SDC for each mode and corner
+   * - ``reports/rdc_MODE_CORNER.rpt``
+     - extracted-timing reports for each mode and corner
+   * - ``stack/stack.py``, ``stack/README.rst``
+     - the script that derives the seven-metal platform from the installed kit, with a note
+
+The stack script removes M8, M9, V7 and V8 from the technology LEF, the RC
+data and the router's layer list, and leaves the kit's DRC and LVS decks as
+they are. The chip derives its own stack with the same script from its own
+copy of the kit.
+
+Pins
+----
+
+Signal pins are 0.084 um deep and 0.024 um wide, on the die edge.
+
+======  =====  ====  ==============================================================
+edge    layer  pins  ports and positions
+======  =====  ====  ==============================================================
+west    M4     30    ``clk`` at y 4.14 um (south end), ``reg_clk_phase`` and
+                     ``rst_n`` at y 10.0 and 10.1 um, ``phy_*`` and ``adc_*``
+                     between y 65.7 and 68.2 um
+east    M4     13    ``ldpc_*`` between y 40.2 and 42.1 um, beside the final
+                     detector
+north   M5     107   ``axi_*`` between x 48.3 and 79.3 um, over the register
+                     block; ``axi_wstrb[3]``, which the block does not read, at
+                     x 4.2 um
+south   M5     18    ``scan_en`` and ``test_mode`` at x 12.2 and 32.1 um, the
+                     eight ``scan_in``/``scan_out`` pairs from x 18 to 250 um,
+                     about 33 um apart
+======  =====  ====  ==============================================================
+
+The pins are placed by the floorplan script, so their positions along an edge
+can move with the netlist; the LEF of the hand-off folder is the reference.
+The interface document gives each port's function and timing.
+
+Supply
+------
+
+VDD and VSS enter as M7 pins at both ends of every vertical M7 strap of the
+block: 51 VDD pins and 52 VSS pins on the north edge and as many on the south
+edge, 0.544 um wide, at a pitch of 5.12 um per net (VDD from x 5.696 um, VSS
+from x 3.136 um). The chip's M7 straps land on these pins from the north and
+the south. Inside, M6 straps, M5 straps over the SRAMs and the M1 and M2 rails
+complete the grid; the block's grid takes 27.5% of the M7 tracks and 13.8% of
+the M6 tracks (``make grid-share``).
+
+The block's own static drop, fed at its M7 pins with ideal supplies, is 2.71%
+on VDD (19.0 mV at TT, 0.7 V) and 2.10% on VSS at the workload's power. The
+chip grid's drop up to these pins adds to it, so the chip has 0.29% of VDD
+and 0.90% of VSS left under the 3% limit. These figures rest on the SRAMs'
+power as a typical view and 4 mW a macro, and are estimates.
+
+Clocks
+------
+
+``clk`` enters at the southwest corner on M4. The tree runs east along the
+south strip as a trunk on M6 and M7. Insertion delay from the ``clk`` pin
+(``make clock-tree`` on the sign-off parasitics):
+
+=======  ===========================  ====================  ===========
+corner   ``core_clk`` min / mean /    SRAM clock pins       ``reg_clk``
+         max (ps)                     (ps)                  mean (ps)
+=======  ===========================  ====================  ===========
+SS       252.1 / 269.4 / 304.4        279.1 to 289.0        273.0
+TT       200.8 / 216.2 / 245.7        223.4 to 232.9        211.1
+FF       173.4 / 187.9 / 216.0        193.5 to 204.4        177.9
+=======  ===========================  ====================  ===========
+
+The chip balances its own registers that talk to the block against the mean
+arrival. The port budgets of the SDCs are counted from the block's mean
+clock arrival at its port registers, so the timing models already carry the
+tree's delay in their arcs, all of them related to ``clk``.
+
+``reg_clk`` is ``clk`` divided by two inside the block, through a clock gate
+whose enable is ``reg_clk_phase`` registered once. ``reg_clk_phase`` high at
+core edge ``k`` makes ``reg_clk`` rise at edge ``k + 1``. The chip's divider
+must drive it high for one core cycle out of two, in the cycle before each
+rising edge of the AXI master's 450 MHz clock, so the AXI inputs launched on
+that edge are captured at the next ``reg_clk`` edge, 2.222 ns later. The
+AXI ports are timed against ``reg_clk`` at 1.1 ns input and output delay.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each acts alone.
+
+- ``rst_n`` (core clock), at least one core cycle: clears the datapath, the
+  loops, both detectors, the retry buffer's controller and the output
+  stream, three core edges after the pin, and pulses ``ldpc_abort`` if a
+  frame is open. The registers keep their values. The AXI ready outputs are
+  held low while the core is in reset.
+- ``axi_aresetn`` (register clock), at least one ``reg_clk`` cycle: returns
+  every register to its default, taps included, three ``reg_clk`` edges after
+  the pin. The core keeps running.
+
+The exact cycles, and the first access after each reset, are in the
+interface document.
+
+PHY
+---
+
+The timing loop returns ``phy_phase`` and ``phy_gain`` every cycle. A sample
+pair captured at core edge 1 is answered at edge 12. ``phy_phase`` is in 1/256
+of a bit, modulo one bit, and a larger code samples later. The PHY turns its
+sampling clock continuously by the shortest step between successive codes,
+and ``clk`` is that sampling clock divided by two. The block is timed for no
+``clk`` cycle shorter than 1.111 ns, offset and rotation included. Because
+the zero-phase step and ``rst_n`` ask for steps of up to 128 codes, the PHY
+must turn toward earlier by at most 16 codes a cycle and carry the rest over,
+and its reference must run at 872 MHz at most; ``clk`` then averages 881 MHz
+at a 1% offset. The specification derives these limits.
+
+LDPC stream
+-----------
+
+Two decisions with 4-bit reliabilities leave on the east edge every cycle in
+which ``ldpc_valid`` is high; a pair captured at core edge 1 leaves at edge
+21. There is
+no back-pressure. ``ldpc_last`` marks the last pair of a frame, one frame for
+each read gate and one for each replay, and ``ldpc_abort`` drops an open
+frame cut by a core reset. The outputs are timed at 560 ps output delay.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, in eight chains from ``scan_in[k]`` to
+``scan_out[k]`` on the south edge: seven of 928 flip-flops and one of 921
+(7,417 in all). The falling-edge flip-flops that launch the SRAM inputs
+stand first in chains 3 to 7. Shift runs on ``clk`` at 100 MHz with
+``test_mode`` and ``scan_en`` high; ``test_mode`` holds every clock gate
+open, the register clock's divider included. In functional use both are
+held low. The chains invert, since the scan flip-flop has only an inverted
+output. ``make scan-shift`` flushes every chain of the routed netlist.
+
+Timing models
+-------------
+
+Each corner's model is written from that corner's stand-alone functional SDC
+without driving cells. ``make check-handoff-lib`` compares it with flat timing
+of the hand-off netlist and parasitics: with every port delay at 0 and the
+SDC's conditions (an ideal edge at every input, the clock included, and 5 fF
+on every output), each port's slack through the model must equal its flat
+slack within 1.5 ps. The model holds its values to 0.01 ps, clock-to-output
+delays at 5 fF were seen within 0.6 ps, and the two timers' delay
+calculations differ by up to 1.1 ps on AXI address inputs. 1.5 ps is 0.14% of
+the period and a sixth of the 10 ps hold uncertainty, so a top that meets
+timing with the model meets it flat. At 40 ps of slew on ``clk`` the model
+reads up to 10 ps apart from flat timing, on the optimistic side for setup,
+so the chip should keep the slew at ``clk`` small or keep that margin. The
+setup and hold constraints include the block's derates and no clock
+uncertainty. No port path passes through an SRAM.
+
+The stand-alone SDCs name, for each port budget, the register clock pin that
+sign-off's timer takes as the mean arrival at that corner, so there is one
+file for each mode and corner. On the hand-off netlist and parasitics each
+gives the same worst setup and hold slack for every clock and port interface
+as the project's own SDCs, to 0.001 ps (``make check-handoff-sdc``).
+
+Power
+-----
+
+In the bench's workload run (a read gate of the reference model's workload
+case with LMS on, then its replay) the block takes 83.6 mW at TT and 1.111 ns, of which 52.4 mW are the eight SRAMs,
+an estimate from their typical view and 4 mW a macro.
