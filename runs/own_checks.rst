@@ -225,3 +225,44 @@ Not covered
 - The power-up run uses one seed with every data input at 0.
 - The shift run has zero delays, so it proves the connections and polarity
   of the chains, not hold in shift mode, which is sign-off's ``shift`` mode.
+
+Checks added at closure
+-----------------------
+
+The whole sign-off run of commit ee696a8 (``make signoff``) ran the checks
+above on its routed layout, and these as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Bad input
+     - Result
+   * - ``make lms-reset-proof``
+     - the LMS unit equals a copy without the reset of sign-line entry 36,
+       over all inputs from the power-up reset (run record "LMS input-sign
+       reset")
+     - entry 0 kept instead: counterexample
+     - proof passes, bad input fails
+   * - ``make unpack-slot-fault``
+     - the bench's assertion that the retry buffer's unpack slot never
+       passes 20 stops a copy whose slot steps from 19 to 21
+     - itself
+     - the ``partial`` run stops on the assertion
+   * - ``make equivalence``
+     - the placed netlist equals the RTL, with an x of the RTL free and both
+       resets named
+     - ``equivalence-fault`` (one XOR turned to XNOR) and
+       ``equivalence-x-fault`` (an x on ``axi_rresp``)
+     - proved; the XNOR gives a difference, the x no pass
+   * - ``make handoff-checks``
+     - stand-alone SDCs give the project's worst slacks; timing models agree
+       with flat timing within 1.5 ps (run record "Hand-off views")
+     - a changed ``scan_in`` budget; one model arc 20 ps longer
+     - pass, and both bad inputs fail
+
+Of the four-state power-up, scan shift, clock tree, SLVT, grid and loop
+checks, the figures of that run are in the README's table. Its scan chains
+hold 928 flip-flops each but the last, which holds 921 (7,417 in all), and
+every chain flushed with no bit wrong.
