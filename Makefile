@@ -5,7 +5,12 @@ SHELL = bash
 THREADS ?= 8
 TOP ?= rdc
 DESIGN_JSON ?= design.json
-BUILD ?= build
+
+# SPEED GRADE
+# GRADE names the sign-off configuration of a speed grade. It selects the
+# core clock period in the constraints and a build folder of its own.
+GRADE ?= rdc
+BUILD ?= build/$(GRADE)
 FLOW_HOME ?= /opt/orfs/flow
 
 PLATFORM_DIR = $(BUILD)/platform/asap7_7m
@@ -23,6 +28,7 @@ RTL_FILES = $(call read_design,.files[])
 RTL_INCLUDES = $(call read_design,(.inc // [])[])
 
 export TOP THREADS FLOW_HOME PLATFORM_DIR PNR_DIR SDC SYNTH_NETLIST DESIGN_JSON
+export RDC_GRADE = $(GRADE)
 export TMPDIR = /tmp
 
 include tools/tools.mk
@@ -68,21 +74,21 @@ endef
 $(STAMP_DIR)/stack.sum: FORCE
 	$(call content_stamp,$(STACK_INPUTS),$(FLOW_HOME))
 $(STAMP_DIR)/synth.sum: $(PLATFORM_DIR)/platform.tcl FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),$(TOP) $(RTL_INCLUDES))
+	$(call content_stamp,$(SYNTH_INPUTS),$(TOP) $(GRADE) $(RTL_INCLUDES))
 $(STAMP_DIR)/floorplan.sum: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(FLOORPLAN_INPUTS),$(TOP))
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(TOP) $(GRADE))
 $(STAMP_DIR)/scan.sum: $(PNR_DIR)/2_floorplan.odb FORCE
 	$(call content_stamp,$(SCAN_INPUTS))
 $(STAMP_DIR)/pdn.sum: $(PNR_DIR)/2_scan.odb FORCE
 	$(call content_stamp,$(PDN_INPUTS))
 $(STAMP_DIR)/place.sum: $(PNR_DIR)/3_pdn.odb FORCE
-	$(call content_stamp,$(PLACE_INPUTS))
+	$(call content_stamp,$(PLACE_INPUTS),$(GRADE))
 $(STAMP_DIR)/cts.sum: $(PNR_DIR)/3_place.odb FORCE
-	$(call content_stamp,$(CTS_INPUTS))
+	$(call content_stamp,$(CTS_INPUTS),$(GRADE))
 $(STAMP_DIR)/route.sum: $(PNR_DIR)/4_cts.odb FORCE
-	$(call content_stamp,$(ROUTE_INPUTS))
+	$(call content_stamp,$(ROUTE_INPUTS),$(GRADE))
 $(STAMP_DIR)/eco.sum: $(PNR_DIR)/5_route.odb FORCE
-	$(call content_stamp,$(ECO_INPUTS))
+	$(call content_stamp,$(ECO_INPUTS),$(GRADE))
 $(STAMP_DIR)/fill.sum: $(PNR_DIR)/5_eco.odb FORCE
 	$(call content_stamp,$(FILL_INPUTS))
 $(STAMP_DIR)/gds.sum: $(PNR_DIR)/6_final.odb FORCE
@@ -134,7 +140,7 @@ $(PLACED_NETLIST): $(PNR_DIR)/3_place.odb flow/write_netlist.tcl
 	NETLIST_ODB=$< NETLIST_VERILOG=$@ $(pnr_command) flow/write_netlist.tcl 2>&1 | tee $(LOG_DIR)/3_netlist.log
 
 # CHECKS
-SIGNOFF_CONFIG = signoff/rdc.toml
+SIGNOFF_CONFIG = signoff/$(GRADE).toml
 SIGNOFF_DIR = $(BUILD)/signoff
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 ROUTE_SETTINGS = $(PLATFORM_DIR)/route_layers.tcl

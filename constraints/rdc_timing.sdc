@@ -1,5 +1,8 @@
 # CORE CLOCK
-create_clock -name core_clk -period 1111 [get_ports clk]
+# Each speed grade has its period here, under the name of its sign-off
+# configuration, which the flow and sign-off give in RDC_GRADE.
+set core_period [dict get {rdc 1111 rdc_929 1076} $::env(RDC_GRADE)]
+create_clock -name core_clk -period $core_period [get_ports clk]
 
 # REGISTER CLOCK
 # The divider gate passes every second high phase of clk, so reg_clk is a
@@ -9,6 +12,15 @@ create_generated_clock -name reg_clk -source [get_ports clk] -master_clock core_
 
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
+
+# HALF-CYCLE CHECKS
+# The PHY may turn its phase 16 codes toward earlier at one sampling edge,
+# which makes that half of clk a 32nd of a sampling period shorter than half
+# the period: P / 62, or 17.4 ps at 1.076 ns and 17.9 ps at 1.111 ns. Checks
+# between opposite edges of core_clk take it as setup uncertainty.
+set half_cycle_loss [expr {$core_period / 62.0}]
+set_clock_uncertainty -setup [expr {35 + $half_cycle_loss}] -rise_from core_clk -fall_to core_clk
+set_clock_uncertainty -setup [expr {35 + $half_cycle_loss}] -fall_from core_clk -rise_to core_clk
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

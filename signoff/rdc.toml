@@ -1,18 +1,25 @@
 include = "signoff/rdc.limits.toml"
 design = "design.json"
 
+# The layout of this grade's own build, or with -D layout=build/rdc_929 the
+# layout built for 1.076 ns, which meets 1.111 ns as well.
+[vars]
+layout = "build/rdc"
+
 [files]
-synth = "build/synth/rdc.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+synth = "$layout/synth/rdc.v"
+def = "$layout/pnr/6_final.def"
+gds = "$layout/pnr/6_final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/rdc_func.sdc"]
+vars = { RDC_GRADE = "rdc" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rdc_shift.sdc"]
+vars = { RDC_GRADE = "rdc" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -27,7 +34,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # The layout is built on the seven-metal platform derived under build/, whose
 # non-default rules name no M8 or M9, so it is read with that platform's LEFs.
 [platform]
-lef = ["build/platform/asap7_7m/lef/asap7_tech_7m.lef", "build/platform/asap7_7m/lef/asap7sc7p5t_28_*_1x_220121a.lef", "build/platform/asap7_7m/lef/fakeram_256x128.lef"]
+lef = ["$layout/platform/asap7_7m/lef/asap7_tech_7m.lef", "$layout/platform/asap7_7m/lef/asap7sc7p5t_28_*_1x_220121a.lef", "$layout/platform/asap7_7m/lef/fakeram_256x128.lef"]
 
 [[allow]]
 what = "constant_output"
