@@ -43,11 +43,24 @@ read_rtl -top $top {*}$include_dirs {*}$::env(RTL_FILES)
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# CLOCK LATENCY
+# The port budgets count from the mean clock arrival at the registers. With no
+# latency given, synthesis counts them from the clock source and takes the
+# depth of its estimated tree from every output path, which made the clock
+# out of reach on flop-to-port paths (ldpc_last missed by 38 ps at 1.076 ns)
+# and relaxed the aim of all the logic with it. A zero latency on both clocks
+# times ports and registers from the same edge, as sign-off does.
+set_clock_latency 0 [all_clocks]
+
 # SYNTHESIS MARGIN
 # The scan swap after the floorplan and the placed wires add 60 to 100 ps to
 # the register paths, which the synthesis estimate does not see, so the
-# logic is built against a setup uncertainty of 220 ps in place of 35.
+# logic is built against a setup uncertainty of 220 ps in place of 35. The
+# half-cycle checks keep the SDC's loss from a turned phase on top of that.
 set_clock_uncertainty -setup 220 [all_clocks]
+set synth_half_cycle [expr {220 + [get_property [get_clocks core_clk] period] / 62.0}]
+set_clock_uncertainty -setup $synth_half_cycle -rise_from core_clk -fall_to core_clk
+set_clock_uncertainty -setup $synth_half_cycle -fall_from core_clk -rise_to core_clk
 
 # CLOCK GATES
 # Gates that the RTL places stay as written, also those held open.
@@ -58,6 +71,7 @@ set_clock_gating -cells $clock_gate
 # check of the placed netlist.
 synthesize -effort medium -stages $::env(SYNTH_STAGES)
 
+report_estimate > $::env(SYNTH_REPORTS)/synth_estimate.txt
 report_cell_usage
 report_design_area
 report_wns
