@@ -412,7 +412,10 @@ proc report_tree {} {
 report_tree
 
 # TIMING REPAIR
-repair_timing -setup -hold -hold_margin 5
+# Setup and hold apart, for the reason given in the routing stage.
+set_opt_config -area_per_period 20
+repair_timing -setup -few_cells
+repair_timing -hold -hold_margin 5
 detailed_placement
 
 # CHECKS

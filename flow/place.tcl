@@ -13,10 +13,18 @@ source $route_tcl
 # clock-gate cells of its own.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
+# SIZING PRICE
+# The outline is frozen and the core has room, so area counts for little
+# against period. At the default price every repair gave spare slack back as
+# slower threshold voltages, down to the slack of the worst path.
+set_opt_config -area_per_period 20
+
 set density 0.60
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $density
+# Timing-driven placement weights nets but leaves the netlist to the repair
+# below, which then starts from the cells that synthesis chose.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
 
 # SCAN CHAINS
 # Chains are stitched by location once the flops have their places, so their

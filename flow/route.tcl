@@ -58,8 +58,14 @@ report_timing_summary "global route"
 # 10 ps at FF in sign-off was a scan input between neighbouring flops of a
 # chain, at +6.0 ps, where a hold buffer on the shift path costs nothing in
 # functional timing. No functional end was under 10 ps.
+# Setup and hold are repaired apart. Given together, the repair sized every
+# cell for slack and area as soon as hold ends failed, and 21,000 threshold
+# swaps on paths that met took the deep paths down to the worst slack. Setup
+# repair here changes only the cells of failing paths.
+set_opt_config -area_per_period 20
 repair_design
-repair_timing -setup -hold -hold_margin 12
+repair_timing -setup -few_cells
+repair_timing -hold -hold_margin 12
 global_route -start_incremental
 detailed_placement
 set congestion_report $::env(PNR_DIR)/5_route_congestion_repair.rpt

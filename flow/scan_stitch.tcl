@@ -93,7 +93,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             lappend rising $entry
         }
     }
-    set order [concat [serpentine $falling $band $split_x] [serpentine $rising $band $split_x]]
+    set falling_order [serpentine $falling $band $split_x]
+
+    # The chain's first flop takes scan_in in half a cycle in the functional
+    # mode, so the falling run is reversed when its last flop lies nearer the
+    # scan input pin than its first.
+    if {[llength $falling_order] > 1} {
+        set pin_box [[$block findBTerm [lindex $scan_in_ports $chain]] getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set ends {}
+        foreach inst [list [lindex $falling_order 0] [lindex $falling_order end]] {
+            lassign [centre $inst] x y
+            lappend ends [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        }
+        if {[lindex $ends 1] < [lindex $ends 0]} {
+            set falling_order [lreverse $falling_order]
+        }
+        puts [format "chain %d: first falling-edge flop %.1f um from scan_in" $chain \
+            [ord::dbu_to_microns [tcl::mathfunc::min {*}$ends]]]
+    }
+    set order [concat $falling_order [serpentine $rising $band $split_x]]
 
     # A flop that drives a port does not end a chain, so no net holds two ports.
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
