@@ -365,6 +365,49 @@ foreach entry $srams {
 detailed_placement
 estimate_parasitics -placement
 
+# SCAN CHAIN HEADS
+# A chain's first flop takes scan_in in the functional mode too, against the
+# 400 ps input budget from the mean register arrival. Where that flop captures
+# on the falling edge it has half a cycle, and its early capture edge stood 15
+# to 22 ps before the reference register at SS. Each such head gets one buffer
+# in front of its clock pin, which moves its edge by about that much. Its
+# other paths gain from it: the launch into the SRAM has half a cycle of hold,
+# and the next scan hop more.
+proc scan_head {block port} {
+    set net [[$block findBTerm $port] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { set next [[$inst findITerm Y] getNet] }
+        }
+        if {$next eq ""} break
+        set net $next
+    }
+    error "no scan flop found behind $port"
+}
+proc fall_latency {name} {
+    set half [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+    expr {[get_property [get_pins [string map {[ \\[ ] \\]} $name]] arrival_max_fall] - $half}
+}
+set head_buffer BUFx2_ASAP7_75t_R
+foreach bterm [$block getBTerms] {
+    if {![string match {scan_in*} [$bterm getName]]} continue
+    set head [scan_head $block [$bterm getName]]
+    if {![string match SDFL* [[$head getMaster] getName]]} continue
+    set clock_pin [pin_name [$head findITerm CLK]]
+    set before [fall_latency $clock_pin]
+    insert_buffer -buffer_cell $head_buffer -load_pins [list $clock_pin] \
+        -buffer_name scan_head_clock_buffer -net_name scan_head_clock
+    estimate_parasitics -placement
+    puts [format "%s: head %s, latest falling edge %.1f ps, %.1f ps behind its buffer" \
+        [$bterm getName] [$head getName] $before [fall_latency $clock_pin]]
+}
+detailed_placement
+estimate_parasitics -placement
+
 proc report_spread {label names} {
     set arrivals [lmap name $names { arrival $name }]
     puts [format "clock arrival, %-24s %5d pins: %.1f to %.1f ps, mean %.1f ps" $label [llength $arrivals] \
