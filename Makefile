@@ -146,10 +146,10 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 ROUTE_SETTINGS = $(PLATFORM_DIR)/route_layers.tcl
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function
 
 early: $(PNR_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out $(SIGNOFF_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD) --early $(PNR_DIR)/3_place.def --out $(SIGNOFF_DIR)/early
 
 check-floorplan: $(PNR_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py $(PNR_DIR)/3_place.def --settings $(ROUTE_SETTINGS) --stitched
@@ -195,16 +195,23 @@ picture: $(PNR_DIR)/3_place.odb $(PNR_DIR)/6_final.odb
 ci: bench place netlist equivalence early check-floorplan check-floorplan-fault
 
 # SIGN-OFF
-# Every result from the RTL to the GDS, then the whole sign-off run and the
-# project's own checks with their bad-input runs, the equivalence of the
-# placed netlist and its two bad-input runs. Each part runs even when an
-# earlier one fails, and the target fails if any did. SIGNOFF_FLAGS takes
-# --record when the figures are to be renewed in runs/signoff.csv.
+# Every result from the RTL to the GDS, then the whole sign-off run of each
+# configuration in SIGNOFF_CONFIGS on this build's layout, and the project's
+# own checks with their bad-input runs, the equivalence of the placed netlist
+# and its two bad-input runs. Each part runs even when an earlier one fails,
+# and the target fails if any did. SIGNOFF_FLAGS takes --record when the
+# figures are to be renewed in runs/signoff.csv, or --release. A layout built
+# for 1.076 ns is signed off under both grades with
+# GRADE=rdc_929 SIGNOFF_CONFIGS="rdc_929 rdc".
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS ?= $(GRADE)
 signoff: gds
 	@mkdir -p $(LOG_DIR)
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full $(SIGNOFF_FLAGS) 2>&1 | tee $(LOG_DIR)/signoff.log || failed="$$failed signoff"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -D layout=$(BUILD) --out $(SIGNOFF_DIR)/full_$$config $(SIGNOFF_FLAGS) 2>&1 \
+	        | tee $(LOG_DIR)/signoff_$$config.log || failed="$$failed signoff:$$config"; \
+	done; \
 	$(MAKE) -k own-checks own-faults check-gds check-gds-fault equivalence equivalence-fault equivalence-x-fault 2>&1 | tee $(LOG_DIR)/own_checks.log || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 

@@ -70,6 +70,14 @@ foreach line [expand $source_sdc] {
     dict for {name clock} $budgets {
         set line [string map [list "{*}\$$name" "-clock $clock -reference_pin [dict get $reference $clock]"] $line]
     }
+    # The grade's period is written as a number, so the file needs no
+    # environment.
+    if {[regexp {^\s*set\s+core_period\s+(.+)$} $line -> value]} {
+        set line "set core_period [uplevel #0 [list subst $value]]"
+    }
+    if {[regexp {RDC_GRADE} $line]} {
+        error "line left with the grade variable: $line"
+    }
     if {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$} $line]} {
         error "line left with a sign-off procedure: $line"
     }
