@@ -455,8 +455,9 @@ proc report_tree {} {
 report_tree
 
 # TIMING REPAIR
-# Setup and hold apart, for the reason given in the routing stage.
-set_opt_config -area_per_period 20
+# Setup and hold apart, and threshold voltages kept, for the reasons given
+# in the routing and placement stages.
+set_opt_config -keep_sizing_vt 1 -area_per_period 20
 repair_timing -setup -few_cells
 repair_timing -hold -hold_margin 5
 detailed_placement

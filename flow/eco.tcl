@@ -70,6 +70,7 @@ set hold_faults [expr {[worst_slack -min] < $hold_margin}]
 
 source $route_tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
+set_opt_config -keep_sizing_vt 1 -area_per_period 20
 if {$design_faults || $setup_faults || $hold_faults} {
     global_route -start_incremental
     if {$design_faults} { repair_design }

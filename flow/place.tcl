@@ -13,11 +13,14 @@ source $route_tcl
 # clock-gate cells of its own.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
-# SIZING PRICE
-# The outline is frozen and the core has room, so area counts for little
-# against period. At the default price every repair gave spare slack back as
-# slower threshold voltages, down to the slack of the worst path.
-set_opt_config -area_per_period 20
+# SIZING
+# Repairs keep the threshold voltage that synthesis gave each cell. Free to
+# change it, the repair here sized every cell for slack and area together and
+# swapped 33,000 of them to a slower flavour on paths that met, which took the
+# SLVT share from 20% to 5% and the add-compare-select recursions from 115 to
+# 32 ps at 1.076 ns by the placement's estimate. The outline is frozen and the
+# core has room, so area is also priced low against period.
+set_opt_config -keep_sizing_vt 1 -area_per_period 20
 
 set density 0.60
 

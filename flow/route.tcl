@@ -62,7 +62,7 @@ report_timing_summary "global route"
 # cell for slack and area as soon as hold ends failed, and 21,000 threshold
 # swaps on paths that met took the deep paths down to the worst slack. Setup
 # repair here changes only the cells of failing paths.
-set_opt_config -area_per_period 20
+set_opt_config -keep_sizing_vt 1 -area_per_period 20
 repair_design
 repair_timing -setup -few_cells
 repair_timing -hold -hold_margin 12
