@@ -139,12 +139,25 @@ The timing loop returns ``phy_phase`` and ``phy_gain`` every cycle. A sample
 pair captured at core edge 1 is answered at edge 12. ``phy_phase`` is in 1/256
 of a bit, modulo one bit, and a larger code samples later. The PHY turns its
 sampling clock continuously by the shortest step between successive codes,
-and ``clk`` is that sampling clock divided by two. The block is timed for no
-``clk`` cycle shorter than 1.111 ns, offset and rotation included. Because
-the zero-phase step and ``rst_n`` ask for steps of up to 128 codes, the PHY
-must turn toward earlier by at most 16 codes a cycle and carry the rest over,
-and its reference must run at 872 MHz at most; ``clk`` then averages 881 MHz
-at a 1% offset. The specification derives these limits.
+and ``clk`` is that sampling clock divided by two. Because the zero-phase
+step and ``rst_n`` ask for steps of up to 128 codes, the PHY must turn toward
+earlier by at most 16 codes a cycle and carry the rest over. This holds for
+both speed grades. The grade sets the shortest ``clk`` cycle, offset and
+rotation included, and with it the PHY's reference:
+
+=========  ===============  ===================  =========================
+grade      shortest cycle   PHY reference        ``clk`` at a 1% offset
+=========  ===============  ===================  =========================
+rdc        1.111 ns         872 MHz at most      881 MHz on average
+rdc_929    1.076 ns         900 MHz at most      909 MHz on average
+=========  ===============  ===================  =========================
+
+A 16-code step may fall on one sampling edge, which makes that half of
+``clk`` a 32nd of a sampling period shorter than half the cycle (17.4 ps at
+1.076 ns). The constraints of both grades carry that loss as setup
+uncertainty on every check between opposite edges of ``core_clk``, so the
+PHY needs no rule on how it spreads a step over the two edges. The
+specification derives these limits.
 
 LDPC stream
 -----------

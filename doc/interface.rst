@@ -99,13 +99,15 @@ the code wraps every 50 cycles or so without a sample repeated or skipped.
 
 A step of ``d`` codes makes that ``clk`` cycle ``2 * Tref * (1 + d / 512)``
 long, with ``Tref`` the bit period of the PHY's reference. The block is timed
-for no ``clk`` cycle shorter than 1.111 ns, offset and rotation included. It
-asks for steps of up to 128 codes at the zero-phase step and when ``rst_n``
-returns the code to 0, so the PHY must turn toward earlier by at most 16 codes
-a cycle and carry the rest over. Its reference must then run at 872 MHz at
-most, where ``clk`` averages 881 MHz at a 1% offset. In the reference model
-the loop locks as well with such a PHY as with one that applies every step at
-once.
+for no ``clk`` cycle shorter than its grade's period, offset and rotation
+included: 1.111 ns for ``rdc`` and 1.076 ns for ``rdc_929``. It asks for steps
+of up to 128 codes at the zero-phase step and when ``rst_n`` returns the code
+to 0, so in both grades the PHY must turn toward earlier by at most 16 codes a
+cycle and carry the rest over. Its reference must then run at 872 MHz at most
+for ``rdc`` and 900 MHz at most for ``rdc_929``, where ``clk`` averages 881
+and 909 MHz at a 1% offset. A step may fall on either sampling edge of a
+cycle. In the reference model the loop locks as well with such a PHY as with
+one that applies every step at once.
 
 ``phy_phase`` and ``phy_gain`` change every cycle in which the loops update.
 They hold between sectors and during a replay. After ``rst_n`` they are 0 and

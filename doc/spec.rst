@@ -422,7 +422,7 @@ codes into the PHY with a fixed latency, given with its cases.
 
 Clock period. A step of ``d`` codes makes that core cycle
 ``2 * Tref * (1 + d / 512)`` long, where ``Tref`` is the bit period of the
-PHY's reference. The block is timed at 1.111 ns, and that is the shortest core
+PHY's reference. The period that the block is timed at is the shortest core
 cycle it accepts, offset and rotation included. In tracking at 1% no step
 exceeds 9 codes, and 99.8% of them are 4 to 6 codes, but the zero-phase step
 and a core reset, which returns ``phy_phase`` to 0, ask for up to 128 codes in
@@ -432,10 +432,28 @@ limit the model locks as with an unlimited PHY (973 of 980 starts each, at
 offsets up to 1.25%). With 8 codes it loses starts, because at -1% the PHY
 already spends 5.12 codes a cycle on the offset and a step then takes 44
 cycles, against the 16 of the coast. So ``2 * Tref * (1 - 16 / 512)`` must be
-at least 1.111 ns, which puts the PHY's reference at 872 MHz at most. The
-core clock then averages 881 MHz at a 1% offset, and 900 MHz is its
-instantaneous maximum. A reference at 900 MHz would need the block timed at
-1.076 ns.
+at least the period that the block is timed at. The block has two speed
+grades, each a sign-off configuration of its own:
+
+=========  ==========  ==========  ===================  =====================
+grade      ``clk``     ``reg_clk`` PHY reference        ``clk`` at 1% offset
+=========  ==========  ==========  ===================  =====================
+rdc        1.111 ns    2.222 ns    872 MHz at most      881 MHz on average
+rdc_929    1.076 ns    2.152 ns    900 MHz at most      909 MHz on average
+=========  ==========  ==========  ===================  =====================
+
+The grades share the RTL, the outline and the floorplan, and differ only in
+the period of the constraints. A layout closed at 1.076 ns meets 1.111 ns too.
+
+The 16-code limit bounds the whole core cycle, but a step may fall on either
+of its two sampling edges. A step of 16 codes at one edge shortens that half
+of ``clk`` to ``Ts * (1 - 1 / 16)``, where ``Ts`` is the sampling period,
+while a clock with equal halves at the shortest cycle ``2 * Ts * 31 / 32``
+has ``Ts * 31 / 32``. The half is ``Ts / 32`` short, which is ``P / 62`` for
+a timed period ``P``: 17.4 ps at 1.076 ns and 17.9 ps at 1.111 ns. The
+constraints add it to the setup uncertainty of every check between a rising
+and a falling edge of ``core_clk``, so the PHY may take its step at either
+edge.
 
 LMS
 ---
@@ -591,9 +609,12 @@ clock after the pin.
 Timing constraints
 ------------------
 
-The constraints are arranged by mode. ``func`` times ``core_clk`` at 1.111 ns
-and ``reg_clk`` as a clock generated at the divider gate's output, with the
-port budgets counted from the mean clock arrival at the port registers. It
+The constraints are arranged by mode. ``func`` times ``core_clk`` at the
+grade's period (1.111 ns for ``rdc``, 1.076 ns for ``rdc_929``, named by
+``RDC_GRADE``) and ``reg_clk`` as a clock generated at the divider gate's
+output, with the port budgets counted from the mean clock arrival at the port
+registers. Checks between opposite edges of ``core_clk`` carry ``P / 62`` of
+setup uncertainty on top of the 35 ps, as derived under the timing loop. It
 holds ``test_mode`` and ``scan_en`` low. ``shift`` times ``core_clk`` at 10 ns
 with both test pins high and every port at 3 ns. Both functional SDCs, the
 flow's and sign-off's, source one file of clocks, derates and port budgets.
