@@ -8,8 +8,10 @@ DESIGN_JSON ?= design.json
 
 # SPEED GRADE
 # GRADE names the sign-off configuration of a speed grade. It selects the
-# core clock period in the constraints and a build folder of its own.
-GRADE ?= rdc
+# core clock period in the constraints and a build folder of its own. The
+# default layout is built for 1.076 ns and is signed off under both grades;
+# GRADE=rdc builds a layout timed at 1.111 ns alone.
+GRADE ?= rdc_929
 BUILD ?= build/$(GRADE)
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -201,10 +203,9 @@ ci: bench place netlist equivalence early check-floorplan check-floorplan-fault
 # and its two bad-input runs. Each part runs even when an earlier one fails,
 # and the target fails if any did. SIGNOFF_FLAGS takes --record when the
 # figures are to be renewed in runs/signoff.csv, or --release. A layout built
-# for 1.076 ns is signed off under both grades with
-# GRADE=rdc_929 SIGNOFF_CONFIGS="rdc_929 rdc".
+# for 1.076 ns meets 1.111 ns as well, so it is signed off under both grades.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS ?= $(GRADE)
+SIGNOFF_CONFIGS ?= $(if $(filter rdc_929,$(GRADE)),rdc_929 rdc,$(GRADE))
 signoff: gds
 	@mkdir -p $(LOG_DIR)
 	@failed=""; \

@@ -405,6 +405,28 @@ foreach bterm [$block getBTerms] {
     puts [format "%s: head %s, latest falling edge %.1f ps, %.1f ps behind its buffer" \
         [$bterm getName] [$head getName] $before [fall_latency $clock_pin]]
 }
+
+# GATED GROUPS
+# The gates' taps are balanced as a whole, and behind them the groups of the
+# single gates spread from 45 ps before the mean register arrival to 30 ps
+# after it at SS, which nearly filled the 80 ps skew target alone. A group
+# whose mean arrival stands more than 10 ps before the mean of all registers
+# gets a delay buffer in front of its gate's clock pin, up to three.
+set register_mean [mean_arrival [concat {*}[dict values $tap_registers]]]
+set gate_delays 0
+foreach iterm $gate_pins {
+    if {$iterm eq $divider} continue
+    set registers [registers_behind [[[$iterm getInst] findITerm GCLK] getNet]]
+    if {![llength $registers]} continue
+    for {set count 0} {$count < 3} {incr count} {
+        if {$register_mean - [mean_arrival $registers] < 10.0} break
+        insert_buffer -buffer_cell [$delay_master getName] -load_pins [list [pin_name $iterm]] \
+            -buffer_name gate_delay_buffer -net_name gate_delay
+        estimate_parasitics -placement
+        incr gate_delays
+    }
+}
+puts [format "gated groups: %d delay buffers, mean register arrival %.1f ps" $gate_delays $register_mean]
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,10 +1,10 @@
 include = "signoff/rdc.limits.toml"
 design = "design.json"
 
-# The layout of this grade's own build, or with -D layout=build/rdc_929 the
-# layout built for 1.076 ns, which meets 1.111 ns as well.
+# The released layout is built for 1.076 ns and meets 1.111 ns as well. The
+# layout built for 1.111 ns is read with -D layout=build/rdc.
 [vars]
-layout = "build/rdc"
+layout = "build/rdc_929"
 
 [files]
 synth = "$layout/synth/rdc.v"

@@ -19,6 +19,10 @@ name = "shift"
 sdc = ["constraints/rdc_shift.sdc"]
 vars = { RDC_GRADE = "rdc_929" }
 
+# The workload runs at the grade's period, which the bench takes as a plusarg.
+[power]
+workload = "test=workload +period_ns=1.076"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
