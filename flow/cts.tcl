@@ -368,11 +368,15 @@ estimate_parasitics -placement
 # SCAN CHAIN HEADS
 # A chain's first flop takes scan_in in the functional mode too, against the
 # 400 ps input budget from the mean register arrival. Where that flop captures
-# on the falling edge it has half a cycle, and its early capture edge stood 15
-# to 22 ps before the reference register at SS. Each such head gets one buffer
-# in front of its clock pin, which moves its edge by about that much. Its
-# other paths gain from it: the launch into the SRAM has half a cycle of hold,
-# and the next scan hop more.
+# on the falling edge it has half a cycle less the 17.4 ps loss of a turned
+# phase, and with its early capture edge under derates the setup came to
+# 8 ps at SS. A head whose latest falling edge stands less than 35 ps after
+# the mean register arrival gets one SLVT buffer in front of its clock pin,
+# which adds about 17 ps. Heads later than that get none, since the port
+# registers must stay within 5% of the period of their mean (53.8 ps at
+# 1.076 ns), and a standard-threshold buffer of 28 ps took three heads to
+# 61 ps. The head's other paths gain from the later edge: the launch into
+# the SRAM has half a cycle of hold, and the next scan hop more.
 proc scan_head {block port} {
     set net [[$block findBTerm $port] getNet]
     for {set depth 0} {$depth < 8} {incr depth} {
@@ -392,19 +396,28 @@ proc fall_latency {name} {
     set half [expr {[get_property [get_clocks core_clk] period] / 2.0}]
     expr {[get_property [get_pins [string map {[ \\[ ] \\]} $name]] arrival_max_fall] - $half}
 }
-set head_buffer BUFx2_ASAP7_75t_R
+set register_mean [mean_arrival [concat {*}[dict values $tap_registers]]]
+set head_buffer BUFx2_ASAP7_75t_SL
+set head_reach 35.0
 foreach bterm [$block getBTerms] {
     if {![string match {scan_in*} [$bterm getName]]} continue
     set head [scan_head $block [$bterm getName]]
     if {![string match SDFL* [[$head getMaster] getName]]} continue
     set clock_pin [pin_name [$head findITerm CLK]]
     set before [fall_latency $clock_pin]
+    if {$before - $register_mean >= $head_reach} {
+        puts [format "%s: head %s, latest falling edge %.1f ps, no buffer (mean %.1f ps)" \
+            [$bterm getName] [$head getName] $before $register_mean]
+        continue
+    }
     insert_buffer -buffer_cell $head_buffer -load_pins [list $clock_pin] \
         -buffer_name scan_head_clock_buffer -net_name scan_head_clock
     estimate_parasitics -placement
-    puts [format "%s: head %s, latest falling edge %.1f ps, %.1f ps behind its buffer" \
-        [$bterm getName] [$head getName] $before [fall_latency $clock_pin]]
+    puts [format "%s: head %s, latest falling edge %.1f ps, %.1f ps behind its buffer (mean %.1f ps)" \
+        [$bterm getName] [$head getName] $before [fall_latency $clock_pin] $register_mean]
 }
+detailed_placement
+estimate_parasitics -placement
 
 # GATED GROUPS
 # The gates' taps are balanced as a whole, and behind them the groups of the
