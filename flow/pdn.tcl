@@ -20,17 +20,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # across and M7 straps up and down the core. A track is taken when a minimum
 # wire on it would break the spacing to a strap. M6 straps of 0.288 um sit on
 # a track and take 7 tracks of 0.064 um each, so a pair every 6.4 um takes 14%.
-# M7 straps of 0.544 um on a track take 11 tracks each, so a pair every
-# 5.12 um takes 27.5%, close to the 30% that the drop along M7 needs. The
-# M5 straps carry current north and south beside M7: at 0.12 um the drop on
-# VDD was 3.05% in the channels between the SRAM pairs, and at 0.312 um it is
-# 2.89%.
+# M7 straps of 0.544 um on a track take 11 tracks each. A pair every 5.12 um
+# took 27.5%, and at 1.076 ns, where the block draws 87 mW, the drop on VDD
+# was 3.0014% half-way up the core; with 0.504 um M5 straps it was 3.0231%
+# at another place of a new placement, so M5 does not set it. A pair every
+# 4.992 um takes 28.3%, 28.4% in the worst 20 um window; at 4.864 um that
+# window reached 31%. The M5
+# straps carry current north and south beside M7: at 0.12 um the drop on VDD
+# was 3.05% in the channels between the SRAM pairs, and at 0.312 um 2.89%.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 2.388 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.912 -pitch 6.4 -offset 1.6 -snap_to_grid
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.016 -pitch 5.12 -offset 1.28 -snap_to_grid -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.952 -pitch 4.992 -offset 1.28 -snap_to_grid -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
