@@ -125,8 +125,25 @@ repository, and the status gives the result of its last run.
      - No change, because no port can show it. The kept sign moves to entries 38, 40 and 42 in the three edges after the reset and leaves the line at the fourth. A tap update needs the adapt flag through the unit's own delay of nine edges (eighteen for a replayed pair), which the same reset clears, so the first update that can follow a reset comes at its eleventh edge. At the block's pins the earliest is edge 22, for a pair captured at the first edge after the reset with zero-length zero-phase start and acquisition. Tap writes and ``mu`` act on the accumulators alone and do not change this.
      - ``make lms-reset-proof``: the LMS unit against a copy without that reset, every input shared and free after a power-up reset at the first edge, taps and accumulators compared in every cycle (unbounded, ABC's PDR). ``make lms-reset-proof-fault`` keeps entry 0 instead, which reaches the first update after a one-cycle reset and also fails the bench run ``resets`` (TAP5 to TAP7 read 0xFFF0).
      - closed as unobservable: the proof passes in 160 to 260 s, and the copy that keeps entry 0 gives a counterexample at step 20 in 17 s
+   * - R19
+     - high
+     - The zero-phase start asks for a step of about 102 codes toward earlier, and ``rst_n`` returns ``phy_phase`` to 0 in one cycle. A PHY that followed such a step at once would make one core cycle 0.890 ns long at a 900 MHz reference, 186 ps short of a path closed at 1.076 ns, and the ``reg_clk`` cycle around it 1.966 ns. The same case breaks the 1.111 ns grade at 872 MHz.
+     - None in the logic. The PHY turns toward earlier by at most 16 codes a cycle and carries the rest over, in both grades, as the specification's timing-loop section already required; the integration notes give it to the chip team with the reference that each grade takes.
+     - The model's lock runs with the rate-limited PHY (run record "Reference model"); the integration notes' PHY section.
+     - closed: the model locks 973 of 980 starts with the 16-code PHY, as with an unlimited one; the PHY section names the rule for both grades
+   * - R20
+     - medium
+     - A 16-code step at one sampling edge shortens that half of ``clk`` to 0.521 ns at a 900 MHz reference, while a 1.076 ns clock with equal halves times half-cycle paths against 0.538 ns. The scan input into a falling-edge SRAM input flop then has 17.4 ps less than timed, and at 1.111 ns the same class was 17.9 ps optimistic.
+     - The constraints of both grades add ``P / 62`` (17.4 ps at 1.076 ns, 17.9 ps at 1.111 ns) to the setup uncertainty of the checks from rise to fall and from fall to rise of ``core_clk``. The PHY rule stays at 16 codes a cycle, on either edge, so the model and its cases do not change.
+     - ``signoff`` setup on every half-cycle path in both configurations; the worst-path record of the half-cycle classes at 1.076 ns.
+     - closed by the constraints: the sign-off runs of the 1.076 ns layout under both configurations time every half-cycle path with the added uncertainty; the scan input into a falling-edge SRAM input flop is the worst setup path of ``rdc_929`` at +25.6 ps, and the SRAM input class has +153.8 ps (run records "Worst paths by class" and "Whole sign-off runs")
 
 Rows R13 to R16 come from a second reading of the plan against the
 requirements after the RTL freeze. Each case was first run on the design as it
 then stood. Rows R17 and R18 come from the closure work after the
 first whole sign-off: a synthesis report and the one surviving mutant.
+Rows R19 and R20 come from a review of the 1.076 ns grade by one reviewer who
+had the requirements, the plan with its speed-grade section and the grade's
+limits. The grade changes no unit's pipeline, no clock structure and no part
+of the floorplan, only the constraints' period, so no further review was
+held.

@@ -7,15 +7,18 @@ its north edge and the clock entry at its southwest corner, next to the ADC
 and PHY. The chip has no metal above M7, so no chip wire crosses the block:
 the abstract blocks M1 to M7 over the whole outline outside the pins. Every
 figure below names the run it comes from. Unless stated otherwise this is
-the whole sign-off run of commit ee696a8 in a clean checkout (runs/index.rst)
-and the hand-off views written from its routed database in the same checkout
-(run record "Hand-off views").
+the sign-off run of the release 1.1 layout (commit 7ff8251, built for
+1.076 ns) under the ``rdc_929`` configuration, with the own checks of the same
+build (runs/index.rst). The same layout is signed off under ``rdc`` at
+1.111 ns, so the views serve both speed grades.
 
 Hand-off folder
 ---------------
 
-``make handoff`` writes the folder ``build/handoff`` from the routed
-database, and ``make handoff-checks`` checks it.
+``make handoff`` writes the folder ``build/rdc_929/handoff`` from the routed
+database, and ``make handoff-checks`` checks it. The SDCs and timing models
+are those of the 1.076 ns grade; ``make handoff GRADE=rdc`` writes the
+1.111 ns set from a layout of that grade.
 
 .. list-table::
    :header-rows: 1
@@ -53,11 +56,11 @@ Signal pins are 0.084 um deep and 0.024 um wide, on the die edge.
 edge    layer  pins  ports and positions
 ======  =====  ====  ==============================================================
 west    M4     30    ``clk`` at y 4.14 um (south end), ``reg_clk_phase`` and
-                     ``rst_n`` at y 10.0 and 10.1 um, ``phy_*`` and ``adc_*``
-                     between y 65.7 and 68.2 um
-east    M4     13    ``ldpc_*`` between y 40.2 and 42.1 um, beside the final
+                     ``rst_n`` at y 9.5 and 10.1 um, ``phy_*`` and ``adc_*``
+                     between y 38.9 and 68.2 um
+east    M4     13    ``ldpc_*`` between y 29.4 and 45.0 um, beside the final
                      detector
-north   M5     107   ``axi_*`` between x 48.3 and 79.3 um, over the register
+north   M5     107   ``axi_*`` between x 47.7 and 79.3 um, over the register
                      block; ``axi_wstrb[3]``, which the block does not read, at
                      x 4.2 um
 south   M5     18    ``scan_en`` and ``test_mode`` at x 12.2 and 32.1 um, the
@@ -73,17 +76,17 @@ Supply
 ------
 
 VDD and VSS enter as M7 pins at both ends of every vertical M7 strap of the
-block: 51 VDD pins and 52 VSS pins on the north edge and as many on the south
-edge, 0.544 um wide, at a pitch of 5.12 um per net (VDD from x 5.696 um, VSS
-from x 3.136 um). The chip's M7 straps land on these pins from the north and
+block: 53 VDD pins and 53 VSS pins on the north edge and as many on the south
+edge, 0.544 um wide, at a pitch of 4.992 um per net (VDD from x 5.904 um, VSS
+from x 3.408 um). The chip's M7 straps land on these pins from the north and
 the south. Inside, M6 straps, M5 straps over the SRAMs and the M1 and M2 rails
-complete the grid; the block's grid takes 27.5% of the M7 tracks and 13.8% of
+complete the grid; the block's grid takes 28.3% of the M7 tracks and 13.8% of
 the M6 tracks (``make grid-share``).
 
-The block's own static drop, fed at its M7 pins with ideal supplies, is 2.71%
-on VDD (19.0 mV at TT, 0.7 V) and 2.10% on VSS at the workload's power. The
-chip grid's drop up to these pins adds to it, so the chip has 0.29% of VDD
-and 0.90% of VSS left under the 3% limit. These figures rest on the SRAMs'
+The block's own static drop, fed at its M7 pins with ideal supplies, is 2.90%
+on VDD (20.3 mV at TT, 0.7 V) and 2.40% on VSS at the workload's power at
+1.076 ns. The chip grid's drop up to these pins adds to it, so the chip has
+0.10% of VDD and 0.60% of VSS left under the 3% limit. These figures rest on the SRAMs'
 power as a typical view and 4 mW a macro, and are estimates.
 
 Clocks
@@ -97,9 +100,9 @@ south strip as a trunk on M6 and M7. Insertion delay from the ``clk`` pin
 corner   ``core_clk`` min / mean /    SRAM clock pins       ``reg_clk``
          max (ps)                     (ps)                  mean (ps)
 =======  ===========================  ====================  ===========
-SS       252.1 / 269.4 / 304.4        279.1 to 289.0        273.0
-TT       200.8 / 216.2 / 245.7        223.4 to 232.9        211.1
-FF       173.4 / 187.9 / 216.0        193.5 to 204.4        177.9
+SS       251.1 / 270.8 / 313.4        277.9 to 294.0        273.6
+TT       195.4 / 216.2 / 250.2        224.0 to 238.7        211.3
+FF       165.4 / 187.0 / 217.9        194.7 to 209.1        178.5
 =======  ===========================  ====================  ===========
 
 The chip balances its own registers that talk to the block against the mean
@@ -112,7 +115,8 @@ whose enable is ``reg_clk_phase`` registered once. ``reg_clk_phase`` high at
 core edge ``k`` makes ``reg_clk`` rise at edge ``k + 1``. The chip's divider
 must drive it high for one core cycle out of two, in the cycle before each
 rising edge of the AXI master's 450 MHz clock, so the AXI inputs launched on
-that edge are captured at the next ``reg_clk`` edge, 2.222 ns later. The
+that edge are captured at the next ``reg_clk`` edge, two core cycles later
+(2.152 ns in the 1.076 ns grade, 2.222 ns in the 1.111 ns grade). The
 AXI ports are timed against ``reg_clk`` at 1.1 ns input and output delay.
 
 Resets
@@ -209,5 +213,5 @@ Power
 -----
 
 In the bench's workload run (a read gate of the reference model's workload
-case with LMS on, then its replay) the block takes 83.6 mW at TT and 1.111 ns, of which 52.4 mW are the eight SRAMs,
+case with LMS on, then its replay) the block takes 86.8 mW at TT and 1.076 ns, of which 53.0 mW are the eight SRAMs,
 an estimate from their typical view and 4 mW a macro.

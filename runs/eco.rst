@@ -201,8 +201,39 @@ drop on VDD                     2.71%           2.71%
 ==============================  ==============  ==============
 
 The repair inserted far more buffers than ends, which costs 0.6% of cell
-area and no setup. A repair that puts one buffer before each scan input
-under the margin would take fewer cells; it is not tried here.
+area and no setup. The section below finds why and repairs at the ends.
+
+Hold repair at its ends
+-----------------------
+
+The repair above found 62 ends under 12 ps at FF and inserted 1,485 buffers,
+and it raised hold at SS from 25.6 to 38.7 ps, which shows that it padded
+ends that already met. By default the hold repair keeps slack in hand at ends
+that meet the margin as well; ``-hold_missed_only`` keeps nothing in hand
+there. We ran the stage of commit e0e8296 (the flow of ee696a8) on its own
+routed database rebuilt in a clean work tree, once as it was and once with
+that option, on three and eight threads:
+
+===============================  ==============  ===================
+figure (stage's extraction)      as released     ``-hold_missed_only``
+===============================  ==============  ===================
+ends under 12 ps at FF           62              62
+hold buffers inserted            1,485           76
+cells resized                    117             0
+cell area after the stage        8,388.8 um2     8,282.5 um2
+area added by the stage          111.8 um2       5.5 um2
+hold at FF after                 +14.1 ps        +12.0 ps
+hold at SS after                 +38.6 ps        +25.6 ps
+setup at SS after                +24.7 ps        +24.7 ps
+nets rerouted                    3,182           152
+===============================  ==============  ===================
+
+The stage now passes ``-hold_missed_only`` (commit aac8f91). On the released
+1.076 ns layout (commit 7ff8251) it found hold at FF at 8.6 ps, inserted 76
+buffers and resized 2 cells, and hold at FF ended at 12.0 ps by the stage's
+extraction, with setup at SS at +16.5 ps after it. Sign-off read +7.4 ps of
+hold at FF and +25.6 ps of setup at SS on the same layout; its fast
+extraction of the scan hops reads lower than the stage's, as at release 1.0.
 
 Other inputs
 ------------

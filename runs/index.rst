@@ -209,3 +209,133 @@ the paths, causes and fixes.
      - 19,625
      - 59,941
      - signoff
+   * - e0e8296
+     - placement, 1.111 ns, release flow rebuilt in a clean work tree: 14,754 threshold swaps in the repair
+     - +37.6
+     - 0
+     - -2.4
+     - -
+     - -
+     - 19,432
+     - -
+     - setup_margin
+   * - e0e8296
+     - global route, same build: setup met, 1,221 hold ends; the repair made 20,998 threshold swaps
+     - +3.0
+     - 0
+     - +3.8
+     - 0
+     - -
+     - 19,654
+     - -
+     - setup_margin
+   * - e0e8296
+     - ECO stage, same build: 1,485 hold buffers for 62 ends (stage's extraction)
+     - +24.7
+     - 0
+     - +14.1
+     - -
+     - 0
+     - -
+     - -
+     - eco
+   * - e0e8296
+     - ECO stage with -hold_missed_only on the same routed database: 76 buffers
+     - +24.7
+     - 0
+     - +12.0
+     - -
+     - 0
+     - -
+     - -
+     - eco
+   * - 5180b8c
+     - placement, 1.076 ns, release flow and synthesis: 42,094 threshold swaps
+     - -29.0
+     - -31.8
+     - -4.3
+     - -
+     - -
+     - 19,362
+     - -
+     - setup_margin
+   * - 308b810
+     - placement, 1.076 ns, zero synthesis latency, -few_cells repair
+     - -76.6
+     - -2,881
+     - -2.6
+     - -
+     - -
+     - 19,422
+     - -
+     - setup_margin
+   * - 308b810
+     - routed, 1.076 ns: scan input into a falling-edge head
+     - -9.7
+     - -26.2
+     - +9.2
+     - 144 over adjusted
+     - 0
+     - 19,630
+     - -
+     - setup_margin
+   * - aac8f91
+     - whole sign-off, 1.076 ns, buffered chain heads: power and IR not run (workload at 1.111 ns), own skew 84.6 ps; rdc on the same layout passed all but record
+     - +17.0
+     - 0
+     - +10.4
+     - -
+     - 0
+     - -
+     - -
+     - setup_margin
+   * - d07a2a3
+     - placement, 1.076 ns, threshold voltages kept: SLVT 20.1%
+     - +15.8
+     - 0
+     - -3.8
+     - -
+     - -
+     - 19,531
+     - -
+     - setup_margin
+   * - d07a2a3
+     - ECO stage, 1.111 ns build: add-compare-select 123.9 and 144.3 ps (stage's extraction)
+     - +37.1
+     - 0
+     - +12.0
+     - -
+     - 0
+     - -
+     - -
+     - setup_margin
+   * - 40e8fd9
+     - whole sign-off, 1.076 ns, gated groups balanced: port skew 61.2 ps at SS on three buffered heads
+     - +35.7
+     - 0
+     - +7.5
+     - 185 over adjusted
+     - 0
+     - 19,786
+     - -
+     - setup_margin
+   * - 11c7835
+     - whole sign-off of rdc_929, SLVT buffers on three chain heads: IR drop on VDD 3.0014% (failed); a trial with 0.504 um M5 straps read 3.0231%
+     - +26.8
+     - 0
+     - +7.3
+     - 185 over adjusted
+     - 0
+     - -
+     - -
+     - signoff
+   * - 7ff8251
+     - whole sign-off of rdc_929, M7 straps every 4.992 um: SIGNOFF PASS, recorded; drop 2.90%
+     - +25.6
+     - 0
+     - +7.4
+     - 211 over adjusted
+     - 0
+     - 19,647
+     - 56,838
+     - signoff

@@ -3,15 +3,31 @@ rdc,bench_cycles,38095
 rdc,bench_decisions_per_cycle,2
 rdc,bench_loop_latency_cycles,12
 rdc,bench_replay_decisions_per_cycle,2
-rdc,cell_area_um2,8388.76
+rdc,cell_area_um2,8410.85
 rdc,core_area_um2,34849.6
 rdc,die_area_um2,36578.9
 rdc,excepted_endpoints,0
 rdc,exceptions,4
-rdc,hold_slack_ns,0.013266
+rdc,hold_slack_ns,0.007425
 rdc,period_ns,1.111
-rdc,power_mw,83.5802
-rdc,setup_slack_ns,0.031815
-rdc,synth_cells,53488
+rdc,power_mw,85.1564
+rdc,setup_slack_ns,0.04258
+rdc,synth_cells,52529
 rdc,timed_endpoints,32106
-rdc,wire_length_um,400668
+rdc,wire_length_um,489322
+rdc_929,bench_cycles,38095
+rdc_929,bench_decisions_per_cycle,2
+rdc_929,bench_loop_latency_cycles,12
+rdc_929,bench_replay_decisions_per_cycle,2
+rdc_929,cell_area_um2,8410.85
+rdc_929,core_area_um2,34849.6
+rdc_929,die_area_um2,36578.9
+rdc_929,excepted_endpoints,0
+rdc_929,exceptions,4
+rdc_929,hold_slack_ns,0.007425
+rdc_929,period_ns,1.076
+rdc_929,power_mw,86.8476
+rdc_929,setup_slack_ns,0.025644
+rdc_929,synth_cells,52529
+rdc_929,timed_endpoints,32106
+rdc_929,wire_length_um,489322

@@ -1,6 +1,64 @@
 Whole sign-off runs
 ===================
 
+Release 1.1
+-----------
+
+The 1.076 ns layout of commit 7ff8251 (``make gds``, eight threads, in this
+repository's build) was signed off with ``--record`` under both
+configurations, one run after the other, and the own checks ran on the same
+build. The ``rdc_929`` run took 21 minutes. Excerpts::
+
+   PASS  lock         3 of 3 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  power        3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS rdc_929: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS 0.025644 ns (at least 0), scan_in[4] to u_retry_buffer.u_sram_3.wdata_q[61]$_DFF_N_/SI
+   hold/func/FF 0.007425 ns (at least 0), u_tentative_vd.branch_q[2][0]$_SDFF_PP0_/QN to u_tentative_vd.branch_q[28][2]$_SDFF_PP0_/SI
+   port_skew/func/SS/core_clk 0.039873 ns (at most 0.0538); 0 of 58 port registers over
+   drop/VDD 2.9016 % (at most 3), 20.3 mV at clkbuf_0_clock_tap_1_out (79.11, 52.65)
+   drop/VSS 2.3963 % (at most 3), 16.8 mV at clkbuf_3_0__f_clock_tap_1_out (70.092, 74.52)
+
+The same layout under ``rdc`` (1.111 ns, the bench and workload at 1.111 ns)::
+
+   SIGNOFF PASS rdc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS 0.04258 ns (at least 0), scan_in[4] to u_retry_buffer.u_sram_3.wdata_q[61]$_DFF_N_/SI
+   hold/func/FF 0.007425 ns (at least 0), u_tentative_vd.branch_q[2][0]$_SDFF_PP0_/QN to u_tentative_vd.branch_q[28][2]$_SDFF_PP0_/SI
+   port_skew/func/SS/core_clk 0.039873 ns (at most 0.05555); 0 of 58 port registers over
+   drop/VDD 2.8257 % (at most 3), 19.8 mV at clkbuf_0_clock_tap_1_out (79.11, 52.65)
+
+Both runs wrote their figures to ``runs/signoff.csv`` with ``--record``; the
+rows of ``rdc`` replace those of release 1.0. The own checks of the build
+passed (their bad-input runs were left to the release run): insertion 313.4 ps on
+``core_clk`` and 274.8 ps on ``reg_clk`` at SS, skew 62.3 ps, SLVT 20.5%, M7
+28.3% (28.4% in the worst window), M6 13.8% (15.6%), loop 10 register stages,
+utilization 56.8%, the four-state and scan shift simulations and the LMS
+reset proof. ``make equivalence`` proved the placed netlist equal to the RTL
+with x free.
+
+Three runs failed on the way to this layout, each on a different check:
+
+- Commit aac8f91, with the workload at the bench's 1.111 ns: power and IR
+  were not run (``period/clk: the workload test=workload runs clk at 1.111
+  ns``). The configuration of the grade now passes ``+period_ns=1.076`` to
+  the workload run. The same layout passed every check under ``rdc`` but
+  the record (wire length 4.716e+05 um against 4.0067e+05).
+- Commit 40e8fd9: ``port_skew/func/SS/core_clk 0.061248 ns (at most
+  0.0538)``, three chain heads behind a 28 ps RVT clock buffer. Only heads
+  that stand early enough now get a buffer, of the SLVT flavour.
+- Commit 11c7835: ``drop/VDD 3.0014 % (at most 3), 21 mV at
+  clkbuf_0_clock_tap_1_out``, at 87.0 mW. A trial on it with 0.504 um M5
+  straps in the core, not committed, read 3.0231% at another place of a new
+  placement. The M7 straps now stand every 4.992 um in place of 5.12 um.
+
+
 Closure and release
 -------------------
 

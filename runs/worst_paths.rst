@@ -495,3 +495,234 @@ Not checked
   ground, as sign-off's timing does.
 - Whether the SRAM's real slow view differs from its typical view with the
   10% derate.
+
+Release 1.1 at 1.076 ns
+-----------------------
+
+The released layout, built at 1.076 ns (``rdc_929``), is timed here the same
+way, one class at a time, in both modes at SS and FF, from ``6_final.def``
+and sign-off's extraction of the same run (run record "Whole sign-off runs").
+The SDCs are the grade's, so every check between opposite edges of
+``core_clk`` carries the 17.4 ps of the turned phase on top of the 35 ps of
+setup uncertainty. The four sessions ran two at a time on two threads each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup, SS
+     - hold, FF
+     - hold, SS
+     - shift setup, SS
+     - shift hold, FF
+     - worst end (func)
+   * - ``scan_in_to_sram_flops``
+     - 25.64
+     - 478.76
+     - 461.97
+     - 1904.80
+     - 4940.62
+     - ``u_retry_buffer.u_sram_3.wdata_q[61]$_DFF_N_/SI``
+   * - ``scan_in_other``
+     - 380.44
+     - 27.55
+     - 59.93
+     - 6704.25
+     - 27.41
+     - ``u_final_vd.g_acs[5].u_acs.margin[3]$_SDFF_PP0_/SI``
+   * - ``test_pins``
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 
+   * - ``scan_out``
+     - 406.70
+     - 45.53
+     - 98.93
+     - 6780.89
+     - none
+     - ``scan_out[2]``
+   * - ``scan_shift``
+     - 283.65
+     - 7.42
+     - 28.19
+     - 4763.00
+     - none
+     - ``u_final_vd.g_acs[2].u_acs.path_metric[6]$_SDFF_PP0_/SI``
+   * - ``tentative_acs``
+     - 127.02
+     - 30.01
+     - 68.15
+     - 9051.02
+     - none
+     - ``u_tentative_vd.metric_q[1][1]$_SDFF_PP0_/D``
+   * - ``final_acs``
+     - 128.57
+     - 24.68
+     - 75.71
+     - 9052.57
+     - none
+     - ``u_final_vd.g_acs[4].u_acs.margin[3]$_SDFF_PP0_/D``
+   * - ``adc_in``
+     - 388.32
+     - 23.18
+     - 64.07
+     - 6712.12
+     - none
+     - ``u_sample_in.live_sample1[2]$_DFF_P_/D``
+   * - ``phy_out``
+     - 417.21
+     - 40.73
+     - 109.76
+     - 6791.40
+     - none
+     - ``phy_gain[4]``
+   * - ``ldpc_out``
+     - 215.49
+     - 56.39
+     - 109.24
+     - 6699.69
+     - none
+     - ``ldpc_decision[1]``
+   * - ``axi_in``
+     - 495.95
+     - 23.83
+     - 57.97
+     - 6421.40
+     - none
+     - ``u_regs.tap_write_data[1]$_DFFE_PP_/D``
+   * - ``axi_out``
+     - 671.97
+     - 47.62
+     - 98.36
+     - 6616.88
+     - none
+     - ``axi_wready``
+   * - ``sram_read``
+     - 384.93
+     - 208.87
+     - 235.36
+     - 9308.93
+     - none
+     - ``u_retry_buffer.word_b_q[3]$_DFFE_PP_/D``
+   * - ``sram_input``
+     - 153.83
+     - 493.88
+     - 529.88
+     - 4633.18
+     - none
+     - ``u_retry_buffer.u_sram_5.u_macro/wd_in[27]``
+   * - ``reg_to_core``
+     - 128.01
+     - 25.14
+     - 81.55
+     - none
+     - none
+     - ``u_timing_loop.phase_error1_q[13]$_SDFF_PP0_/D``
+   * - ``core_to_reg``
+     - 486.94
+     - 43.70
+     - 92.50
+     - none
+     - none
+     - ``u_regs.axi_rdata[9]$_DFFE_PP_/D``
+   * - ``reg_fir``
+     - 159.74
+     - 20.56
+     - 51.86
+     - 9083.75
+     - none
+     - ``u_fir.product0_q[7][12]$_DFF_P_/D``
+   * - ``reg_lms``
+     - 162.69
+     - 15.08
+     - 49.41
+     - 9076.17
+     - none
+     - ``u_lms.direction_q[2][2]$_DFF_P_/D``
+   * - ``reg_timing_loop``
+     - 147.13
+     - 18.47
+     - 54.81
+     - 9052.01
+     - none
+     - ``u_timing_loop.gain_q[9]$_SDFFE_PP0P_/D``
+   * - ``reg_tentative``
+     - 164.97
+     - 40.50
+     - 84.95
+     - 9088.97
+     - none
+     - ``u_tentative_vd.td0$_SDFF_PP0_/D``
+   * - ``reg_final``
+     - 182.58
+     - 16.28
+     - 54.86
+     - 9106.58
+     - none
+     - ``u_final_vd.reliability[4][40]$_SDFF_PP0_/D``
+   * - ``reg_retry``
+     - 153.83
+     - 11.44
+     - 45.83
+     - 4633.18
+     - none
+     - ``u_retry_buffer.u_sram_5.u_macro/wd_in[27]``
+   * - ``reg_falling_sram``
+     - 196.37
+     - 511.02
+     - 526.54
+     - 4675.72
+     - none
+     - ``u_retry_buffer.u_sram_7.wdata_q[9]$_DFF_N_/D``
+   * - ``reg_other``
+     - 470.46
+     - 21.89
+     - 56.53
+     - 9394.06
+     - none
+     - ``u_sample_in.live_gate$_DFF_P_/D``
+   * - ``reg_regs``
+     - 1341.53
+     - 23.24
+     - 57.28
+     - 9189.54
+     - none
+     - ``u_regs.tap_write_data[1]$_DFFE_PP_/D``
+   * - ``gate_enables``
+     - 334.40
+     - 81.92
+     - 157.73
+     - 9258.40
+     - none
+     - ``clockgate$_22/ENA``
+
+Slacks are in ps, and ``none`` marks a class with no path in that mode.
+
+Worst of each mode and corner:
+
+============  ==========  ==========
+mode, corner  setup (ps)  hold (ps)
+============  ==========  ==========
+func, SS      25.64       28.19
+func, FF      51.67       7.42
+shift, SS     1904.80     28.19
+shift, FF     1931.21     7.42
+============  ==========  ==========
+
+They equal sign-off's figures of the same run (setup +25.644 ps at SS and
+hold +7.425 ps at FF in the functional mode).
+
+The half-cycle classes are the scan input into the falling-edge SRAM input
+flops and the SRAM input (flops into the macro pins); both carry the
+half-cycle loss. The scan input is the worst path of the block, and three of
+the five chain heads have an SLVT buffer in front of their clock pin, which
+the clock-tree stage adds (run record "Setup margin of the deep paths"). The
+add-compare-select recursions, the CORDIC step and the crossing from
+``reg_clk`` now keep 100 ps or more. Hold is least on scan hops between
+neighbouring flops at FF, which the ECO stage repairs to 12 ps on its own
+extraction.
+
+Not checked here: the TT corner, and crosstalk, as above.

@@ -13,116 +13,131 @@ is one flat level on ASAP7 with the metal stack cut to seven layers.
 
 <img src="doc/images/layout_routed.png" alt="Routed layout" width="640">
 
+## Speed grades
+
+The block has two speed grades, each a sign-off configuration of its own.
+They share the RTL, the outline, the floorplan and the flow, and differ only
+in the period of the constraints, which `GRADE` selects in make.
+
+| grade | configuration | `clk` | `reg_clk` | PHY reference |
+|---|---|---|---|---|
+| rdc | `signoff/rdc.toml` | 1.111 ns | 2.222 ns | 872 MHz at most |
+| rdc_929 | `signoff/rdc_929.toml` | 1.076 ns | 2.152 ns | 900 MHz at most |
+
+A core cycle is two PHY sampling periods, and the PHY turns its phase toward
+earlier by at most 16 codes a cycle, so the shortest cycle is
+`2 * Tref * (1 - 16 / 512)`. A 900 MHz reference therefore needs the 1.076 ns
+grade. The default build (`build/rdc_929`) is laid out at 1.076 ns and is
+signed off under both configurations, since a layout that meets 1.076 ns meets
+1.111 ns as well.
+
 ## Status
 
-The whole sign-off run of commit ee696a8 (`make signoff
-SIGNOFF_FLAGS=--record` in a clean clone beside the locked limits) ended in
-**SIGNOFF PASS** with 28 checks passed, the lock and the goals of the frozen
-outline and the 12-cycle loop among them, and recorded `runs/signoff.csv`.
-Every one of the project's own checks passed with its bad-input run, but for
-the run on an x in the equivalence reference, which ran out of its 300 s
-budget under the load of the run with the differing output found but not yet
-named; with the budget and criterion of commit b6f5ccb it passed on the same
-build. `make handoff handoff-checks` passed on the same layout. No item is
-pending, so there is no `signoff/pending`.
+Release 1.1 (see below) closes the 1.076 ns grade. One layout, built by
+`make gds` at 1.076 ns, passes `signoff run` under both configurations with
+**SIGNOFF PASS**, and the project's own checks pass on it. The figures below
+come from the sign-off runs with `--record` of commit 7ff8251 in this
+repository's build on eight threads (runs/signoff.csv) and from the own
+checks of the same build. No item is pending, so there is no
+`signoff/pending`.
 
-The outline is frozen. The RTL changed twice after its freeze: for four cases
-from a second review of the plan (R13 to R16 in `doc/design_review.rst`), and
-for the two x sources that synthesis reported, the retry buffer's unpack read
-and the zero-phase half select, which are now plain selects (R17). The
-equivalence check now takes an x of the RTL as free. The one mutant that the
-bench does not catch, a lost reset of one LMS sign-line entry, is proved
-unobservable at the ports (R18). The flow gained a post-route ECO stage
-between routing and fill, which repairs hold to 12 ps on the extracted wires,
-and `make handoff` writes views that stand alone, with their own checks
-(`doc/integration.rst`).
+What changed for the grade, with its records in `runs/`:
+
+- The lost setup margin of release 1.0 came from the place-and-route
+  repairs, which swapped tens of thousands of cells to slower threshold
+  voltages on paths that met, and from synthesis, which counted the output
+  budgets from the clock source and aimed all the logic at a port path it
+  could not meet. The repairs now keep the threshold voltage that synthesis
+  chose, and synthesis times the ports from the registers' edge. The
+  add-compare-select recursions, the CORDIC step and the crossing from
+  `reg_clk` went from 26 to 33 ps to 98 to 144 ps at 1.111 ns
+  (`runs/setup_margin.rst`).
+- A 16-code phase step at one sampling edge shortens that half of `clk` by
+  P/62 (17.4 ps at 1.076 ns). The constraints of both grades carry it as
+  setup uncertainty between opposite edges of `core_clk` (review row R20).
+- Each scan chain starts at the falling-edge SRAM input flop nearest its
+  pin, and three of the five heads get an SLVT buffer in front of their
+  clock pin, so the scan input keeps its half cycle at 1.076 ns.
+- Gated register groups that stand early are delayed after the tree, which
+  keeps the skew at 62.3 ps at SS.
+- The ECO stage pads only the ends under its 12 ps hold margin: 1,485
+  buffers on the release 1.0 layout became 76 (`runs/eco.rst`).
+- M7 straps every 4.992 um (28.3% of the tracks) keep the drop under 3% at
+  the 87 mW that the block draws at 1.076 ns.
 
 Open and left alone:
 
 - The SRAM timing views are typical only, so every figure on a path that
   touches an SRAM, and the SRAMs' share of power and drop, is an estimate.
-- The block's own static drop on VDD, 2.71%, leaves the chip grid 0.29% of
-  the 3% limit. The power is 83.6 mW against the 57 mW of the plan, since the
-  SRAMs take 52.4 mW: their Liberty's own power plus the 4 mW a macro that
-  the limits add.
-- `clk` is the PHY's sampling clock divided by two, and 1.111 ns is its
-  shortest cycle with offset and rotation. The zero-phase step and `rst_n` ask
-  for phase steps of up to half a bit, so the PHY must turn toward earlier by
-  at most 16 codes a cycle, and its reference must run at 872 MHz at most; the
-  core clock then averages 881 MHz at a 1% offset. A 900 MHz reference would
-  need the block timed at 1.076 ns, and four path classes now lie within
-  35 ps of the period (`runs/worst_paths.rst`).
+- The block's own static drop on VDD, 2.90% at 1.076 ns, leaves the chip
+  grid 0.10% of the 3% limit.
+- The worst setup path at 1.076 ns is the scan input into a falling-edge
+  SRAM input flop, at +25.6 ps. It has half a cycle less the turned-phase
+  loss against the locked 400 ps input budget, so a faster grade needs that
+  budget or the head flop moved, not logic.
 - The 1% frequency offset locks from every start phase with the model's scan
   seeds, but 7 of 980 starts over seven seed sets were lost, and 4 to 6 of 60
   when the gain is 20% low or the noise is 0.07 of the peak (`runs/model.rst`).
 - Only EPR4 and 1 2 -2 -1 0 lock among the targets tried with the EPR4
   tentative detector; the review's 1 2 0 -2 -1 does not.
-- The ECO stage's hold repair inserted 1,485 buffers for 62 ends under
-  12 ps, far more than one for each; a repair limited to one buffer before
-  each scan input would take fewer cells.
 - Sign-off still counts the proved LMS mutant as a survivor (19 of 20 caught
   in control logic). The equivalence reference still lists two findings of
   kind x, the unassigned arms of if chains and in-range indexed reads, which
   the proof with x free shows to reach no register or port.
+- The equivalence run on an x in the reference (`make
+  equivalence-x-fault`) can end on its budget with the difference found but
+  not yet attributed to the planted output; the target then counts the
+  found difference, which is weaker than a diagnosis on `axi_rresp`.
 - Synthesis warns that `frequency_q` in the timing loop is used ahead of its
   declaration; the RTL was left as it is.
+- `runs/signoff.csv` holds the figures of the 1.076 ns layout for both
+  configurations, so a sign-off of a layout built with `GRADE=rdc` alone
+  fails the record check on its own figures.
 
 ## Release
 
-Release 1.0 is commit 2d686e0 (tag `v1.0`), with the design of commit
-ee696a8; the commits after it change records and documents only.
-`signoff run signoff/rdc.toml --release` on it, in the clean clone of the
-whole run above and with that run's build, ended in **SIGNOFF PASS** with 29
-checks passed, the record among them (18 of 18 figures within 2%). The
-continuous-integration script passed on it in a clean clone with an empty
-home folder in 13 minutes.
+Release 1.1 is the commit titled "Release 1.1", which follows commit 7ff8251
+and changes records and documents only. It is one layout closed at 1.076 ns
+and signed off under both grades: `rdc_929` (1.076 ns, for a PHY reference of
+up to 900 MHz) and `rdc` (1.111 ns, up to 872 MHz). The release runs on that commit, in a clean clone beside the locked limits, are `make signoff SIGNOFF_FLAGS=--release` (both configurations with the release bars, the own checks and the equivalence) and `make handoff handoff-checks`; their results are added here once they have run.
 
-- Signed off: the block at 1.111 ns on the seven-metal stack, under the
-  locked limits with the outline and loop goals, and the project's own checks
-  of the targets that sign-off does not measure.
-- Hand-off folder (`make handoff`, `doc/integration.rst`): GDS with no shape
-  on M8, M9, V7 or V8, abstract LEF with M7 supply pins, netlist, SPEF and
-  Liberty for SS, TT and FF, stand-alone SDCs for each mode and corner,
-  extracted-timing reports, and the script that derives the stack.
-- Open: the SRAM figures rest on a typical-only view and are estimates; the
-  PHY's reference must stay at or under 872 MHz to keep the core clock at
-  1.111 ns; the block's drop leaves the chip 0.29% of VDD; and the items
-  listed above.
+Release 1.0 is commit 2d686e0, the 1.111 ns layout of commit ee696a8.
 
 ## Targets and results
 
-Figures are from the whole sign-off run of commit ee696a8 and the own checks
-of the same run, unless the source column says otherwise. SS is 0.63 V and
-100 C. The block is one flat level, so there is no flat-timing script across
-a hierarchy: sign-off's own timing is flat.
+SS is 0.63 V and 100 C. The block is one flat level, so there is no
+flat-timing script across a hierarchy: sign-off's own timing is flat. The
+column `rdc_929` is the sign-off run of that configuration, `rdc` the run of
+the same layout under the 1.111 ns configuration; own checks ran once on the
+layout, at 1.076 ns.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, lock and goals included | whole run |
-| setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | +31.8 ps (func), +1.877 ns (shift) | whole run |
-| hold at SS and FF, 10 ps uncertainty | slack >= 0 | +36.2 ps at SS, +13.3 ps at FF (func and shift) | whole run |
-| core clock | 1.111 ns | 1.111 ns | whole run |
-| insertion delay, core_clk | <= 350 ps | 304.4 ps at SS, 245.7 at TT, 216.0 at FF (latest register or SRAM pin) | `make clock-tree` |
-| insertion delay, reg_clk | <= 420 ps | 273.7 ps at SS | `make clock-tree` |
-| skew, registers and SRAM clock pins | <= 80 ps | 52.2 ps at SS, 44.8 at TT, 42.6 at FF | `make clock-tree` |
-| clock-pin slew at TT | <= 60 ps | 26.6 ps | whole run |
-| port registers from the mean arrival | <= 5% of the period | 32.5 ps | whole run |
-| SLVT share of instances | <= 35% | 6.6% | `make slvt-share` |
-| static IR drop per rail, 4 mW per SRAM | <= 3% | 2.71% VDD, 2.10% VSS (estimate: typical-only SRAM views) | whole run |
-| grid share of M7 tracks | <= 30% | 27.5% of the core, 28.1% in the worst 20 um window | `make grid-share` |
-| grid share of M6 tracks | <= 20% | 13.8% of the core, 15.5% in the worst window | `make grid-share` |
-| timing loop, sample pins to phase code | <= 12 cycles | 12 by simulation (goal); 10 as the fewest register stages | bench, `make loop-latency` |
-| decisions per cycle, live and replayed | >= 2.0 | 2.0 and 2.0 | bench |
-| no shape on M8, M9, V7, V8 | none | none, in `build/pnr` and in the hand-off folder | `make check-gds`, `make handoff` |
-| DRC and LVS | clean | 0 violations, LVS 7 of 7 | whole run |
-| cells, about 50,000 placed | about 50,000 | 59,941 placed, 53,488 synthesized | whole run |
-| outline, 2:1 at 53% at RTL freeze | die area <= 36,579 um2 (goal) | core 263.952 x 132.03 um, die 268.272 x 136.35 um (36,579 um2) | whole run |
-| utilization | 53% at the start | 56.7% placed | `make utilization` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor proved unobservable | whole run, `make lms-reset-proof` |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | whole run |
-| equivalence, placed netlist with the RTL | proved, x free | proved | `make equivalence` |
-| hand-off views | stand alone | SDCs equal to 0.001 ps, models within 1.5 ps of flat timing | `make handoff-checks` |
-| power at TT, workload | (no limit) | 83.6 mW, 52.4 mW of it SRAM (estimate) | whole run |
+| target | limit | rdc_929 (1.076 ns) | rdc (1.111 ns) | source |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | `signoff run` |
+| setup at SS, 5% OCV, 35 ps uncertainty (52.4 / 52.9 ps between clock edges) | slack >= 0 | +25.6 ps (func), +1.905 ns (shift) | +42.6 ps (func) | `signoff run` |
+| hold at SS and FF, 10 ps uncertainty | slack >= 0 | +28.2 ps at SS, +7.4 ps at FF | +28.2 ps at SS, +7.4 ps at FF | `signoff run` |
+| core clock | grade's period | 1.076 ns | 1.111 ns | `signoff run` |
+| insertion delay, core_clk | <= 350 ps | 313.4 ps at SS, 250.2 at TT, 217.9 at FF (latest pin) | same layout | `make clock-tree` |
+| insertion delay, reg_clk | <= 420 ps | 274.8 ps at SS | same layout | `make clock-tree` |
+| skew, registers and SRAM clock pins | <= 80 ps | 62.3 ps at SS, 54.8 at TT, 52.5 at FF | same layout | `make clock-tree` |
+| clock-pin slew at TT | <= 60 ps | 21.6 ps | 21.6 ps | `signoff run` |
+| port registers from the mean arrival | <= 5% of the period | 39.9 ps (limit 53.8) | 39.9 ps (limit 55.6) | `signoff run` |
+| SLVT share of instances | <= 35% | 20.5% | same layout | `make slvt-share` |
+| static IR drop per rail, 4 mW per SRAM | <= 3% | 2.90% VDD, 2.40% VSS at 86.8 mW (estimate) | 2.83% VDD, 2.33% VSS at 85.2 mW (estimate) | `signoff run` |
+| grid share of M7 tracks | <= 30% | 28.3% of the core, 28.4% in the worst 20 um window | same layout | `make grid-share` |
+| grid share of M6 tracks | <= 20% | 13.8% of the core, 15.6% in the worst window | same layout | `make grid-share` |
+| timing loop, sample pins to phase code | <= 12 cycles | 12 by simulation (goal); 10 as the fewest register stages | 12 | bench, `make loop-latency` |
+| decisions per cycle, live and replayed | >= 2.0 | 2.0 and 2.0 | 2.0 and 2.0 | bench |
+| no shape on M8, M9, V7, V8 | none | none | same layout | `make check-gds` |
+| DRC and LVS | clean | 0 violations, LVS 7 of 7 | 0 violations, LVS 7 of 7 | `signoff run` |
+| cells, about 50,000 placed | about 50,000 | 56,838 placed, 52,529 synthesized | same layout | `signoff run` |
+| outline, 2:1 at 53% at RTL freeze | die area <= 36,579 um2 (goal) | die 268.272 x 136.35 um (36,579 um2) | same layout | `signoff run` |
+| utilization | 53% at the start | 56.8% placed | same layout | `make utilization` |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor proved unobservable | 30 of 30, 19 of 20 | `signoff run`, `make lms-reset-proof` |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | 99.6%, 99.4% | `signoff run` |
+| equivalence, placed netlist with the RTL | proved, x free | proved (eqcheck exit 0) | same netlist | `make equivalence` |
+| hand-off views | stand alone | run in the release runs | | `make handoff-checks` |
+| power at TT, workload | (no limit) | 86.8 mW, 53.0 mW of it SRAM (estimate) | 85.2 mW, 52.4 mW of it SRAM (estimate) | `signoff run` |
 
 ## Repository
 
@@ -131,14 +146,14 @@ a hierarchy: sign-off's own timing is flat.
   shift benches, and the SRAM's simulation model.
 - `model/` the bit-accurate reference model; `tests/cases/` the cases it
   writes (`python3 model/make_cases.py`).
-- `constraints/` the SDCs: `rdc_timing.sdc` (clocks, derates, port budgets),
-  `rdc_func.sdc` and `rdc_shift.sdc` for sign-off, `rdc_flow.sdc` for the
-  flow.
+- `constraints/` the SDCs: `rdc_timing.sdc` (the period of each grade,
+  clocks, derates, port budgets), `rdc_func.sdc` and `rdc_shift.sdc` for
+  sign-off, `rdc_flow.sdc` for the flow.
 - `flow/` the stage scripts: seven-metal stack, floorplan, scan, power grid,
   placement, clock tree, routing, ECO, fill, GDS, hand-off views and
   pictures.
 - `scripts/` the project's own checks.
-- `signoff/` the sign-off configuration and the locked limits.
+- `signoff/` the configurations of both grades and their locked limits.
 - `doc/` the specification, the interface, the integration notes and the
   review table.
 - `runs/` the run table (`runs/index.rst`), the sign-off record
@@ -151,16 +166,17 @@ a hierarchy: sign-off's own timing is flat.
 
 The project needs the machine's `signoff` command, which is its sign-off,
 the programs that `tools/README.rst` lists, and OpenROAD, KLayout, Yosys,
-Verilator, jq and Python 3.
+Verilator, SymbiYosys, jq and Python 3.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls: the bench with mutants and coverage, the flow through global placement with its gates, the equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the floorplan check with its bad-input run |
-| `make gds` | the flow from the RTL through routing, the ECO stage and fill to the GDS in `build/pnr/` |
-| `make signoff` | the flow, the whole `signoff run`, the own checks with their bad-input runs, and the equivalence with its two bad-input runs |
-| `make handoff` | GDS, abstract LEF, Liberty and SPEF for SS, TT and FF, netlist, stand-alone SDCs, timing reports and the stack script in `build/handoff/` |
+| `make gds` | the flow from the RTL through routing, the ECO stage and fill to the GDS in `build/rdc_929/pnr/` |
+| `make signoff` | the flow, the whole `signoff run` of each configuration in `SIGNOFF_CONFIGS` (by default both grades on the 1.076 ns layout), the own checks with their bad-input runs, and the equivalence with its two bad-input runs; `SIGNOFF_FLAGS` takes `--record` or `--release` |
+| `make handoff` | GDS, abstract LEF, Liberty and SPEF for SS, TT and FF, netlist, stand-alone SDCs, timing reports and the stack script in `build/rdc_929/handoff/` |
 | `make handoff-checks` | the stand-alone SDCs and the timing models against the project's timing, with their bad-input runs |
 | `make picture` | the layout pictures in `doc/images/` |
+| `make ... GRADE=rdc` | the same for a layout timed at 1.111 ns alone, in `build/rdc/` |
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt from
 the committed files.
