@@ -28,10 +28,12 @@ equivalence-fault: $(PLACED_NETLIST)
 # low bit, where the RTL ties it to OKAY. The netlist drives zero there, so
 # the job, with the x free, must not pass. eqcheck gives a plain difference
 # as exit 1, and one that rests on an x of the reference as no answer
-# (exit 2) once it has found the differing output (Found difference), often
-# with the verdict golden-x, which it may not reach under load. Exit 2
-# without a difference found, and any other outcome, fail the target. With
-# golden_x: dont_care the same job passes.
+# (exit 2) with the line 'Found difference'. On the whole block that line
+# has so far read 'NOT VERIFIED' at the end of the budget, with no trace and
+# a diagnosis that lists every compare point: the job then did not pass, but
+# the planted output was not shown to be the cause. The target reports which
+# of the two it saw. Exit 2 without that line, and any other outcome, fail
+# the target. With golden_x: dont_care the same job passes.
 EQCHECK_X_DIR = $(EQCHECK_DIR)/x_fault
 EQCHECK_X_RTL = $(EQCHECK_X_DIR)/rdc_regs.sv
 equivalence-x-fault: EQCHECK_BUDGET_S = 600
@@ -43,6 +45,8 @@ equivalence-x-fault: $(PLACED_NETLIST)
 	jq '.files |= map(if . == "rtl/rdc_regs.sv" then "$(EQCHECK_X_RTL)" else . end)' $(DESIGN_JSON) > $(EQCHECK_X_DIR)/design.json
 	@status=0; DESIGN_JSON=$(EQCHECK_X_DIR)/design.json $(eqcheck_command) $(PLACED_NETLIST) $(EQCHECK_X_DIR)/run || status=$$?; \
 	    if [ $$status -eq 1 ]; then echo "x of the reference found: eqcheck exit 1"; \
+	    elif [ $$status -eq 2 ] && grep -q 'Found difference: NOT VERIFIED' $(EQCHECK_X_DIR)/run/run.log; then \
+	        echo "no pass on the x of the reference, cause not shown: eqcheck exit 2, $$(grep -o 'Found difference.*' $(EQCHECK_X_DIR)/run/run.log)"; \
 	    elif [ $$status -eq 2 ] && grep -q 'Found difference' $(EQCHECK_X_DIR)/run/run.log; then \
 	        echo "x of the reference found: eqcheck exit 2, $$(grep -o 'Found difference.*' $(EQCHECK_X_DIR)/run/run.log)"; \
 	    else echo "x of the reference not found: eqcheck exit $$status"; exit 1; fi
