@@ -1,6 +1,7 @@
 # CORE CLOCK
-# Each speed grade has its period here, under the name of its sign-off
-# configuration, which the flow and sign-off give in RDC_GRADE.
+# Each speed grade has its period here, in ps, under the name of its sign-off
+# configuration. The flow and sign-off name the grade in the environment; the
+# stand-alone SDCs of the hand-off carry the period as a number.
 set core_period [dict get {rdc 1111 rdc_929 1076} $::env(RDC_GRADE)]
 create_clock -name core_clk -period $core_period [get_ports clk]
 
