@@ -47,12 +47,13 @@ if {$design eq "flat"} {
 # CONSTRAINTS
 # The model's SDC without its port budgets. Outside the flat design only the
 # clocks on ports, their uncertainty and the global derates apply, since the
-# model holds the rest.
+# model holds the rest, with the numeric variables that they use (the period
+# and the half-cycle loss).
 set constraints [file join $::env(PORT_WORK) port_constraints_${design}_$corner.sdc]
 set file [open $constraints w]
 foreach line [file_lines $::env(PORT_SDC)] {
     if {[regexp {^\s*set_(input|output)_delay\M} $line]} continue
-    if {$design eq "model" && ![regexp {^\s*(create_clock\M.*get_ports|set_clock_uncertainty\M|set_timing_derate\s+-(early|late)\s+-(cell|net)_delay\s+[\d.]+\s*$)} $line]} continue
+    if {$design eq "model" && ![regexp {^\s*(create_clock\M.*get_ports|set_clock_uncertainty\M|set_timing_derate\s+-(early|late)\s+-(cell|net)_delay\s+[\d.]+\s*$|set\s+\w+\s+([\d.]+|\[expr\s[^\]]*\])\s*$)} $line]} continue
     puts $file $line
 }
 close $file
