@@ -264,6 +264,71 @@ against 31.8 ps from sign-off's own extraction of the same layout; the two
 extractions differ, and the stand-alone SDCs are checked on the hand-off
 SPEF, with which they are delivered.
 
+Grade of 1.076 ns
+-----------------
+
+In the clean clone of commit f4012e3, ``make -k -j2 THREADS=4 handoff
+handoff-checks`` stopped on the first view of the grade: the period's
+comment in the timing SDC named the grade variable, and
+``flow/handoff_sdc.tcl`` refuses any line that still names it::
+
+    Error: handoff_sdc.tcl, 86 line left with the grade variable: # configuration, which the flow and sign-off give in RDC_GRADE.
+
+With that comment reworded (commit c5a3229), the SDCs were written, and the
+check of the timing models then stopped on its own clock-only SDC, which had
+dropped ``set core_period`` and ``set half_cycle_loss``::
+
+    Error: port_constraints_model_SS.sdc, 1 can't read "core_period": no such variable
+
+Commit 975ba4a keeps those two variables. Its build (``make gds`` on eight
+threads, which wrote the same routed DEF as the clone of f4012e3, then the
+same make call) wrote every view, and every check passed; both bad-input
+runs failed as they must::
+
+    PASS: no shape on V7 75/0, M8 80/0, M8.LABEL 80/2, M8.PIN 80/251, V8 85/0, M9 90/0, M9.LABEL 90/2, M9.PIN 90/251
+    PASS: 18 slacks equal within 0.001 ps        (func, SS, TT and FF)
+    PASS: 16 slacks equal within 0.001 ps        (shift, SS, TT and FF)
+    FAIL: SS setup scan_in ports: 14.7449 against 4.7449 ps        (SDC fault)
+    PASS: every arc at 0ps/5fF within 1.5 ps of flat timing        (SS, TT and FF)
+    FAIL: 0ps/5fF adc_read_gate rise setup constraint: model +19.94 ps from flat        (model fault)
+
+Each SDC carries the period as a number (``set core_period 1076``) and the
+half-cycle uncertainty of the constraints. Reference pins and worst slacks
+on the hand-off netlist and SPEF (ps):
+
+======  =========================================  ========  ==============  ========  ========
+corner  core_clk reference pin                     arrival   reg_clk         setup     hold
+                                                   late      arrival late    core_clk  core_clk
+======  =========================================  ========  ==============  ========  ========
+SS      ``u_final_vd.branch_metric[15][5]``        249.4     267.6           14.74     31.04
+TT      ``u_final_vd.first_metric[303]``           193.4     202.7           33.06     19.89
+FF      ``u_final_vd.g_acs[8].u_acs.winner[0]``    163.5     169.2           45.84     12.04
+======  =========================================  ========  ==============  ========  ========
+
+The worst setup slack of ``core_clk`` at SS on the hand-off SPEF, 14.7 ps,
+lies 10.9 ps under the 25.6 ps of sign-off's own extraction of the same
+layout, and the FF hold slack, 12.0 ps, 4.6 ps over sign-off's 7.4 ps: as at
+release 1.0, the two extractions differ. Shift mode: setup 1,894.4 ps and
+hold 32.5 ps at SS.
+
+The timing models of the grade, model minus flat in ps over 152 input and
+144 output arcs at the judged point (0 ps input slew, 5 fF):
+
+=======  ===================  ===================  ===================  ===================
+corner   setup constraint     hold constraint      clock to output,     clock to output,
+                                                   late                 early
+=======  ===================  ===================  ===================  ===================
+SS       +1.22                -0.08                +0.70                -0.33
+TT       +0.95                -0.11                +0.50                -0.26
+FF       +0.93                +0.10                +0.38                -0.26
+=======  ===================  ===================  ===================  ===================
+
+At 40 ps of input slew the SS model's setup constraints read up to 9.2 ps
+small, its hold constraints up to 10.1 ps large and its late clock to
+output up to 9.0 ps early, as at 1.111 ns; this point is not judged. Each
+model is written in a session with one corner loaded, from an SDC without
+driving cells.
+
 Not checked
 -----------
 

@@ -339,3 +339,13 @@ the paths, causes and fixes.
      - 19,647
      - 56,838
      - signoff
+   * - f4012e3
+     - release runs in a clean clone: SIGNOFF PASS under rdc_929 and rdc with --release, own checks passed; make handoff stopped on the grade variable
+     - +25.6
+     - 0
+     - +7.4
+     - 211 over adjusted
+     - 0
+     - 19,647
+     - 56,838
+     - signoff, handoff

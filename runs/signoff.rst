@@ -58,6 +58,28 @@ Three runs failed on the way to this layout, each on a different check:
   straps in the core, not committed, read 3.0231% at another place of a new
   placement. The M7 straps now stand every 4.992 um in place of 5.12 um.
 
+Release runs of the candidate f4012e3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran in a clean clone of
+commit f4012e3 beside the locked limits, from the RTL (the flow to the GDS
+took 3 minutes on this machine, and the whole call 72). It wrote the same
+routed DEF as the run above, and both configurations passed with the
+release bars, with the same figures::
+
+   PASS  lock         3 of 3 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS rdc_929: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed and failed on its bad input. The equivalence proved
+the placed netlist equal (exit 0), the XNOR fault gave a difference on
+``ldpc_decision[1]`` (exit 1), and the x fault ended on its 600 s budget
+with no pass, ``Found difference: NOT VERIFIED``, no trace and 7,258
+differing points listed (exit 2), which the target counted. Its
+``make handoff`` then stopped (run record "Hand-off views", section "Grade
+of 1.076 ns"), so f4012e3 is not the release.
+
 
 Closure and release
 -------------------

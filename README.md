@@ -85,9 +85,11 @@ Open and left alone:
   kind x, the unassigned arms of if chains and in-range indexed reads, which
   the proof with x free shows to reach no register or port.
 - The equivalence run on an x in the reference (`make
-  equivalence-x-fault`) can end on its budget with the difference found but
-  not yet attributed to the planted output; the target then counts the
-  found difference, which is weaker than a diagnosis on `axi_rresp`.
+  equivalence-x-fault`) ends on its budget without a pass, but with the
+  difference unverified, no trace and every compare point listed, so the
+  planted x on `axi_rresp` is not shown to be the cause. The target counts
+  it and says "cause not shown"; a trial with every other output taken off
+  was undecided too (tools/README.rst).
 - Synthesis warns that `frequency_q` in the timing loop is used ahead of its
   declaration; the RTL was left as it is.
 - `runs/signoff.csv` holds the figures of the 1.076 ns layout for both
@@ -96,10 +98,24 @@ Open and left alone:
 
 ## Release
 
-Release 1.1 is the commit titled "Release 1.1", which follows commit 7ff8251
-and changes records and documents only. It is one layout closed at 1.076 ns
-and signed off under both grades: `rdc_929` (1.076 ns, for a PHY reference of
-up to 900 MHz) and `rdc` (1.111 ns, up to 872 MHz). The release runs on that commit, in a clean clone beside the locked limits, are `make signoff SIGNOFF_FLAGS=--release` (both configurations with the release bars, the own checks and the equivalence) and `make handoff handoff-checks`; their results are added here once they have run.
+Release 1.1 is the commit titled "Release 1.1: release runs on one commit",
+which follows commit 975ba4a and changes records and documents only. Its
+layout is that of commit 7ff8251: the build of commit c5a3229 wrote the same
+routed DEF, byte for byte. It is one layout closed at 1.076 ns and signed off
+under both grades: `rdc_929` (1.076 ns, for a PHY reference of up to
+900 MHz) and `rdc` (1.111 ns, up to 872 MHz). The release runs on that
+commit, in a clean clone beside the locked limits, are `make signoff
+SIGNOFF_FLAGS=--release` (both configurations with the release bars, the
+own checks and the equivalence) and `make handoff handoff-checks`; their
+results are added here once they have run.
+
+An earlier candidate, commit f4012e3, passed `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone (SIGNOFF PASS with 29 checks under
+each configuration, and every own check with its bad-input run), but its
+`make handoff` stopped: the writer of the stand-alone SDCs refused a comment
+that named the grade variable, and the check of the timing models lost the
+period variable. Commits c5a3229 and 975ba4a mend both, and a build of them
+passed `make handoff handoff-checks` (runs/handoff.rst).
 
 Release 1.0 is commit 2d686e0, the 1.111 ns layout of commit ee696a8.
 
@@ -136,7 +152,7 @@ layout, at 1.076 ns.
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor proved unobservable | 30 of 30, 19 of 20 | `signoff run`, `make lms-reset-proof` |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | 99.6%, 99.4% | `signoff run` |
 | equivalence, placed netlist with the RTL | proved, x free | proved (eqcheck exit 0) | same netlist | `make equivalence` |
-| hand-off views | stand alone | run in the release runs | | `make handoff-checks` |
+| hand-off views | stand alone | SDCs give the project's slacks to 0.001 ps; models within 1.22 ps of flat timing (build of 975ba4a) | 1.111 ns views from a `GRADE=rdc` build, not run for 1.1 | `make handoff-checks` |
 | power at TT, workload | (no limit) | 86.8 mW, 53.0 mW of it SRAM (estimate) | 85.2 mW, 52.4 mW of it SRAM (estimate) | `signoff run` |
 
 ## Repository
