@@ -9,8 +9,9 @@ the abstract blocks M1 to M7 over the whole outline outside the pins. Every
 figure below names the run it comes from. Unless stated otherwise this is
 the sign-off run of the release 1.1 layout (commit 7ff8251, built for
 1.076 ns) under the ``rdc_929`` configuration, with the own checks of the same
-build (runs/index.rst). The same layout is signed off under ``rdc`` at
-1.111 ns, so the views serve both speed grades.
+build (runs/index.rst); the release runs of release 1.1, commit 74a743d, gave
+the same figures on the same routed DEF. The same layout is signed off under
+``rdc`` at 1.111 ns, so the views serve both speed grades.
 
 Hand-off folder
 ---------------

@@ -329,6 +329,10 @@ output up to 9.0 ps early, as at 1.111 ns; this point is not judged. Each
 model is written in a session with one corner loaded, from an SDC without
 driving cells.
 
+The release run of commit 74a743d, in a clean clone (``make -k -j2
+THREADS=4 handoff handoff-checks`` after its ``make signoff``), gave every
+figure of this section again, the same to the last digit, and exit 0.
+
 Not checked
 -----------
 

@@ -349,3 +349,13 @@ the paths, causes and fixes.
      - 19,647
      - 56,838
      - signoff, handoff
+   * - 74a743d
+     - release runs of release 1.1 in a clean clone: SIGNOFF PASS under rdc_929 and rdc with --release, own checks passed, hand-off views and checks passed
+     - +25.6
+     - 0
+     - +7.4
+     - 211 over adjusted
+     - 0
+     - 19,647
+     - 56,838
+     - signoff, handoff

@@ -80,6 +80,49 @@ differing points listed (exit 2), which the target counted. Its
 ``make handoff`` then stopped (run record "Hand-off views", section "Grade
 of 1.076 ns"), so f4012e3 is not the release.
 
+Release runs of 74a743d
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is commit 74a743d. ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8`` ran on it in a clean clone beside the locked limits, from the
+RTL, in 74 minutes. It wrote the same routed DEF as the clone of f4012e3
+(MD5 325056b6...), and both configurations passed with the release bars::
+
+   PASS  lock         3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 94 (control): rtl/rdc_lms.sv:56: 'sign_line[i] <= '0' stuck at 0, in the logic of u_lms.sign_line
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS rdc_929: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+==============================  =====================  =====================
+figure                          rdc_929 (1.076 ns)     rdc (1.111 ns)
+==============================  =====================  =====================
+setup at SS, func               +25.644 ps             +42.580 ps
+hold at FF                      +7.425 ps              +7.425 ps
+port skew at SS                 39.9 ps                39.9 ps
+static drop, VDD                2.90%                  2.83%
+power at TT, SRAM share         86.8 mW, 53.0 mW       85.2 mW, 52.4 mW
+placed cells                    56,838                 56,838
+lines, branches                 99.6%, 99.4%           99.6%, 99.4%
+==============================  =====================  =====================
+
+The own checks in the same call: insertion 313.4 ps on ``core_clk`` and
+274.8 ps on ``reg_clk`` at SS, skew 62.3 / 54.8 / 52.5 ps at SS / TT / FF,
+SLVT 20.5%, M7 28.3% (28.4% in the worst window), M6 13.8% (15.6%), loop
+10 register stages, utilization 56.8%, the four-state power-up, the scan
+chain trace and shift, the LMS reset proof and no shape on a removed layer,
+each with its bad-input run failing. The placed netlist proved equal to the
+RTL (exit 0) and the XNOR fault gave a difference on ``ldpc_decision[1]``
+(exit 1). The x fault ended on its 600 s budget without a pass and with its
+cause not shown, as the target now says::
+
+   no pass on the x of the reference, cause not shown: eqcheck exit 2, Found difference: NOT VERIFIED (INCONCLUSIVE: budget-exhausted, golden-x)
+
+``make -k -j2 THREADS=4 handoff handoff-checks`` then ran in the same clone
+and passed with the figures of the build of 975ba4a (run record "Hand-off
+views", section "Grade of 1.076 ns"), the same to the last digit.
+
 
 Closure and release
 -------------------

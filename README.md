@@ -38,7 +38,8 @@ Release 1.1 (see below) closes the 1.076 ns grade. One layout, built by
 **SIGNOFF PASS**, and the project's own checks pass on it. The figures below
 come from the sign-off runs with `--record` of commit 7ff8251 in this
 repository's build on eight threads (runs/signoff.csv) and from the own
-checks of the same build. No item is pending, so there is no
+checks of the same build; the release runs of commit 74a743d gave the same
+figures on the same routed DEF. No item is pending, so there is no
 `signoff/pending`.
 
 What changed for the grade, with its records in `runs/`:
@@ -90,6 +91,11 @@ Open and left alone:
   planted x on `axi_rresp` is not shown to be the cause. The target counts
   it and says "cause not shown"; a trial with every other output taken off
   was undecided too (tools/README.rst).
+- The hand-off SPEF, from the router's extraction, reads the worst setup
+  at SS 10.9 ps below sign-off's own extraction of the same layout (14.7
+  against 25.6 ps) and the hold at FF 4.6 ps above it (12.0 against 7.4 ps).
+  The stand-alone SDCs and models are checked on the hand-off SPEF, with
+  which they are delivered; the two extractions were not reconciled.
 - Synthesis warns that `frequency_q` in the timing loop is used ahead of its
   declaration; the RTL was left as it is.
 - `runs/signoff.csv` holds the figures of the 1.076 ns layout for both
@@ -98,16 +104,24 @@ Open and left alone:
 
 ## Release
 
-Release 1.1 is the commit titled "Release 1.1: release runs on one commit",
-which follows commit 975ba4a and changes records and documents only. Its
-layout is that of commit 7ff8251: the build of commit c5a3229 wrote the same
-routed DEF, byte for byte. It is one layout closed at 1.076 ns and signed off
-under both grades: `rdc_929` (1.076 ns, for a PHY reference of up to
-900 MHz) and `rdc` (1.111 ns, up to 872 MHz). The release runs on that
-commit, in a clean clone beside the locked limits, are `make signoff
-SIGNOFF_FLAGS=--release` (both configurations with the release bars, the
-own checks and the equivalence) and `make handoff handoff-checks`; their
-results are added here once they have run.
+Release 1.1 is commit 74a743d, which follows commit 975ba4a and changes
+records and documents only. Its layout is that of commit 7ff8251: the
+builds of commits f4012e3, c5a3229 and 74a743d wrote the same routed DEF,
+byte for byte, and its sign-off figures equal those recorded on 7ff8251. It is one
+layout closed at 1.076 ns and signed off under both grades: `rdc_929`
+(1.076 ns, for a PHY reference of up to 900 MHz) and `rdc` (1.111 ns, up to
+872 MHz). The release runs ran on that commit in a clean clone beside the
+locked limits (runs/signoff.rst, runs/handoff.rst):
+
+- `make signoff SIGNOFF_FLAGS=--release THREADS=8`, from the RTL, in 74
+  minutes: SIGNOFF PASS with 29 checks under `rdc_929` and under `rdc`, with
+  the figures of the table below; every own check passed and failed on its
+  bad input; the placed netlist proved equal to the RTL, the XNOR fault gave
+  a difference, and the x fault ended without a pass, its cause not shown.
+- `make -k -j2 THREADS=4 handoff handoff-checks`: every view written, the
+  six stand-alone SDCs equal to the project's slacks to 0.001 ps, the three
+  timing models within 1.22 ps of flat timing, and both bad-input runs
+  failed as they must.
 
 An earlier candidate, commit f4012e3, passed `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone (SIGNOFF PASS with 29 checks under
@@ -152,7 +166,7 @@ layout, at 1.076 ns.
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor proved unobservable | 30 of 30, 19 of 20 | `signoff run`, `make lms-reset-proof` |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | 99.6%, 99.4% | `signoff run` |
 | equivalence, placed netlist with the RTL | proved, x free | proved (eqcheck exit 0) | same netlist | `make equivalence` |
-| hand-off views | stand alone | SDCs give the project's slacks to 0.001 ps; models within 1.22 ps of flat timing (build of 975ba4a) | 1.111 ns views from a `GRADE=rdc` build, not run for 1.1 | `make handoff-checks` |
+| hand-off views | stand alone | SDCs give the project's slacks to 0.001 ps; models within 1.22 ps of flat timing (release run of 74a743d) | 1.111 ns views from a `GRADE=rdc` build, not run for 1.1 | `make handoff-checks` |
 | power at TT, workload | (no limit) | 86.8 mW, 53.0 mW of it SRAM (estimate) | 85.2 mW, 52.4 mW of it SRAM (estimate) | `signoff run` |
 
 ## Repository
