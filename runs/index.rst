@@ -359,3 +359,13 @@ the paths, causes and fixes.
      - 19,647
      - 56,838
      - signoff, handoff
+   * - 2251c02
+     - GRADE=rdc build (1.111 ns alone), sign-off slack and electrical only: PASS
+     - +28.1
+     - 0
+     - +4.2
+     - -
+     - -
+     - -
+     - -
+     - signoff

@@ -123,6 +123,24 @@ cause not shown, as the target now says::
 and passed with the figures of the build of 975ba4a (run record "Hand-off
 views", section "Grade of 1.076 ns"), the same to the last digit.
 
+The 1.111 ns build
+~~~~~~~~~~~~~~~~~~
+
+After the release runs, ``make gds GRADE=rdc THREADS=8`` built the layout of
+the 1.111 ns grade alone, from the same RTL, floorplan and flow, into
+``build/rdc`` (the ECO stage inserted 69 hold buffers), and
+``signoff run signoff/rdc.toml -D layout=build/rdc --only slack,electrical``
+passed on it::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   figures: period_ns=1.111 setup_slack_ns=0.028124 hold_slack_ns=0.004195
+   SIGNOFF PARTIAL rdc (not signed off): 2 passed; not run: lock, design, ...
+
+So the grade stays buildable. Its whole sign-off was not run on this build:
+its record rows now hold the 1.076 ns layout's figures, which that check
+would compare.
+
 
 Closure and release
 -------------------

@@ -100,7 +100,9 @@ Open and left alone:
   declaration; the RTL was left as it is.
 - `runs/signoff.csv` holds the figures of the 1.076 ns layout for both
   configurations, so a sign-off of a layout built with `GRADE=rdc` alone
-  fails the record check on its own figures.
+  fails the record check on its own figures. That build (commit 2251c02)
+  passed sign-off's slack and electrical checks (setup +28.1 ps at SS, hold
+  +4.2 ps at FF); its whole sign-off was not run.
 
 ## Release
 
