@@ -89,8 +89,9 @@ Open and left alone:
   equivalence-x-fault`) ends on its budget without a pass, but with the
   difference unverified, no trace and every compare point listed, so the
   planted x on `axi_rresp` is not shown to be the cause. The target counts
-  it and says "cause not shown"; a trial with every other output taken off
-  was undecided too (tools/README.rst).
+  it and says "cause not shown"; a trial with every other output taken off,
+  one on a quiet machine and one with three times the budget were undecided
+  too (tools/README.rst).
 - The hand-off SPEF, from the router's extraction, reads the worst setup
   at SS 10.9 ps below sign-off's own extraction of the same layout (14.7
   against 25.6 ps) and the hold at FF 4.6 ps above it (12.0 against 7.4 ps).
