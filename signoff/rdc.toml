@@ -2,9 +2,13 @@ include = "signoff/rdc.limits.toml"
 design = "design.json"
 
 # The released layout is built for 1.076 ns and meets 1.111 ns as well. The
-# layout built for 1.111 ns is read with -D layout=build/rdc.
+# layout built for 1.111 ns alone is read with -D layout=build/rdc
+# -D variant=-alone, so that its figures are recorded apart from the release's.
+name = "rdc$variant"
+
 [vars]
 layout = "build/rdc_929"
+variant = ""
 
 [files]
 synth = "$layout/synth/rdc.v"
