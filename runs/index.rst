@@ -369,3 +369,13 @@ the paths, causes and fixes.
      - -
      - -
      - signoff
+   * - 98dd975
+     - GRADE=rdc build (1.111 ns alone), whole sign-off as rdc-alone with --record: SIGNOFF PASS, 28 checks; own checks pass
+     - +28.1
+     - 0
+     - +4.2
+     - -
+     - 0
+     - -
+     - -
+     - signoff

@@ -137,9 +137,29 @@ passed on it::
    figures: period_ns=1.111 setup_slack_ns=0.028124 hold_slack_ns=0.004195
    SIGNOFF PARTIAL rdc (not signed off): 2 passed; not run: lock, design, ...
 
-So the grade stays buildable. Its whole sign-off was not run on this build:
-its record rows now hold the 1.076 ns layout's figures, which that check
-would compare.
+So the grade stays buildable. A whole sign-off of this build under ``rdc``
+then passed every check but the record, which compared its figures with the
+rows of the 1.076 ns layout::
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for rdc-alone: ...
+
+That run already named the layout ``rdc-alone``. ``signoff/rdc.toml`` now
+takes its name from a variant, empty for the release layout, and make passes
+``-D variant=-alone`` for ``GRADE=rdc``, so this layout's figures have rows of
+their own. ``make signoff GRADE=rdc SIGNOFF_FLAGS=--record THREADS=8`` on
+the same build, with the change of commit 98dd975 in place, gave::
+
+   SIGNOFF PASS rdc-alone: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=51674 ... power_mw=85.439 period_ns=1.111 setup_slack_ns=0.028124 hold_slack_ns=0.004195
+
+Its own checks passed and failed on their bad inputs: insertion 328.6 ps on
+``core_clk`` and 270.3 ps on ``reg_clk`` at SS, skew 70.7, 59.2 and 53.3 ps
+at SS, TT and FF, SLVT 16.9%, M7 28.3% (28.4% in the worst window), M6 13.8%
+(15.6%), loop 10 register stages, utilization 56.7%, scan shift through all
+eight chains, no unknown control output after reset, no shape on a removed
+layer. The placed netlist proved equal to the RTL, the XNOR fault gave a
+difference, and the x fault ended without a pass, its cause not shown.
 
 
 Closure and release
