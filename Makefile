@@ -386,11 +386,15 @@ lms-reset-proof-fault:
 
 # HAND-OFF VIEWS
 # The views that chip integration takes, written from the final layout into
-# $(HANDOFF_DIR). HANDOFF_FROM names another folder holding a copy of
-# 6_final.odb and 6_final.gds.
+# $(HANDOFF_DIR). GDS, LEF, netlist, SPEF and the stack script belong to the
+# layout. The SDCs, timing models and reports are written for each grade that
+# the layout is signed off under, in a folder named after the grade.
+# HANDOFF_FROM names another folder holding a copy of 6_final.odb,
+# 6_final.def and 6_final.gds.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_FROM ?= $(PNR_DIR)
 HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_GRADES ?= $(SIGNOFF_CONFIGS)
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_MACROS = fakeram_256x128
@@ -398,11 +402,12 @@ HANDOFF_ODB = $(HANDOFF_FROM)/6_final.odb
 HANDOFF_NETLIST = $(HANDOFF_DIR)/$(TOP).v
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
-HANDOFF_SDCS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/$(TOP)_$(case).sdc)
-HANDOFF_REPORTS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/reports/$(TOP)_$(case).rpt)
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
-    $(HANDOFF_DIR)/stack/stack.py $(HANDOFF_DIR)/stack/README.rst $(HANDOFF_REPORTS)
+# $(call grade_views,GRADE)
+grade_views = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/$(1)/$(TOP)_$(case).sdc $(HANDOFF_DIR)/$(1)/reports/$(TOP)_$(case).rpt) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(TOP)_$(corner).lib)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v) $(HANDOFF_SPEFS) \
+    $(HANDOFF_DIR)/stack/stack.py $(HANDOFF_DIR)/stack/README.rst \
+    $(foreach grade,$(HANDOFF_GRADES),$(call grade_views,$(grade)))
 FUNC_SDC = constraints/rdc_func.sdc
 SHIFT_SDC = constraints/rdc_shift.sdc
 TIMING_SDC = constraints/rdc_timing.sdc
@@ -434,55 +439,13 @@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_NETLIST) &: $(HANDOFF_ODB) flow/handoff_bloc
 	python3 flow/handoff_lef.py $(HANDOFF_WORK)/$(TOP)_pins.txt --tech-lef $(TECH_LEF) --top $(TOP) \
 	    --out $(HANDOFF_DIR)/$(TOP).lef | tee $(HANDOFF_WORK)/$(TOP)_lef.txt
 
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_ODB) flow/handoff_parasitics.tcl | $(PLATFORM_DIR)/platform.tcl
+# The router's own extraction gave 12% more capacitance than sign-off's on
+# the release layout, so the parasitics come from the open extractor.
+HANDOFF_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_FROM)/6_final.def flow/handoff_parasitics.tcl | $(PLATFORM_DIR)/platform.tcl
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
-	HANDOFF_ODB=$< HANDOFF_CORNER=$* HANDOFF_SPEF=$@ \
-	    $(pnr_command) flow/handoff_parasitics.tcl 2>&1 | tee $(LOG_DIR)/7_handoff_spef_$*.log
-
-# STAND-ALONE SDC
-# One file a mode and corner: the project's SDC with its sources written in
-# place and each port budget's reference pin written out as sign-off's timer
-# picks it at that corner.
-# $(call standalone_sdc,PROJECT_SDC,CORNER)
-standalone_sdc = HANDOFF_CORNER=$(2) HANDOFF_VERILOG=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef \
-    HANDOFF_SOURCE_SDC=$(1) HANDOFF_SDC=$@ HANDOFF_WORK=$(HANDOFF_WORK) \
-    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl \
-    2>&1 | tee $(LOG_DIR)/7_handoff_$(notdir $(basename $@)).log
-
-$(HANDOFF_DIR)/$(TOP)_func_%.sdc: $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(TOP)_%.spef $(FUNC_SDC) $(TIMING_SDC) flow/handoff_sdc.tcl
-	@mkdir -p $(HANDOFF_WORK) $(LOG_DIR)
-	$(call standalone_sdc,$(FUNC_SDC),$*)
-
-$(HANDOFF_DIR)/$(TOP)_shift_%.sdc: $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(TOP)_%.spef $(SHIFT_SDC) flow/handoff_sdc.tcl
-	@mkdir -p $(HANDOFF_WORK) $(LOG_DIR)
-	$(call standalone_sdc,$(SHIFT_SDC),$*)
-
-# TIMING MODELS
-# Each corner's model is written from that corner's functional SDC without
-# driving cells on the inputs.
-$(HANDOFF_WORK)/$(TOP)_func_%_model.sdc: $(HANDOFF_DIR)/$(TOP)_func_%.sdc
-	@mkdir -p $(dir $@)
-	sed '/^\s*set_driving_cell/d' $< > $@
-
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_WORK)/$(TOP)_func_%_model.sdc \
-        flow/handoff_timing.tcl flow/checks.tcl | $(PLATFORM_DIR)/platform.tcl
-	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
-	HANDOFF_ODB=$< HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef \
-	    HANDOFF_SDC=$(HANDOFF_WORK)/$(TOP)_func_$*_model.sdc HANDOFF_LIBERTY=$@ \
-	    HANDOFF_TIMER_SETTINGS=$(HANDOFF_TIMER_SETTINGS) \
-	    $(pnr_command) flow/handoff_timing.tcl 2>&1 | tee $(LOG_DIR)/7_handoff_$*.log
-
-# REPORTS
-# Timing of the hand-off netlist and parasitics under each stand-alone SDC,
-# in a session of the open timer that has nothing else.
-$(HANDOFF_DIR)/reports/$(TOP)_%.rpt: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) scripts/handoff_reports.tcl
-	@mkdir -p $(dir $@) $(LOG_DIR)
-	corner=$(lastword $(subst _, ,$*)); \
-	REPORT_MODE=$(firstword $(subst _, ,$*)) REPORT_CORNER=$$corner REPORT_MACROS="$(HANDOFF_MACROS)" \
-	    REPORT_LIBERTY=$(PLATFORM_DIR)/lib/$$corner.list REPORT_NETLIST=$(HANDOFF_NETLIST) \
-	    REPORT_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef REPORT_SDC=$< REPORT_FILE=$@ \
-	    $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_reports.tcl \
-	    2>&1 | tee $(LOG_DIR)/7_report_$*.log
+	HANDOFF_DEF=$< HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SPEF=$@ \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/handoff_parasitics.tcl 2>&1 | tee $(LOG_DIR)/7_handoff_spef_$*.log
 
 # STACK
 $(HANDOFF_DIR)/stack/stack.py: flow/stack.py
@@ -493,94 +456,145 @@ $(HANDOFF_DIR)/stack/README.rst: flow/handoff_stack.rst
 	@mkdir -p $(dir $@)
 	cp $< $@
 
+# STAND-ALONE SDC
+# One file a grade, mode and corner: the project's SDC at the grade's period,
+# with its sources written in place and each port budget's reference pin
+# written out as sign-off's timer picks it at that corner.
+# $(call standalone_sdc,PROJECT_SDC,CORNER,GRADE)
+standalone_sdc = RDC_GRADE=$(3) HANDOFF_CORNER=$(2) HANDOFF_VERILOG=$(HANDOFF_NETLIST) \
+    HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef HANDOFF_SOURCE_SDC=$(1) HANDOFF_SDC=$@ HANDOFF_WORK=$(HANDOFF_WORK)/$(3) \
+    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl \
+    2>&1 | tee $(LOG_DIR)/7_handoff_$(3)_$(notdir $(basename $@)).log
+
 # HAND-OFF CHECKS
 # Each stand-alone SDC must give the worst setup and hold slack of every
-# clock and port interface that the project's SDC gives, on the hand-off
-# netlist and parasitics, to 0.001 ps. The project's SDC is read in
-# openroad with the LEFs, as sign-off reads it, and the stand-alone SDC in
+# clock and port interface that the project's SDC gives at the same grade, on
+# the hand-off netlist and parasitics, to 0.001 ps. The project's SDC is read
+# in openroad with the LEFs, as sign-off reads it, and the stand-alone SDC in
 # sta with the netlist, the parasitics and the kit's Liberty alone. A copy of
 # the functional SDC at SS whose scan_in budget is 10 ps longer must fail.
-HANDOFF_CHECK_DIR = $(HANDOFF_WORK)/checks
+#
+# The timing model of each corner is checked against the flat timing of the
+# hand-off netlist and parasitics: with every port delay at 0, a port's slack
+# in a wrapper around the model must equal its slack in the flat netlist, at
+# the SDC's conditions (ideal input slew, 5 fF on outputs). Slacks at 40 ps of
+# input slew, clock included, are shown but not judged. A copy of the SS
+# model whose setup arc of adc_read_gate is 20 ps longer must fail.
 SDC_TOLERANCE = 0.001
+MODEL_POINTS = 0 5 40 0
+MODEL_POINT = 0ps/5fF
+MODEL_TOLERANCE = 1.5
 # $(call sdc_slacks,PROGRAM,SDC,CORNER,EXTRA)
 sdc_slacks = TOP=$(TOP) SLACK_CORNER=$(3) SLACK_LIBERTY=$(PLATFORM_DIR)/lib/$(3).list SLACK_NETLIST=$(HANDOFF_NETLIST) \
     SLACK_SPEF=$(HANDOFF_DIR)/$(TOP)_$(3).spef SLACK_SDC=$(2) $(4) \
     $(1) -no_init -no_splash -threads $(THREADS) -exit scripts/sdc_slacks.tcl
-
-$(HANDOFF_CHECK_DIR)/project_%.slacks: $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(FUNC_SDC) $(SHIFT_SDC) $(TIMING_SDC) scripts/sdc_slacks.tcl
-	@mkdir -p $(dir $@)
-	$(call sdc_slacks,$(OPENROAD),$(PROJECT_SDC_$(firstword $(subst _, ,$*))),$(lastword $(subst _, ,$*)),SLACK_PLATFORM=$(PLATFORM_DIR)/platform.tcl) > $@.log 2>&1
-	mv $@.log $@
-
-$(HANDOFF_CHECK_DIR)/handoff_%.slacks: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) scripts/sdc_slacks.tcl
-	@mkdir -p $(dir $@)
-	$(call sdc_slacks,$(STA),$<,$(lastword $(subst _, ,$*))) > $@.log 2>&1
-	mv $@.log $@
-
-SDC_CHECKS = $(addprefix check-handoff-sdc-,$(HANDOFF_CASES))
-.PHONY: check-handoff-sdc check-handoff-sdc-fault $(SDC_CHECKS)
-check-handoff-sdc: $(SDC_CHECKS)
-
-$(SDC_CHECKS): check-handoff-sdc-%: $(HANDOFF_CHECK_DIR)/project_%.slacks $(HANDOFF_CHECK_DIR)/handoff_%.slacks scripts/compare_slacks.py
-	python3 scripts/compare_slacks.py $(word 1,$^) $(word 2,$^) --tolerance $(SDC_TOLERANCE) \
-	    | tee $(HANDOFF_CHECK_DIR)/sdc_$*.txt
-
-SDC_FAULT = $(HANDOFF_CHECK_DIR)/faults/$(TOP)_func_SS.sdc
-check-handoff-sdc-fault: $(HANDOFF_CHECK_DIR)/project_func_SS.slacks $(HANDOFF_DIR)/$(TOP)_func_SS.sdc
-	@mkdir -p $(dir $(SDC_FAULT))
-	sed -E 's/^(set_input_delay .* -max )400 (\$$test_inputs)$$/\1410 \2/' $(HANDOFF_DIR)/$(TOP)_func_SS.sdc > $(SDC_FAULT)
-	@if cmp -s $(HANDOFF_DIR)/$(TOP)_func_SS.sdc $(SDC_FAULT); then echo "FAIL: no port delay was changed"; exit 1; fi
-	@diff $(HANDOFF_DIR)/$(TOP)_func_SS.sdc $(SDC_FAULT) || true
-	$(call sdc_slacks,$(STA),$(SDC_FAULT),SS) > $(HANDOFF_CHECK_DIR)/faults/func_SS.slacks 2>&1
-	$(call expect_failure,python3 scripts/compare_slacks.py $< $(HANDOFF_CHECK_DIR)/faults/func_SS.slacks --tolerance $(SDC_TOLERANCE),$(HANDOFF_CHECK_DIR)/faults/sdc_func_SS.txt,FAIL: SS setup)
-
-# The timing model of each corner against the flat timing of the hand-off
-# netlist and parasitics: with every port delay at 0, a port's slack in a
-# wrapper around the model must equal its slack in the flat netlist, at the
-# SDC's conditions (ideal input slew, 5 fF on outputs). Slacks at 40 ps of
-# input slew, clock included, are shown but not judged. A copy of the SS
-# model whose setup arc of adc_read_gate is 20 ps longer must fail.
-MODEL_POINTS = 0 5 40 0
-MODEL_POINT = 0ps/5fF
-MODEL_TOLERANCE = 1.5
-# $(call port_slacks,DESIGN,CORNER,MODEL,TABLE)
+# $(call port_slacks,DESIGN,CORNER,MODEL,TABLE,GRADE)
 port_slacks = TOP=$(TOP) PORT_DESIGN=$(1) PORT_CORNER=$(2) PORT_MODEL=$(3) PORT_TABLE=$(4) \
     PORT_LIBERTY=$(PLATFORM_DIR)/lib/$(2).list PORT_NETLIST=$(HANDOFF_NETLIST) PORT_SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef \
-    PORT_SDC=$(HANDOFF_WORK)/$(TOP)_func_$(2)_model.sdc PORT_WORK=$(HANDOFF_CHECK_DIR) PORT_MACROS="$(HANDOFF_MACROS)" \
+    PORT_SDC=$(HANDOFF_WORK)/$(5)/$(TOP)_func_$(2)_model.sdc PORT_WORK=$(HANDOFF_WORK)/$(5)/checks PORT_MACROS="$(HANDOFF_MACROS)" \
     PORT_POINTS="$(MODEL_POINTS)" $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/port_slacks.tcl
 
-$(HANDOFF_CHECK_DIR)/flat_%.ports: $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_WORK)/$(TOP)_func_%_model.sdc scripts/port_slacks.tcl
-	@mkdir -p $(dir $@)
-	$(call port_slacks,flat,$*,,$@) 2>&1 | tee $@.log
+# GRADE RULES
+# $(call handoff_grade,GRADE) gives the rules of one grade's views and checks.
+define handoff_grade
+$(HANDOFF_DIR)/$(1)/$(TOP)_func_%.sdc: $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(TOP)_%.spef $(FUNC_SDC) $(TIMING_SDC) flow/handoff_sdc.tcl
+	@mkdir -p $$(dir $$@) $(HANDOFF_WORK)/$(1) $(LOG_DIR)
+	$$(call standalone_sdc,$(FUNC_SDC),$$*,$(1))
 
-$(HANDOFF_CHECK_DIR)/model_%.ports: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_NETLIST) $(HANDOFF_WORK)/$(TOP)_func_%_model.sdc scripts/port_slacks.tcl
-	@mkdir -p $(dir $@)
-	$(call port_slacks,model,$*,$<,$@) 2>&1 | tee $@.log
+$(HANDOFF_DIR)/$(1)/$(TOP)_shift_%.sdc: $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(TOP)_%.spef $(SHIFT_SDC) $(TIMING_SDC) flow/handoff_sdc.tcl
+	@mkdir -p $$(dir $$@) $(HANDOFF_WORK)/$(1) $(LOG_DIR)
+	$$(call standalone_sdc,$(SHIFT_SDC),$$*,$(1))
 
-LIB_CHECKS = $(addprefix check-handoff-lib-,$(HANDOFF_CORNERS))
-.PHONY: check-handoff-lib check-handoff-lib-fault $(LIB_CHECKS)
-check-handoff-lib: $(LIB_CHECKS)
+# Each corner's model is written from that corner's functional SDC without
+# driving cells on the inputs.
+$(HANDOFF_WORK)/$(1)/$(TOP)_func_%_model.sdc: $(HANDOFF_DIR)/$(1)/$(TOP)_func_%.sdc
+	@mkdir -p $$(dir $$@)
+	sed '/^\s*set_driving_cell/d' $$< > $$@
 
-$(LIB_CHECKS): check-handoff-lib-%: $(HANDOFF_CHECK_DIR)/flat_%.ports $(HANDOFF_CHECK_DIR)/model_%.ports scripts/compare_port_slacks.py
-	python3 scripts/compare_port_slacks.py $(word 1,$^) $(word 2,$^) --tolerance $(MODEL_TOLERANCE) --point $(MODEL_POINT) \
-	    | tee $(HANDOFF_CHECK_DIR)/lib_$*.txt
+$(HANDOFF_DIR)/$(1)/$(TOP)_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_WORK)/$(1)/$(TOP)_func_%_model.sdc \
+        flow/handoff_timing.tcl flow/checks.tcl | $(PLATFORM_DIR)/platform.tcl
+	@mkdir -p $(HANDOFF_DIR)/$(1) $(LOG_DIR)
+	HANDOFF_ODB=$$< HANDOFF_CORNER=$$* HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$$*.spef \
+	    HANDOFF_SDC=$(HANDOFF_WORK)/$(1)/$(TOP)_func_$$*_model.sdc HANDOFF_LIBERTY=$$@ HANDOFF_LIBRARY=$(1)_$$* \
+	    HANDOFF_TIMER_SETTINGS=$(HANDOFF_TIMER_SETTINGS) \
+	    $$(pnr_command) flow/handoff_timing.tcl 2>&1 | tee $(LOG_DIR)/7_handoff_$(1)_$$*.log
 
-LIB_FAULT = $(HANDOFF_CHECK_DIR)/faults/$(TOP)_SS.lib
-check-handoff-lib-fault: $(HANDOFF_CHECK_DIR)/flat_SS.ports $(HANDOFF_DIR)/$(TOP)_SS.lib
-	@mkdir -p $(dir $(LIB_FAULT))
+# Timing of the hand-off netlist and parasitics under each stand-alone SDC,
+# in a session of the open timer that has nothing else.
+$(HANDOFF_DIR)/$(1)/reports/$(TOP)_%.rpt: $(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) scripts/handoff_reports.tcl
+	@mkdir -p $$(dir $$@) $(LOG_DIR)
+	corner=$$(lastword $$(subst _, ,$$*)); \
+	REPORT_MODE=$$(firstword $$(subst _, ,$$*)) REPORT_CORNER=$$$$corner REPORT_MACROS="$(HANDOFF_MACROS)" \
+	    REPORT_LIBERTY=$(PLATFORM_DIR)/lib/$$$$corner.list REPORT_NETLIST=$(HANDOFF_NETLIST) \
+	    REPORT_SPEF=$(HANDOFF_DIR)/$(TOP)_$$$$corner.spef REPORT_SDC=$$< REPORT_FILE=$$@ \
+	    $(STA) -no_init -no_splash -threads $$(THREADS) -exit scripts/handoff_reports.tcl \
+	    2>&1 | tee $(LOG_DIR)/7_report_$(1)_$$*.log
+
+$(HANDOFF_WORK)/$(1)/checks/project_%.slacks: $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(FUNC_SDC) $(SHIFT_SDC) $(TIMING_SDC) scripts/sdc_slacks.tcl
+	@mkdir -p $$(dir $$@)
+	RDC_GRADE=$(1) $$(call sdc_slacks,$(OPENROAD),$$(PROJECT_SDC_$$(firstword $$(subst _, ,$$*))),$$(lastword $$(subst _, ,$$*)),SLACK_PLATFORM=$(PLATFORM_DIR)/platform.tcl) > $$@.log 2>&1
+	mv $$@.log $$@
+
+$(HANDOFF_WORK)/$(1)/checks/handoff_%.slacks: $(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) scripts/sdc_slacks.tcl
+	@mkdir -p $$(dir $$@)
+	$$(call sdc_slacks,$(STA),$$<,$$(lastword $$(subst _, ,$$*))) > $$@.log 2>&1
+	mv $$@.log $$@
+
+$(addprefix check-handoff-sdc-$(1)-,$(HANDOFF_CASES)): check-handoff-sdc-$(1)-%: $(HANDOFF_WORK)/$(1)/checks/project_%.slacks \
+        $(HANDOFF_WORK)/$(1)/checks/handoff_%.slacks scripts/compare_slacks.py
+	python3 scripts/compare_slacks.py $$(word 1,$$^) $$(word 2,$$^) --tolerance $(SDC_TOLERANCE) \
+	    | tee $(HANDOFF_WORK)/$(1)/checks/sdc_$$*.txt
+
+check-handoff-sdc-fault-$(1): $(HANDOFF_WORK)/$(1)/checks/project_func_SS.slacks $(HANDOFF_DIR)/$(1)/$(TOP)_func_SS.sdc
+	@mkdir -p $(HANDOFF_WORK)/$(1)/checks/faults
+	sed -E 's/^(set_input_delay .* -max )400 (\$$$$test_inputs)$$$$/\1410 \2/' $(HANDOFF_DIR)/$(1)/$(TOP)_func_SS.sdc \
+	    > $(HANDOFF_WORK)/$(1)/checks/faults/$(TOP)_func_SS.sdc
+	@if cmp -s $(HANDOFF_DIR)/$(1)/$(TOP)_func_SS.sdc $(HANDOFF_WORK)/$(1)/checks/faults/$(TOP)_func_SS.sdc; then \
+	    echo "FAIL: no port delay was changed"; exit 1; fi
+	@diff $(HANDOFF_DIR)/$(1)/$(TOP)_func_SS.sdc $(HANDOFF_WORK)/$(1)/checks/faults/$(TOP)_func_SS.sdc || true
+	$$(call sdc_slacks,$(STA),$(HANDOFF_WORK)/$(1)/checks/faults/$(TOP)_func_SS.sdc,SS) > $(HANDOFF_WORK)/$(1)/checks/faults/func_SS.slacks 2>&1
+	$$(call expect_failure,python3 scripts/compare_slacks.py $$< $(HANDOFF_WORK)/$(1)/checks/faults/func_SS.slacks --tolerance $(SDC_TOLERANCE),$(HANDOFF_WORK)/$(1)/checks/faults/sdc_func_SS.txt,FAIL: SS setup)
+
+$(HANDOFF_WORK)/$(1)/checks/flat_%.ports: $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_WORK)/$(1)/$(TOP)_func_%_model.sdc scripts/port_slacks.tcl
+	@mkdir -p $$(dir $$@)
+	$$(call port_slacks,flat,$$*,,$$@,$(1)) 2>&1 | tee $$@.log
+
+$(HANDOFF_WORK)/$(1)/checks/model_%.ports: $(HANDOFF_DIR)/$(1)/$(TOP)_%.lib $(HANDOFF_NETLIST) $(HANDOFF_WORK)/$(1)/$(TOP)_func_%_model.sdc scripts/port_slacks.tcl
+	@mkdir -p $$(dir $$@)
+	$$(call port_slacks,model,$$*,$$<,$$@,$(1)) 2>&1 | tee $$@.log
+
+$(addprefix check-handoff-lib-$(1)-,$(HANDOFF_CORNERS)): check-handoff-lib-$(1)-%: $(HANDOFF_WORK)/$(1)/checks/flat_%.ports \
+        $(HANDOFF_WORK)/$(1)/checks/model_%.ports scripts/compare_port_slacks.py
+	python3 scripts/compare_port_slacks.py $$(word 1,$$^) $$(word 2,$$^) --tolerance $(MODEL_TOLERANCE) --point $(MODEL_POINT) \
+	    | tee $(HANDOFF_WORK)/$(1)/checks/lib_$$*.txt
+
+check-handoff-lib-fault-$(1): $(HANDOFF_WORK)/$(1)/checks/flat_SS.ports $(HANDOFF_DIR)/$(1)/$(TOP)_SS.lib
+	@mkdir -p $(HANDOFF_WORK)/$(1)/checks/faults
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	    changed = re.sub(r"(pin\(\"adc_read_gate\"\).*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\(\")(-?[\d.]+)", \
 	        lambda found: found[1] + format(float(found[2]) + 20, ".2f"), text, count=1, flags=re.S); \
-	    open(sys.argv[2], "w").write(changed)' $(HANDOFF_DIR)/$(TOP)_SS.lib $(LIB_FAULT)
-	@if cmp -s $(HANDOFF_DIR)/$(TOP)_SS.lib $(LIB_FAULT); then echo "FAIL: no arc was changed"; exit 1; fi
-	@diff $(HANDOFF_DIR)/$(TOP)_SS.lib $(LIB_FAULT) || true
-	$(call port_slacks,model,SS,$(LIB_FAULT),$(HANDOFF_CHECK_DIR)/faults/model_SS.ports) > $(HANDOFF_CHECK_DIR)/faults/model_SS.log 2>&1
-	$(call expect_failure,python3 scripts/compare_port_slacks.py $< $(HANDOFF_CHECK_DIR)/faults/model_SS.ports --tolerance $(MODEL_TOLERANCE) --point $(MODEL_POINT),$(HANDOFF_CHECK_DIR)/faults/lib_SS.txt,adc_read_gate rise setup constraint)
+	    open(sys.argv[2], "w").write(changed)' $(HANDOFF_DIR)/$(1)/$(TOP)_SS.lib $(HANDOFF_WORK)/$(1)/checks/faults/$(TOP)_SS.lib
+	@if cmp -s $(HANDOFF_DIR)/$(1)/$(TOP)_SS.lib $(HANDOFF_WORK)/$(1)/checks/faults/$(TOP)_SS.lib; then \
+	    echo "FAIL: no arc was changed"; exit 1; fi
+	@diff $(HANDOFF_DIR)/$(1)/$(TOP)_SS.lib $(HANDOFF_WORK)/$(1)/checks/faults/$(TOP)_SS.lib || true
+	$$(call port_slacks,model,SS,$(HANDOFF_WORK)/$(1)/checks/faults/$(TOP)_SS.lib,$(HANDOFF_WORK)/$(1)/checks/faults/model_SS.ports,$(1)) \
+	    > $(HANDOFF_WORK)/$(1)/checks/faults/model_SS.log 2>&1
+	$$(call expect_failure,python3 scripts/compare_port_slacks.py $$< $(HANDOFF_WORK)/$(1)/checks/faults/model_SS.ports --tolerance $(MODEL_TOLERANCE) --point $(MODEL_POINT),$(HANDOFF_WORK)/$(1)/checks/faults/lib_SS.txt,adc_read_gate rise setup constraint)
 
 # Models' SDCs and check results stay for later checks and for reading.
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(TOP)_func_$(corner)_model.sdc \
-    $(HANDOFF_CHECK_DIR)/flat_$(corner).ports $(HANDOFF_CHECK_DIR)/model_$(corner).ports) \
-    $(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECK_DIR)/project_$(case).slacks $(HANDOFF_CHECK_DIR)/handoff_$(case).slacks)
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/$(TOP)_func_$(corner)_model.sdc \
+    $(HANDOFF_WORK)/$(1)/checks/flat_$(corner).ports $(HANDOFF_WORK)/$(1)/checks/model_$(corner).ports) \
+    $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/$(1)/checks/project_$(case).slacks $(HANDOFF_WORK)/$(1)/checks/handoff_$(case).slacks)
+endef
 
-.PHONY: handoff-checks
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_grade,$(grade))))
+
+SDC_CHECKS = $(foreach grade,$(HANDOFF_GRADES),$(addprefix check-handoff-sdc-$(grade)-,$(HANDOFF_CASES)))
+LIB_CHECKS = $(foreach grade,$(HANDOFF_GRADES),$(addprefix check-handoff-lib-$(grade)-,$(HANDOFF_CORNERS)))
+.PHONY: handoff-checks check-handoff-sdc check-handoff-sdc-fault check-handoff-lib check-handoff-lib-fault $(SDC_CHECKS) $(LIB_CHECKS) \
+    $(addprefix check-handoff-sdc-fault-,$(HANDOFF_GRADES)) $(addprefix check-handoff-lib-fault-,$(HANDOFF_GRADES))
+check-handoff-sdc: $(SDC_CHECKS)
+check-handoff-sdc-fault: $(addprefix check-handoff-sdc-fault-,$(HANDOFF_GRADES))
+check-handoff-lib: $(LIB_CHECKS)
+check-handoff-lib-fault: $(addprefix check-handoff-lib-fault-,$(HANDOFF_GRADES))
 handoff-checks: check-handoff-sdc check-handoff-sdc-fault check-handoff-lib check-handoff-lib-fault

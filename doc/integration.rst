@@ -17,9 +17,14 @@ Hand-off folder
 ---------------
 
 ``make handoff`` writes the folder ``build/rdc_929/handoff`` from the routed
-database, and ``make handoff-checks`` checks it. The SDCs and timing models
-are those of the 1.076 ns grade; ``make handoff GRADE=rdc`` writes the
-1.111 ns set from a layout of that grade.
+database, and ``make handoff-checks`` checks it. The layout's own views stand
+in the folder itself. The SDCs, timing models and reports depend on the
+period, so each grade that the layout is signed off under has a subfolder of
+its own: ``rdc_929`` for 1.076 ns and a PHY reference of up to 900 MHz, and
+``rdc`` for 1.111 ns and up to 872 MHz. The chip takes the subfolder of the
+grade that its PHY reference needs. ``make handoff GRADE=rdc`` writes the
+same folder for a layout timed at 1.111 ns alone, with the ``rdc`` subfolder
+only.
 
 .. list-table::
    :header-rows: 1
@@ -34,14 +39,14 @@ are those of the 1.076 ns grade; ``make handoff GRADE=rdc`` writes the
      - netlist without taps and fillers
    * - ``rdc_SS.spef``, ``rdc_TT.spef``, ``rdc_FF.spef``
      - parasitics of the routed wires
-   * - ``rdc_SS.lib``, ``rdc_TT.lib``, ``rdc_FF.lib``
-     - timing models, one corner each
-   * - ``rdc_func_SS.sdc`` to ``rdc_shift_FF.sdc``
-     - stand-alone SDC for each mode and corner
-   * - ``reports/rdc_MODE_CORNER.rpt``
-     - extracted-timing reports for each mode and corner
    * - ``stack/stack.py``, ``stack/README.rst``
      - the script that derives the seven-metal platform from the installed kit, with a note
+   * - ``GRADE/rdc_SS.lib``, ``GRADE/rdc_TT.lib``, ``GRADE/rdc_FF.lib``
+     - timing models, one corner each, in the libraries ``GRADE_SS`` to ``GRADE_FF``
+   * - ``GRADE/rdc_func_SS.sdc`` to ``GRADE/rdc_shift_FF.sdc``
+     - stand-alone SDC for each mode and corner at the grade's period
+   * - ``GRADE/reports/rdc_MODE_CORNER.rpt``
+     - extracted-timing reports for each mode and corner
 
 The stack script removes M8, M9, V7 and V8 from the technology LEF, the RC
 data and the router's layer list, and leaves the kit's DRC and LVS decks as

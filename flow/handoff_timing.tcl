@@ -27,4 +27,4 @@ set_propagated_clock [all_clocks]
 check_constraints
 
 # TIMING MODEL
-write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $::env(HANDOFF_LIBERTY)
+write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $::env(TOP) $::env(HANDOFF_LIBERTY)

@@ -92,18 +92,18 @@ Open and left alone:
   it and says "cause not shown"; a trial with every other output taken off,
   one on a quiet machine and one with three times the budget were undecided
   too (tools/README.rst).
-- The hand-off SPEF, from the router's extraction, reads the worst setup
-  at SS 10.9 ps below sign-off's own extraction of the same layout (14.7
-  against 25.6 ps) and the hold at FF 4.6 ps above it (12.0 against 7.4 ps).
-  The stand-alone SDCs and models are checked on the hand-off SPEF, with
-  which they are delivered; the two extractions were not reconciled.
+- The stack's cut extraction rules, which the flow's own timing uses, give
+  4.4% more wire capacitance than the kit's rules that sign-off reads (80.43
+  against 77.07 pF on the release layout), so the flow's setup is a little
+  pessimistic and its hold a little optimistic against sign-off. Why the cut
+  adds capacitance to most nets was not found. The hand-off SPEF is extracted with the kit's rules and equals
+  sign-off's (runs/handoff.rst).
 - Synthesis warns that `frequency_q` in the timing loop is used ahead of its
   declaration; the RTL was left as it is.
-- `runs/signoff.csv` holds the figures of the 1.076 ns layout for both
-  configurations, so a sign-off of a layout built with `GRADE=rdc` alone
-  fails the record check on its own figures. That build (commit 2251c02)
-  passed sign-off's slack and electrical checks (setup +28.1 ps at SS, hold
-  +4.2 ps at FF); its whole sign-off was not run.
+- A layout built with `GRADE=rdc` alone is signed off as the variant
+  `rdc-alone` of the 1.111 ns configuration, with record rows of its own.
+  Its whole sign-off passed (setup +28.1 ps at SS, hold +4.2 ps at FF,
+  runs/signoff.rst), but it is not the release layout.
 
 ## Release
 
@@ -206,8 +206,8 @@ Verilator, SymbiYosys, jq and Python 3.
 | `make ci` | the test command, which `.ci/run` calls: the bench with mutants and coverage, the flow through global placement with its gates, the equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the floorplan check with its bad-input run |
 | `make gds` | the flow from the RTL through routing, the ECO stage and fill to the GDS in `build/rdc_929/pnr/` |
 | `make signoff` | the flow, the whole `signoff run` of each configuration in `SIGNOFF_CONFIGS` (by default both grades on the 1.076 ns layout), the own checks with their bad-input runs, and the equivalence with its two bad-input runs; `SIGNOFF_FLAGS` takes `--record` or `--release` |
-| `make handoff` | GDS, abstract LEF, Liberty and SPEF for SS, TT and FF, netlist, stand-alone SDCs, timing reports and the stack script in `build/rdc_929/handoff/` |
-| `make handoff-checks` | the stand-alone SDCs and the timing models against the project's timing, with their bad-input runs |
+| `make handoff` | GDS, abstract LEF, netlist, SPEF for SS, TT and FF and the stack script in `build/rdc_929/handoff/`, and for each grade that the layout is signed off under, in a subfolder named after it, Liberty, stand-alone SDCs and timing reports for SS, TT and FF |
+| `make handoff-checks` | the stand-alone SDCs and the timing models of each grade against the project's timing, with their bad-input runs |
 | `make picture` | the layout pictures in `doc/images/` |
 | `make ... GRADE=rdc` | the same for a layout timed at 1.111 ns alone, in `build/rdc/` |
 
