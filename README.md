@@ -107,24 +107,26 @@ Open and left alone:
 
 ## Release
 
-Release 1.1 is commit 74a743d, which follows commit 975ba4a and changes
-records and documents only. Its layout is that of commit 7ff8251: the
-builds of commits f4012e3, c5a3229 and 74a743d wrote the same routed DEF,
-byte for byte, and its sign-off figures equal those recorded on 7ff8251. It is one
-layout closed at 1.076 ns and signed off under both grades: `rdc_929`
-(1.076 ns, for a PHY reference of up to 900 MHz) and `rdc` (1.111 ns, up to
-872 MHz). The release runs ran on that commit in a clean clone beside the
-locked limits (runs/signoff.rst, runs/handoff.rst):
+Release 1.1 is re-cut on the commit that adds this paragraph. It keeps the
+layout of commit 7ff8251, closed at 1.076 ns and signed off under both
+grades: `rdc_929` (1.076 ns, for a PHY reference of up to 900 MHz) and `rdc`
+(1.111 ns, up to 872 MHz). Beside commit 74a743d, which was named release
+1.1 first, it writes the hand-off views of both grades from that layout and
+takes the hand-off SPEF from sign-off's extraction. Its release runs, `make
+signoff SIGNOFF_FLAGS=--release` and `make handoff handoff-checks` in a clean
+clone beside the locked limits, are recorded in the commit that follows it.
+
+The release runs of commit 74a743d (runs/signoff.rst, runs/handoff.rst):
 
 - `make signoff SIGNOFF_FLAGS=--release THREADS=8`, from the RTL, in 74
   minutes: SIGNOFF PASS with 29 checks under `rdc_929` and under `rdc`, with
   the figures of the table below; every own check passed and failed on its
   bad input; the placed netlist proved equal to the RTL, the XNOR fault gave
   a difference, and the x fault ended without a pass, its cause not shown.
-- `make -k -j2 THREADS=4 handoff handoff-checks`: every view written, the
-  six stand-alone SDCs equal to the project's slacks to 0.001 ps, the three
-  timing models within 1.22 ps of flat timing, and both bad-input runs
-  failed as they must.
+- `make -k -j2 THREADS=4 handoff handoff-checks`: every view of the 1.076 ns
+  grade written, the six stand-alone SDCs equal to the project's slacks to
+  0.001 ps, the three timing models within 1.22 ps of flat timing, and both
+  bad-input runs failed as they must. The 1.111 ns views were not written.
 
 An earlier candidate, commit f4012e3, passed `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone (SIGNOFF PASS with 29 checks under
