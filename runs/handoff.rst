@@ -333,12 +333,83 @@ The release run of commit 74a743d, in a clean clone (``make -k -j2
 THREADS=4 handoff handoff-checks`` after its ``make signoff``), gave every
 figure of this section again, the same to the last digit, and exit 0.
 
+Both grades and sign-off's parasitics
+-------------------------------------
+
+Two gaps were left at commit 74a743d. The views were written for the
+1.076 ns grade only, though the release layout is signed off under both
+grades, and the hand-off SPEF came from the router's own extraction, which
+read the worst setup at SS 10.9 ps under sign-off's and the hold at FF
+4.6 ps over it. On the release layout the three extractions held, summed
+over every net (SS file, pF):
+
+=====================================================  ==========
+extraction                                             wire cap
+=====================================================  ==========
+router, stack's cut rules (hand-off SPEF until now)    86.48
+OpenRCX, stack's cut rules                             80.43
+OpenRCX, kit's rules (sign-off's ``parasitics/``)      77.07
+=====================================================  ==========
+
+OpenRCX with the kit's rules, run on the routed DEF, wrote sign-off's SPEF
+again, equal below the header line that holds the date. The per-net
+capacitance of the cut rules over the kit's has a median of 1.047 (1.000 at
+the tenth percentile, 1.160 at the ninetieth). Commit db54c6f takes the
+hand-off SPEF from OpenRCX with the kit's rules, and writes the SDCs, models
+and reports of each grade into a subfolder named after it. On this machine's
+build of the release layout (the routed DEF of 7ff8251, MD5 325056b6...),
+``make -k -j2 THREADS=3 handoff handoff-checks`` wrote every view and exited
+0. The three SPEFs equal sign-off's SPEFs of the release run below the date.
+All twelve SDC cases passed and both SDC faults failed as they must::
+
+    PASS: 18 slacks equal within 0.001 ps        (func, SS, TT and FF, each grade)
+    PASS: 16 slacks equal within 0.001 ps        (shift, SS, TT and FF, each grade)
+    FAIL: SS setup scan_in ports: 25.6443 against 15.6443 ps        (rdc_929 SDC fault)
+    FAIL: SS setup scan_in ports: 42.5798 against 32.5798 ps        (rdc SDC fault)
+    PASS: every arc at 0ps/5fF within 1.5 ps of flat timing        (SS, TT and FF, each grade)
+    FAIL: 0ps/5fF adc_read_gate rise setup constraint: model +20.04 ps from flat        (model fault, each grade)
+
+Worst slacks of ``core_clk`` and ``reg_clk`` on the hand-off netlist and
+SPEF (ps). The hold figures do not depend on the grade:
+
+=======  ===============  ===============  ==============  ==============  ================
+corner   setup core_clk,  setup core_clk,  setup reg_clk,  setup reg_clk,  hold core_clk
+         rdc_929          rdc              rdc_929         rdc
+=======  ===============  ===============  ==============  ==============  ================
+SS       25.64            42.58            437.20          472.20          28.19
+TT       40.28            57.22            491.03          526.03          17.44
+FF       51.67            68.61            521.41          556.41          7.42
+=======  ===============  ===============  ==============  ==============  ================
+
+These are sign-off's figures of the release runs: setup +25.6 ps under
+``rdc_929`` and +42.6 ps under ``rdc`` at SS, hold +28.2 ps at SS and
++7.4 ps at FF. With the new parasitics the budgets count from other
+registers: ``u_retry_buffer.u_sram_3.wdata_q[109]`` (a falling-edge SRAM
+input flop), ``u_final_vd.decision[9][6]`` and
+``u_final_vd.reliability[15][32]`` on ``core_clk`` at SS, TT and FF, the same
+in both grades.
+
+The models of the two grades are the same file but for the library name
+(``rdc_929_SS`` against ``rdc_SS``): the model holds the block's arcs from
+its ports to its registers and back, and none of them depends on the
+period. Model minus flat timing at the judged point, the same for both
+grades within 0.01 ps:
+
+=======  ===================  ===================  ===================  ===================
+corner   setup constraint     hold constraint      clock to output,     clock to output,
+                                                   late                 early
+=======  ===================  ===================  ===================  ===================
+SS       +1.31                +0.09                +0.89                -0.45
+TT       +0.93                +0.12                +0.58                -0.16
+FF       +1.01                +0.11                +0.44                -0.26
+=======  ===================  ===================  ===================  ===================
+
 Not checked
 -----------
 
 - The LEF was not routed to from a top, and it carries no antenna figures.
 - The timing models at clock slews other than 0, and their minimum period,
   pulse width and clock tree arcs.
-- The hand-off SPEF against sign-off's own extraction, beyond the different
-  reference pins above.
+- Why the stack's cut extraction rules give more capacitance than the
+  kit's on a layout with no shape above M7.
 - The shift timing of the 429 registers behind open clock gates.

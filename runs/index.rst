@@ -379,3 +379,13 @@ the paths, causes and fixes.
      - -
      - -
      - signoff
+   * - db54c6f
+     - hand-off of the release layout for both grades, SPEF by OpenRCX with the kit's rules: every view and check passed; hand-off slacks equal sign-off's
+     - +25.6
+     - 0
+     - +7.4
+     - -
+     - -
+     - -
+     - -
+     - handoff
