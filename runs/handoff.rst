@@ -404,6 +404,12 @@ TT       +0.93                +0.12                +0.58                -0.16
 FF       +1.01                +0.11                +0.44                -0.26
 =======  ===================  ===================  ===================  ===================
 
+The release run of commit ed319da, in a clean clone beside its ``make
+signoff`` (``make -k -j2 THREADS=3 handoff handoff-checks``, 56 minutes),
+gave every figure of this section again, the same to the last digit, and
+exit 0. There too the three SPEFs equal those of the sign-off run in the
+same clone below the date.
+
 Not checked
 -----------
 

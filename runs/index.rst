@@ -389,3 +389,13 @@ the paths, causes and fixes.
      - -
      - -
      - handoff
+   * - ed319da
+     - release runs of release 1.1, re-cut, in a clean clone: SIGNOFF PASS under rdc_929 and rdc with --release, own checks passed, hand-off views of both grades and their checks passed
+     - +25.6
+     - 0
+     - +7.4
+     - 211 over adjusted
+     - 0
+     - 19,647
+     - 56,838
+     - signoff, handoff

@@ -123,6 +123,41 @@ cause not shown, as the target now says::
 and passed with the figures of the build of 975ba4a (run record "Hand-off
 views", section "Grade of 1.076 ns"), the same to the last digit.
 
+Release runs of ed319da
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 was re-cut on commit ed319da, which adds to 74a743d the
+hand-off views of both grades and the hand-off SPEF from sign-off's
+extraction; the flow and constraints are unchanged. In a clean clone beside
+the locked limits, ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran
+from the RTL in 69 minutes and wrote the same routed DEF (MD5
+325056b6...). Both configurations passed with the release bars, with every
+figure of the runs of 74a743d::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1212 s
+           note: survivor 94 (control): rtl/rdc_lms.sv:56: 'sign_line[i] <= '0' stuck at 0, in the logic of u_lms.sign_line
+   PASS  ir           2 of 2 items passed, 1346 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rdc_929: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... power_mw=86.848 period_ns=1.076 setup_slack_ns=0.025644 hold_slack_ns=0.007425 ...
+   SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... power_mw=85.156 period_ns=1.111 setup_slack_ns=0.04258 hold_slack_ns=0.007425 ...
+
+The own checks in the same call gave the figures of 74a743d again
+(insertion 313.4 and 274.8 ps, skew 62.3 / 54.8 / 52.5 ps, SLVT 20.5%, M7
+28.3%, M6 13.8%, loop 10, utilization 56.8%), each with its bad-input run
+failing. The placed netlist proved equal to the RTL, the XNOR fault gave a
+difference, and the x fault ended without a pass, its cause not shown.
+
+``make -k -j2 THREADS=3 handoff handoff-checks`` ran in the same clone
+beside the sign-off, in 56 minutes, and exited 0 with the figures of run
+record "Hand-off views", section "Both grades and sign-off's parasitics":
+the three hand-off SPEFs equal the sign-off run's below the date, all twelve
+stand-alone SDCs give the project's slacks to 0.001 ps, the six timing
+models lie within 1.31 ps of flat timing, and the four bad-input runs
+failed as they must.
+
 The 1.111 ns build
 ~~~~~~~~~~~~~~~~~~
 
