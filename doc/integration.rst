@@ -9,7 +9,7 @@ the abstract blocks M1 to M7 over the whole outline outside the pins. Every
 figure below names the run it comes from. Unless stated otherwise this is
 the sign-off run of the release 1.1 layout (commit 7ff8251, built for
 1.076 ns) under the ``rdc_929`` configuration, with the own checks of the same
-build (runs/index.rst); the release runs of release 1.1, commit 74a743d, gave
+build (runs/index.rst); the release runs of release 1.1, commit ed319da, gave
 the same figures on the same routed DEF. The same layout is signed off under
 ``rdc`` at 1.111 ns, so the views serve both speed grades.
 
@@ -38,7 +38,7 @@ only.
    * - ``rdc.v``
      - netlist without taps and fillers
    * - ``rdc_SS.spef``, ``rdc_TT.spef``, ``rdc_FF.spef``
-     - parasitics of the routed wires
+     - parasitics of the routed wires, from the same extraction and rules as sign-off (the kit has one set of rules, so the three files are equal)
    * - ``stack/stack.py``, ``stack/README.rst``
      - the script that derives the seven-metal platform from the installed kit, with a note
    * - ``GRADE/rdc_SS.lib``, ``GRADE/rdc_TT.lib``, ``GRADE/rdc_FF.lib``

@@ -38,7 +38,7 @@ Release 1.1 (see below) closes the 1.076 ns grade. One layout, built by
 **SIGNOFF PASS**, and the project's own checks pass on it. The figures below
 come from the sign-off runs with `--record` of commit 7ff8251 in this
 repository's build on eight threads (runs/signoff.csv) and from the own
-checks of the same build; the release runs of commit 74a743d gave the same
+checks of the same build; the release runs of commit ed319da gave the same
 figures on the same routed DEF. No item is pending, so there is no
 `signoff/pending`.
 
@@ -65,6 +65,9 @@ What changed for the grade, with its records in `runs/`:
   buffers on the release 1.0 layout became 76 (`runs/eco.rst`).
 - M7 straps every 4.992 um (28.3% of the tracks) keep the drop under 3% at
   the 87 mW that the block draws at 1.076 ns.
+- The hand-off folder holds the SDCs, timing models and reports of both
+  grades, and its SPEF is sign-off's extraction, so the chip reads the
+  block's signed-off timing (runs/handoff.rst).
 
 Open and left alone:
 
@@ -96,8 +99,8 @@ Open and left alone:
   4.4% more wire capacitance than the kit's rules that sign-off reads (80.43
   against 77.07 pF on the release layout), so the flow's setup is a little
   pessimistic and its hold a little optimistic against sign-off. Why the cut
-  adds capacitance to most nets was not found. The hand-off SPEF is extracted with the kit's rules and equals
-  sign-off's (runs/handoff.rst).
+  adds capacitance to most nets was not found. The hand-off SPEF is
+  extracted with the kit's rules and equals sign-off's (runs/handoff.rst).
 - Synthesis warns that `frequency_q` in the timing loop is used ahead of its
   declaration; the RTL was left as it is.
 - A layout built with `GRADE=rdc` alone is signed off as the variant
@@ -107,26 +110,29 @@ Open and left alone:
 
 ## Release
 
-Release 1.1 is re-cut on the commit that adds this paragraph. It keeps the
-layout of commit 7ff8251, closed at 1.076 ns and signed off under both
-grades: `rdc_929` (1.076 ns, for a PHY reference of up to 900 MHz) and `rdc`
-(1.111 ns, up to 872 MHz). Beside commit 74a743d, which was named release
-1.1 first, it writes the hand-off views of both grades from that layout and
-takes the hand-off SPEF from sign-off's extraction. Its release runs, `make
-signoff SIGNOFF_FLAGS=--release` and `make handoff handoff-checks` in a clean
-clone beside the locked limits, are recorded in the commit that follows it.
+Release 1.1 is commit ed319da. Its layout is that of commit 7ff8251, one
+layout closed at 1.076 ns and signed off under both grades: `rdc_929`
+(1.076 ns, for a PHY reference of up to 900 MHz) and `rdc` (1.111 ns, up to
+872 MHz). The release runs ran on that commit in a clean clone beside the
+locked limits (runs/signoff.rst, runs/handoff.rst):
 
-The release runs of commit 74a743d (runs/signoff.rst, runs/handoff.rst):
+- `make signoff SIGNOFF_FLAGS=--release THREADS=8`, from the RTL, in 69
+  minutes: the same routed DEF as every build since 7ff8251, SIGNOFF PASS
+  with 29 checks under `rdc_929` and under `rdc`, with the figures of the
+  table below; every own check passed and failed on its bad input; the
+  placed netlist proved equal to the RTL, the XNOR fault gave a difference,
+  and the x fault ended without a pass, its cause not shown.
+- `make -k -j2 THREADS=3 handoff handoff-checks`, in 56 minutes: the views
+  of the layout and of both grades written, the SPEFs equal to sign-off's
+  extraction, the twelve stand-alone SDCs equal to the project's slacks to
+  0.001 ps, the six timing models within 1.31 ps of flat timing, and the
+  four bad-input runs failed as they must.
 
-- `make signoff SIGNOFF_FLAGS=--release THREADS=8`, from the RTL, in 74
-  minutes: SIGNOFF PASS with 29 checks under `rdc_929` and under `rdc`, with
-  the figures of the table below; every own check passed and failed on its
-  bad input; the placed netlist proved equal to the RTL, the XNOR fault gave
-  a difference, and the x fault ended without a pass, its cause not shown.
-- `make -k -j2 THREADS=4 handoff handoff-checks`: every view of the 1.076 ns
-  grade written, the six stand-alone SDCs equal to the project's slacks to
-  0.001 ps, the three timing models within 1.22 ps of flat timing, and both
-  bad-input runs failed as they must. The 1.111 ns views were not written.
+Commit 74a743d was named release 1.1 first. Its release runs passed on the
+same layout with the same sign-off figures, but it wrote the hand-off views
+of the 1.076 ns grade alone, and its SPEF came from the router's extraction,
+which read the worst setup at SS 10.9 ps under sign-off's and the hold at
+FF 4.6 ps over it.
 
 An earlier candidate, commit f4012e3, passed `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone (SIGNOFF PASS with 29 checks under
@@ -148,7 +154,7 @@ layout, at 1.076 ns.
 
 | target | limit | rdc_929 (1.076 ns) | rdc (1.111 ns) | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` (ed319da) | SIGNOFF PASS, 29 checks with `--release` (ed319da) | `signoff run` |
 | setup at SS, 5% OCV, 35 ps uncertainty (52.4 / 52.9 ps between clock edges) | slack >= 0 | +25.6 ps (func), +1.905 ns (shift) | +42.6 ps (func) | `signoff run` |
 | hold at SS and FF, 10 ps uncertainty | slack >= 0 | +28.2 ps at SS, +7.4 ps at FF | +28.2 ps at SS, +7.4 ps at FF | `signoff run` |
 | core clock | grade's period | 1.076 ns | 1.111 ns | `signoff run` |
@@ -171,7 +177,7 @@ layout, at 1.076 ns.
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor proved unobservable | 30 of 30, 19 of 20 | `signoff run`, `make lms-reset-proof` |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | 99.6%, 99.4% | `signoff run` |
 | equivalence, placed netlist with the RTL | proved, x free | proved (eqcheck exit 0) | same netlist | `make equivalence` |
-| hand-off views | stand alone | SDCs give the project's slacks to 0.001 ps; models within 1.22 ps of flat timing (release run of 74a743d) | 1.111 ns views from a `GRADE=rdc` build, not run for 1.1 | `make handoff-checks` |
+| hand-off views | stand alone | SPEF equal to sign-off's; SDCs give the project's slacks to 0.001 ps; models within 1.31 ps of flat timing (release run of ed319da) | the same, with the 1.111 ns SDCs (setup +42.58 ps at SS) | `make handoff-checks` |
 | power at TT, workload | (no limit) | 86.8 mW, 53.0 mW of it SRAM (estimate) | 85.2 mW, 52.4 mW of it SRAM (estimate) | `signoff run` |
 
 ## Repository
