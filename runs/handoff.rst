@@ -354,7 +354,12 @@ OpenRCX, kit's rules (sign-off's ``parasitics/``)      77.07
 OpenRCX with the kit's rules, run on the routed DEF, wrote sign-off's SPEF
 again, equal below the header line that holds the date. The per-net
 capacitance of the cut rules over the kit's has a median of 1.047 (1.000 at
-the tenth percentile, 1.160 at the ninetieth). Commit db54c6f takes the
+the tenth percentile, 1.160 at the ninetieth). The stack script's cut,
+applied at other levels to the kit's ten-level rules, gave 78.50 pF when cut
+to nine levels (the pad layer alone removed) and 79.15 pF at eight, so each
+level taken off adds capacitance, M8 and M9 no more than the pad layer.
+That fits an extractor that treats the top level of its rules as a plane
+over wires with nothing above them, but the extractor's source was not read. Commit db54c6f takes the
 hand-off SPEF from OpenRCX with the kit's rules, and writes the SDCs, models
 and reports of each grade into a subfolder named after it. On this machine's
 build of the release layout (the routed DEF of 7ff8251, MD5 325056b6...),
@@ -416,6 +421,6 @@ Not checked
 - The LEF was not routed to from a top, and it carries no antenna figures.
 - The timing models at clock slews other than 0, and their minimum period,
   pulse width and clock tree arcs.
-- Why the stack's cut extraction rules give more capacitance than the
-  kit's on a layout with no shape above M7.
+- Why each level that the stack's cut takes off the extraction rules adds
+  capacitance on a layout with no shape above M7.
 - The shift timing of the 429 registers behind open clock gates.

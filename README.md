@@ -98,8 +98,9 @@ Open and left alone:
 - The stack's cut extraction rules, which the flow's own timing uses, give
   4.4% more wire capacitance than the kit's rules that sign-off reads (80.43
   against 77.07 pF on the release layout), so the flow's setup is a little
-  pessimistic and its hold a little optimistic against sign-off. Why the cut
-  adds capacitance to most nets was not found. The hand-off SPEF is
+  pessimistic and its hold a little optimistic against sign-off. Each level
+  cut adds capacitance (78.50 pF at nine levels, 79.15 at eight), which was
+  not explained further. The hand-off SPEF is
   extracted with the kit's rules and equals sign-off's (runs/handoff.rst).
 - Synthesis warns that `frequency_q` in the timing loop is used ahead of its
   declaration; the RTL was left as it is.
@@ -117,7 +118,7 @@ layout closed at 1.076 ns and signed off under both grades: `rdc_929`
 locked limits (runs/signoff.rst, runs/handoff.rst):
 
 - `make signoff SIGNOFF_FLAGS=--release THREADS=8`, from the RTL, in 69
-  minutes: the same routed DEF as every build since 7ff8251, SIGNOFF PASS
+  minutes: the routed DEF of 7ff8251, byte for byte, SIGNOFF PASS
   with 29 checks under `rdc_929` and under `rdc`, with the figures of the
   table below; every own check passed and failed on its bad input; the
   placed netlist proved equal to the RTL, the XNOR fault gave a difference,
