@@ -439,9 +439,10 @@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_NETLIST) &: $(HANDOFF_ODB) flow/handoff_bloc
 	python3 flow/handoff_lef.py $(HANDOFF_WORK)/$(TOP)_pins.txt --tech-lef $(TECH_LEF) --top $(TOP) \
 	    --out $(HANDOFF_DIR)/$(TOP).lef | tee $(HANDOFF_WORK)/$(TOP)_lef.txt
 
-# The router's own extraction gave 12% more capacitance than sign-off's on
-# the release layout, so the parasitics come from the open extractor.
-HANDOFF_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# The router's own extraction gave 8% more capacitance than the open
+# extractor with the same rules, so the parasitics come from the open
+# extractor, with the seven-level rules that sign-off reads.
+HANDOFF_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_FROM)/6_final.def flow/handoff_parasitics.tcl | $(PLATFORM_DIR)/platform.tcl
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
 	HANDOFF_DEF=$< HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SPEF=$@ \

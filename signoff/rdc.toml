@@ -35,6 +35,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# The extraction reads the derived platform's rules too. The kit's rules
+# count ten levels, and read against the seven-level technology they take the
+# wrong table for a wire between two levels (run record "Hand-off views",
+# section "Extraction rules of the cut stack").
+[[corner]]
+name = "SS"
+rcx = "$layout/platform/asap7_7m/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "$layout/platform/asap7_7m/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "$layout/platform/asap7_7m/rcx_patterns.rules"
+
 # The layout is built on the seven-metal platform derived under build/, whose
 # non-default rules name no M8 or M9, so it is read with that platform's LEFs.
 [platform]
