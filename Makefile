@@ -528,6 +528,7 @@ $(HANDOFF_DIR)/$(1)/reports/$(TOP)_%.rpt: $(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc $(HAN
 	REPORT_MODE=$$(firstword $$(subst _, ,$$*)) REPORT_CORNER=$$$$corner REPORT_MACROS="$(HANDOFF_MACROS)" \
 	    REPORT_LIBERTY=$(PLATFORM_DIR)/lib/$$$$corner.list REPORT_NETLIST=$(HANDOFF_NETLIST) \
 	    REPORT_SPEF=$(HANDOFF_DIR)/$(TOP)_$$$$corner.spef REPORT_SDC=$$< REPORT_FILE=$$@ \
+	    REPORT_WORK=$(HANDOFF_WORK)/$(1)/liberty_$$* \
 	    $(STA) -no_init -no_splash -threads $$(THREADS) -exit scripts/handoff_reports.tcl \
 	    2>&1 | tee $(LOG_DIR)/7_report_$(1)_$$*.log
 

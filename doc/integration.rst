@@ -191,6 +191,12 @@ open, the register clock's divider included. In functional use both are
 held low. The chains invert, since the scan flip-flop has only an inverted
 output. ``make scan-shift`` flushes every chain of the routed netlist.
 
+The kit's clock gate gives its arc to ``GCLK`` a ``when`` condition. OpenSTA
+evaluates it under case analysis, so with ``test_mode`` at 1 the gate passes
+no edge, and flat shift timing of the block leaves the 429 registers behind
+clock gates untimed. Shift timing must read the sequential Liberty files
+without that condition, as the hand-off reports do.
+
 Timing models
 -------------
 
