@@ -38,7 +38,7 @@ only.
    * - ``rdc.v``
      - netlist without taps and fillers
    * - ``rdc_SS.spef``, ``rdc_TT.spef``, ``rdc_FF.spef``
-     - parasitics of the routed wires, from the same extraction and rules as sign-off (the kit has one set of rules, so the three files are equal)
+     - parasitics of the routed wires, from the same extraction as sign-off with the seven-level rules of ``stack/stack.py`` (one set of rules, so the three files are equal)
    * - ``stack/stack.py``, ``stack/README.rst``
      - the script that derives the seven-metal platform from the installed kit, with a note
    * - ``GRADE/rdc_SS.lib``, ``GRADE/rdc_TT.lib``, ``GRADE/rdc_FF.lib``
