@@ -358,8 +358,9 @@ the tenth percentile, 1.160 at the ninetieth). The stack script's cut,
 applied at other levels to the kit's ten-level rules, gave 78.50 pF when cut
 to nine levels (the pad layer alone removed) and 79.15 pF at eight, so each
 level taken off adds capacitance, M8 and M9 no more than the pad layer.
-That fits an extractor that treats the top level of its rules as a plane
-over wires with nothing above them, but the extractor's source was not read. Commit db54c6f takes the
+We first took that for an extractor that treats the top level of its rules
+as a plane over wires with nothing above them. The section "Extraction rules
+of the cut stack" below shows that it is not. Commit db54c6f takes the
 hand-off SPEF from OpenRCX with the kit's rules, and writes the SDCs, models
 and reports of each grade into a subfolder named after it. On this machine's
 build of the release layout (the routed DEF of 7ff8251, MD5 325056b6...),
@@ -415,12 +416,83 @@ gave every figure of this section again, the same to the last digit, and
 exit 0. There too the three SPEFs equal those of the sign-off run in the
 same clone below the date.
 
+Extraction rules of the cut stack
+---------------------------------
+
+The cause of the 4.4% is in the kit's rules, not in the cut. We extracted
+small DEFs of one 50 um net with OpenRCX, each with the seven-level
+technology LEF and the kit's rules, then the stack's rules, and with the
+kit's ten-level technology LEF and the kit's rules. A lone wire on any level
+from M2 to M7, wires beside it on its own level at 36 to 144 nm pitch, and
+crossing wires on one other level gave the same capacitance with every
+combination. A wire with shapes both below and above it did not (fF):
+
+=============================================  ==========  ===========  ===========
+net                                            kit rules,  stack rules, kit rules,
+                                               ten levels  seven levels seven levels
+=============================================  ==========  ===========  ===========
+M3 over M2 crossings, nothing above            4.568       4.568        4.568
+M3 over M2 crossings, under an M5 strap        4.996       4.996        4.137
+M3 over M2 crossings, under an M7 strap        4.269       4.269        5.000
+M5 over M4 crossings, under an M7 strap        4.966       4.966        4.040
+=============================================  ==========  ===========  ===========
+
+To see which table each net reads, we scaled the fringe column of one table
+of a rules file by 100 and extracted again. With the kit's rules against the
+seven-level technology, the M3 net under the M7 strap read the table
+``Metal 3 OVER 2 UNDER 4``, the M3 net under the M5 strap read ``Metal 3
+OVER 1 UNDER 9``, and the M5 net under the M7 strap read ``Metal 5 OVER 2
+UNDER 8``. Each is the table at the place where the wanted one would stand if
+the file held only the technology's seven levels. The extractor counts its
+over-and-under tables by the technology's levels, so rules laid out for ten
+levels are misread wherever a wire has shapes above and below. With the
+stack's rules the same nets read ``OVER 2 UNDER 7``, ``OVER 2 UNDER 5`` and
+``OVER 4 UNDER 7``.
+
+On the release layout, the kit's ten-level technology with the kit's rules
+gave 80.47 pF, and the seven-level technology with the stack's rules
+80.43 pF. The routed DEF was read with the ten-level LEF after adding M8 and
+M9 entries to its two non-default rules, which that LEF requires. Per net the
+two agree to a median ratio of 1.000, and 96 of the 20,833 nets above 0.5 fF
+differ by more than 1%, which we did not trace. The kit's rules on the
+seven-level technology gave 77.07 pF (74.46 against 76.05 pF with the supply
+straps taken out), and the nine- and eight-level cuts of the previous
+section were the same misreading with a smaller shift of the tables. So the
+stack's rules are right, and sign-off, which took the kit's rules by
+default, timed the block 4.2% light on wire capacitance, a little optimistic
+for setup.
+
+Commit 48df40c names the platform's rules for every corner of both sign-off
+configurations, and the hand-off SPEF is extracted with them. Sign-off then
+notes that each corner takes the project's own rules. Timing, power and
+drop of the release layout under the configurations of that commit
+(``signoff run ... --only timing,power,ir`` on six threads each, both
+configurations side by side):
+
+======================================  ==============  ==============
+figure                                  kit's rules     stack's rules
+======================================  ==============  ==============
+wire capacitance, every corner          77.07 pF        80.43 pF
+setup at SS, rdc_929 (1.076 ns)         +25.644 ps      +25.532 ps
+setup at SS, rdc (1.111 ns)             +42.580 ps      +42.467 ps
+hold at SS                              +28.19 ps       +28.21 ps
+hold at FF                              +7.425 ps       +7.392 ps
+setup at SS, shift                      +1904.8 ps      +1904.9 ps
+power at TT, rdc_929 / rdc              86.85 / 85.16   87.08 / 85.38
+static drop on VDD, rdc_929 / rdc       2.90% / 2.83%   2.91% / 2.84%
+======================================  ==============  ==============
+
+Every check of the timing, power and drop groups passed under both
+configurations. The worst paths lie in logic, with little wire, so they
+moved by about 0.1 ps.
+
 Not checked
 -----------
 
 - The LEF was not routed to from a top, and it carries no antenna figures.
 - The timing models at clock slews other than 0, and their minimum period,
   pulse width and clock tree arcs.
-- Why each level that the stack's cut takes off the extraction rules adds
-  capacitance on a layout with no shape above M7.
+- The 96 nets whose capacitance differs by more than 1% between the kit's
+  ten-level technology with its rules and the seven-level technology with
+  the stack's rules.
 - The shift timing of the 429 registers behind open clock gates.
