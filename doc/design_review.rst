@@ -136,7 +136,7 @@ repository, and the status gives the result of its last run.
      - A 16-code step at one sampling edge shortens that half of ``clk`` to 0.521 ns at a 900 MHz reference, while a 1.076 ns clock with equal halves times half-cycle paths against 0.538 ns. The scan input into a falling-edge SRAM input flop then has 17.4 ps less than timed, and at 1.111 ns the same class was 17.9 ps optimistic.
      - The constraints of both grades add ``P / 62`` (17.4 ps at 1.076 ns, 17.9 ps at 1.111 ns) to the setup uncertainty of the checks from rise to fall and from fall to rise of ``core_clk``. The PHY rule stays at 16 codes a cycle, on either edge, so the model and its cases do not change.
      - ``signoff`` setup on every half-cycle path in both configurations; the worst-path record of the half-cycle classes at 1.076 ns.
-     - closed by the constraints: the sign-off runs of the 1.076 ns layout under both configurations time every half-cycle path with the added uncertainty; the scan input into a falling-edge SRAM input flop is the worst setup path of ``rdc_929`` at +25.6 ps, and the SRAM input class has +153.8 ps (run records "Worst paths by class" and "Whole sign-off runs")
+     - closed by the constraints: the sign-off runs of the 1.076 ns layout under both configurations time every half-cycle path with the added uncertainty; the scan input into a falling-edge SRAM input flop is the worst setup path of ``rdc_929`` at +25.5 ps, and the SRAM input class has +151.8 ps (run records "Worst paths by class" and "Whole sign-off runs")
 
 Rows R13 to R16 come from a second reading of the plan against the
 requirements after the RTL freeze. Each case was first run on the design as it

@@ -501,10 +501,11 @@ Release 1.1 at 1.076 ns
 
 The released layout, built at 1.076 ns (``rdc_929``), is timed here the same
 way, one class at a time, in both modes at SS and FF, from ``6_final.def``
-and sign-off's extraction of the same run (run record "Whole sign-off runs").
-The SDCs are the grade's, so every check between opposite edges of
-``core_clk`` carries the 17.4 ps of the turned phase on top of the 35 ps of
-setup uncertainty. The four sessions ran two at a time on two threads each.
+and sign-off's extraction of the release runs of commit 8740127, which uses
+the stack's seven-level rules (run record "Whole sign-off runs"). The SDCs
+are the grade's, so every check between opposite edges of ``core_clk``
+carries the 17.4 ps of the turned phase on top of the 35 ps of setup
+uncertainty. The four sessions ran two at a time on two threads each.
 
 .. list-table::
    :header-rows: 1
@@ -517,187 +518,187 @@ setup uncertainty. The four sessions ran two at a time on two threads each.
      - shift hold, FF
      - worst end (func)
    * - ``scan_in_to_sram_flops``
-     - 25.64
-     - 478.76
-     - 461.97
-     - 1904.80
-     - 4940.62
+     - 25.53
+     - 477.27
+     - 461.19
+     - 1904.89
+     - 4940.20
      - ``u_retry_buffer.u_sram_3.wdata_q[61]$_DFF_N_/SI``
    * - ``scan_in_other``
-     - 380.44
-     - 27.55
-     - 59.93
-     - 6704.25
-     - 27.41
-     - ``u_final_vd.g_acs[5].u_acs.margin[3]$_SDFF_PP0_/SI``
+     - 379.67
+     - 26.80
+     - 60.10
+     - 6703.67
+     - 27.73
+     - ``u_final_vd.g_acs[9].u_acs.runner_up[0]$_SDFF_PP0_/SI``
    * - ``test_pins``
      - none
      - none
      - none
      - none
      - none
-     - 
+     -
    * - ``scan_out``
-     - 406.70
-     - 45.53
-     - 98.93
-     - 6780.89
-     - none
-     - ``scan_out[2]``
+     - 405.21
+     - 47.24
+     - 100.09
+     - 6779.21
+     - 46.31
+     - ``scan_out[1]``
    * - ``scan_shift``
-     - 283.65
-     - 7.42
-     - 28.19
-     - 4763.00
-     - none
-     - ``u_final_vd.g_acs[2].u_acs.path_metric[6]$_SDFF_PP0_/SI``
+     - 277.54
+     - 7.39
+     - 28.21
+     - 4756.90
+     - 7.39
+     - ``u_tentative_vd.branch_q[28][2]$_SDFF_PP0_/SI``
    * - ``tentative_acs``
-     - 127.02
-     - 30.01
-     - 68.15
-     - 9051.02
-     - none
-     - ``u_tentative_vd.metric_q[1][1]$_SDFF_PP0_/D``
+     - 124.21
+     - 30.06
+     - 68.28
+     - 9048.21
+     - 30.06
+     - ``u_tentative_vd.survivor_q[3][3]$_SDFF_PP0_/D``
    * - ``final_acs``
-     - 128.57
-     - 24.68
-     - 75.71
-     - 9052.57
-     - none
-     - ``u_final_vd.g_acs[4].u_acs.margin[3]$_SDFF_PP0_/D``
+     - 121.93
+     - 25.06
+     - 76.80
+     - 9045.93
+     - 25.06
+     - ``u_final_vd.g_acs[12].u_acs.path_metric[7]$_SDFF_PP0_/D``
    * - ``adc_in``
-     - 388.32
-     - 23.18
-     - 64.07
-     - 6712.12
-     - none
-     - ``u_sample_in.live_sample1[2]$_DFF_P_/D``
+     - 387.63
+     - 22.81
+     - 64.85
+     - 6711.64
+     - 23.75
+     - ``u_sample_in.live_sample1[3]$_DFF_P_/D``
    * - ``phy_out``
-     - 417.21
-     - 40.73
-     - 109.76
-     - 6791.40
-     - none
-     - ``phy_gain[4]``
+     - 416.39
+     - 41.47
+     - 110.13
+     - 6790.39
+     - 40.54
+     - ``phy_phase[4]``
    * - ``ldpc_out``
-     - 215.49
-     - 56.39
-     - 109.24
-     - 6699.69
-     - none
-     - ``ldpc_decision[1]``
+     - 212.71
+     - 57.74
+     - 110.23
+     - 6696.71
+     - 56.81
+     - ``ldpc_reliability[1]``
    * - ``axi_in``
-     - 495.95
-     - 23.83
-     - 57.97
-     - 6421.40
-     - none
-     - ``u_regs.tap_write_data[1]$_DFFE_PP_/D``
+     - 491.81
+     - 24.74
+     - 58.68
+     - 6416.75
+     - 18.98
+     - ``u_regs.target[17]$_DFFE_PP_/D``
    * - ``axi_out``
-     - 671.97
-     - 47.62
-     - 98.36
-     - 6616.88
-     - none
-     - ``axi_wready``
+     - 669.83
+     - 47.92
+     - 99.40
+     - 6615.17
+     - 38.63
+     - ``axi_rdata[27]``
    * - ``sram_read``
-     - 384.93
-     - 208.87
-     - 235.36
-     - 9308.93
-     - none
-     - ``u_retry_buffer.word_b_q[3]$_DFFE_PP_/D``
+     - 381.89
+     - 209.07
+     - 237.06
+     - 9305.89
+     - 209.07
+     - ``u_retry_buffer.word_b_q[12]$_DFFE_PP_/D``
    * - ``sram_input``
-     - 153.83
-     - 493.88
-     - 529.88
-     - 4633.18
-     - none
-     - ``u_retry_buffer.u_sram_5.u_macro/wd_in[27]``
+     - 151.78
+     - 493.68
+     - 529.84
+     - 4631.13
+     - 4955.68
+     - ``u_retry_buffer.u_sram_5.u_macro/wd_in[39]``
    * - ``reg_to_core``
-     - 128.01
-     - 25.14
-     - 81.55
+     - 125.06
+     - 25.36
+     - 82.56
      - none
      - none
-     - ``u_timing_loop.phase_error1_q[13]$_SDFF_PP0_/D``
+     - ``u_lms.accumulator_q[7][14]$_DFFE_PP_/D``
    * - ``core_to_reg``
-     - 486.94
-     - 43.70
-     - 92.50
+     - 482.06
+     - 44.28
+     - 93.47
      - none
      - none
-     - ``u_regs.axi_rdata[9]$_DFFE_PP_/D``
+     - ``u_regs.axi_rdata[24]$_DFFE_PP_/D``
    * - ``reg_fir``
-     - 159.74
-     - 20.56
-     - 51.86
-     - 9083.75
-     - none
-     - ``u_fir.product0_q[7][12]$_DFF_P_/D``
+     - 155.43
+     - 20.69
+     - 52.19
+     - 9079.43
+     - 20.69
+     - ``u_fir.y_replay$_DFF_P_/D``
    * - ``reg_lms``
-     - 162.69
-     - 15.08
-     - 49.41
-     - 9076.17
-     - none
-     - ``u_lms.direction_q[2][2]$_DFF_P_/D``
+     - 160.01
+     - 15.15
+     - 49.45
+     - 9074.09
+     - 15.15
+     - ``u_lms.y1_delay[10][3]$_DFF_P_/D``
    * - ``reg_timing_loop``
-     - 147.13
-     - 18.47
-     - 54.81
-     - 9052.01
-     - none
-     - ``u_timing_loop.gain_q[9]$_SDFFE_PP0P_/D``
+     - 142.99
+     - 18.64
+     - 55.19
+     - 9049.06
+     - 18.64
+     - ``u_timing_loop.y1_delay[1][0]$_SDFF_PP0_/D``
    * - ``reg_tentative``
-     - 164.97
-     - 40.50
-     - 84.95
-     - 9088.97
-     - none
+     - 161.75
+     - 40.71
+     - 85.23
+     - 9085.75
+     - 40.71
      - ``u_tentative_vd.td0$_SDFF_PP0_/D``
    * - ``reg_final``
-     - 182.58
-     - 16.28
-     - 54.86
-     - 9106.58
-     - none
-     - ``u_final_vd.reliability[4][40]$_SDFF_PP0_/D``
+     - 174.72
+     - 15.91
+     - 54.92
+     - 9098.72
+     - 15.91
+     - ``u_final_vd.branch_metric[10][33]$_SDFF_PP0_/D``
    * - ``reg_retry``
-     - 153.83
-     - 11.44
-     - 45.83
-     - 4633.18
-     - none
-     - ``u_retry_buffer.u_sram_5.u_macro/wd_in[27]``
+     - 151.78
+     - 11.81
+     - 46.63
+     - 4631.13
+     - 11.81
+     - ``u_retry_buffer.word_a_q[82]$_DFFE_PP_/D``
    * - ``reg_falling_sram``
-     - 196.37
-     - 511.02
-     - 526.54
-     - 4675.72
-     - none
+     - 193.87
+     - 510.83
+     - 526.78
+     - 4673.22
+     - 4972.83
      - ``u_retry_buffer.u_sram_7.wdata_q[9]$_DFF_N_/D``
    * - ``reg_other``
-     - 470.46
-     - 21.89
-     - 56.53
-     - 9394.06
-     - none
-     - ``u_sample_in.live_gate$_DFF_P_/D``
+     - 466.50
+     - 21.97
+     - 56.78
+     - 9390.39
+     - 21.97
+     - ``u_ldpc_out.ldpc_reliability[6]$_DFF_P_/D``
    * - ``reg_regs``
-     - 1341.53
-     - 23.24
-     - 57.28
-     - 9189.54
-     - none
-     - ``u_regs.tap_write_data[1]$_DFFE_PP_/D``
+     - 1336.06
+     - 23.25
+     - 57.43
+     - 9184.06
+     - 33.50
+     - ``u_clock_reset.axi_stage2_q$_DFF_P_/D``
    * - ``gate_enables``
-     - 334.40
-     - 81.92
-     - 157.73
-     - 9258.40
-     - none
-     - ``clockgate$_22/ENA``
+     - 329.61
+     - 82.35
+     - 159.11
+     - 9253.61
+     - 82.35
+     - ``clockgate$_5/ENA``
 
 Slacks are in ps, and ``none`` marks a class with no path in that mode.
 
@@ -706,14 +707,23 @@ Worst of each mode and corner:
 ============  ==========  ==========
 mode, corner  setup (ps)  hold (ps)
 ============  ==========  ==========
-func, SS      25.64       28.19
-func, FF      51.67       7.42
-shift, SS     1904.80     28.19
-shift, FF     1931.21     7.42
+func, SS      25.53       28.21
+func, FF      50.82       7.39
+shift, SS     1904.89     28.21
+shift, FF     1931.60     7.39
 ============  ==========  ==========
 
-They equal sign-off's figures of the same run (setup +25.644 ps at SS and
-hold +7.425 ps at FF in the functional mode).
+They equal sign-off's figures of the same run (setup +25.532 ps at SS and
+hold +7.392 ps at FF in the functional mode).
+
+The same sessions on sign-off's extraction with the kit's ten-level rules
+(release runs of ed319da) read every class with 0.1 to 7.9 ps more setup
+slack. The most was lost on paths into the final detector's registers
+(``reg_final`` 7.9 ps, ``final_acs`` 6.6 ps) and on the scan shift (6.1 ps),
+whose wires run between two levels of other wires, and 0.1 ps on the worst
+path, which is mostly cell delay. Hold moved by -1.5 to +1.7 ps. The
+earlier table of this section gave shift hold at FF for the two scan input
+classes alone; this one gives it for every class.
 
 The half-cycle classes are the scan input into the falling-edge SRAM input
 flops and the SRAM input (flops into the macro pins); both carry the
