@@ -89,10 +89,10 @@ the south. Inside, M6 straps, M5 straps over the SRAMs and the M1 and M2 rails
 complete the grid; the block's grid takes 28.3% of the M7 tracks and 13.8% of
 the M6 tracks (``make grid-share``).
 
-The block's own static drop, fed at its M7 pins with ideal supplies, is 2.90%
-on VDD (20.3 mV at TT, 0.7 V) and 2.40% on VSS at the workload's power at
+The block's own static drop, fed at its M7 pins with ideal supplies, is 2.91%
+on VDD (20.4 mV at TT, 0.7 V) and 2.40% on VSS at the workload's power at
 1.076 ns. The chip grid's drop up to these pins adds to it, so the chip has
-0.10% of VDD and 0.60% of VSS left under the 3% limit. These figures rest on the SRAMs'
+0.09% of VDD and 0.60% of VSS left under the 3% limit. These figures rest on the SRAMs'
 power as a typical view and 4 mW a macro, and are estimates.
 
 Clocks
@@ -106,9 +106,9 @@ south strip as a trunk on M6 and M7. Insertion delay from the ``clk`` pin
 corner   ``core_clk`` min / mean /    SRAM clock pins       ``reg_clk``
          max (ps)                     (ps)                  mean (ps)
 =======  ===========================  ====================  ===========
-SS       251.1 / 270.8 / 313.4        277.9 to 294.0        273.6
-TT       195.4 / 216.2 / 250.2        224.0 to 238.7        211.3
-FF       165.4 / 187.0 / 217.9        194.7 to 209.1        178.5
+SS       252.4 / 272.4 / 315.4        279.6 to 295.9        274.7
+TT       196.5 / 217.6 / 252.0        225.5 to 240.3        212.1
+FF       166.5 / 188.3 / 219.7        196.1 to 210.6        179.3
 =======  ===========================  ====================  ===========
 
 The chip balances its own registers that talk to the block against the mean
@@ -225,5 +225,5 @@ Power
 -----
 
 In the bench's workload run (a read gate of the reference model's workload
-case with LMS on, then its replay) the block takes 86.8 mW at TT and 1.076 ns, of which 53.0 mW are the eight SRAMs,
+case with LMS on, then its replay) the block takes 87.1 mW at TT and 1.076 ns, of which 53.0 mW are the eight SRAMs,
 an estimate from their typical view and 4 mW a macro.

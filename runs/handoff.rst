@@ -28,7 +28,7 @@ Views
    * - ``rdc.v``
      - netlist without taps and fillers
    * - ``rdc_SS.spef``, ``_TT``, ``_FF``
-     - parasitics of the routed wires, the kit's one set of extraction rules
+     - parasitics of the routed wires, one set of extraction rules (the stack's since commit 48df40c)
    * - ``rdc_func_SS.sdc`` ... ``rdc_shift_FF.sdc``
      - stand-alone SDC for each mode and corner
    * - ``rdc_SS.lib``, ``_TT``, ``_FF``
@@ -427,15 +427,15 @@ from M2 to M7, wires beside it on its own level at 36 to 144 nm pitch, and
 crossing wires on one other level gave the same capacitance with every
 combination. A wire with shapes both below and above it did not (fF):
 
-=============================================  ==========  ===========  ===========
-net                                            kit rules,  stack rules, kit rules,
-                                               ten levels  seven levels seven levels
-=============================================  ==========  ===========  ===========
-M3 over M2 crossings, nothing above            4.568       4.568        4.568
-M3 over M2 crossings, under an M5 strap        4.996       4.996        4.137
-M3 over M2 crossings, under an M7 strap        4.269       4.269        5.000
-M5 over M4 crossings, under an M7 strap        4.966       4.966        4.040
-=============================================  ==========  ===========  ===========
+=============================================  ============  ============  ============
+net                                            kit rules,    stack rules,  kit rules,
+                                               kit's LEF     7-level LEF   7-level LEF
+=============================================  ============  ============  ============
+M3 over M2 crossings, nothing above            4.568         4.568         4.568
+M3 over M2 crossings, under an M5 strap        4.996         4.996         4.137
+M3 over M2 crossings, under an M7 strap        4.269         4.269         5.000
+M5 over M4 crossings, under an M7 strap        4.966         4.966         4.040
+=============================================  ============  ============  ============
 
 To see which table each net reads, we scaled the fringe column of one table
 of a rules file by 100 and extracted again. With the kit's rules against the
@@ -486,6 +486,34 @@ Every check of the timing, power and drop groups passed under both
 configurations. The worst paths lie in logic, with little wire, so they
 moved by about 0.1 ps.
 
+Shift reports over every register
+---------------------------------
+
+The shift reports timed 6,996 of the 7,425 registers, because the clock
+gate's arc to ``GCLK`` carries the condition ``(ENA) + (!ENA * SE)``, and
+OpenSTA, with ``test_mode`` holding ``SE`` at 1 by case analysis, passed no
+edge through it. Commit 3d0a5f9 has the report script read copies of the
+sequential views without that condition, in the hand-off work folder, as the
+worst-path script and sign-off do. On this machine's build of the release
+layout, ``make -k -j2 THREADS=3 handoff handoff-checks`` ran in 70 minutes
+and exited 0, and each of the six shift reports times all 7,425 registers
+and shows the paths at the AXI and PHY ports that were missing before.
+Worst shift slacks of ``core_clk`` (ps):
+
+=======  ===============  ===============  ===============  ===============
+corner   setup, report    setup, sign-off  hold, report     hold, sign-off
+=======  ===============  ===============  ===============  ===============
+SS       1905.2           1904.9           28.2             28.2
+TT       1919.8           1920.0           17.4             17.4
+FF       1931.1           1931.6           7.4              7.4
+=======  ===============  ===============  ===============  ===============
+
+The setup figures stand up to 0.5 ps from sign-off's. The stand-alone shift
+SDCs, the SDC writer and the SDC check still read the kit's views, so their
+reference registers for the port budgets were chosen without the 429
+registers; that this causes the difference was not checked. Every
+functional figure equals sign-off's.
+
 Not checked
 -----------
 
@@ -495,4 +523,5 @@ Not checked
 - The 96 nets whose capacitance differs by more than 1% between the kit's
   ten-level technology with its rules and the seven-level technology with
   the stack's rules.
-- The shift timing of the 429 registers behind open clock gates.
+- The shift SDCs, their writer and their check with the 429 registers
+  behind open clock gates timed.

@@ -158,6 +158,59 @@ stand-alone SDCs give the project's slacks to 0.001 ps, the six timing
 models lie within 1.31 ps of flat timing, and the four bad-input runs
 failed as they must.
 
+Release runs of 8740127
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 48df40c found that sign-off's extraction, which took the kit's
+ten-level rules by default, misreads them against the seven-level technology
+and gave the release layout 4.2% too little wire capacitance (run record
+"Hand-off views", section "Extraction rules of the cut stack"). Each corner
+of both configurations now names the stack's own rules, and the hand-off
+SPEF is extracted with them. Release 1.1 was re-cut on commit 8740127, which
+adds these and the hand-off shift reports over every register to ed319da;
+the RTL, the flow and the constraints are unchanged.
+
+In a clean clone beside the locked limits, ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` ran from the RTL in 85 minutes and wrote
+the same routed DEF (MD5 325056b6...). Both configurations passed with the
+release bars, and the record check found every figure within 2% of the rows
+of 7ff8251::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  corners      14 of 14 items passed, 489 s
+           note: SS takes the project's own build/rdc_929/platform/asap7_7m/rcx_patterns.rules as given
+   PASS  ir           2 of 2 items passed, 1522 s
+   PASS  mutants      2 of 2 items passed, 1561 s
+           note: survivor 94 (control): rtl/rdc_lms.sv:56: 'sign_line[i] <= '0' stuck at 0, in the logic of u_lms.sign_line
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rdc_929: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... power_mw=87.081 period_ns=1.076 setup_slack_ns=0.025532 hold_slack_ns=0.007392 ...
+   SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... power_mw=85.383 period_ns=1.111 setup_slack_ns=0.042467 hold_slack_ns=0.007392 ...
+
+=================================  ===============  ===============
+figure                             ed319da          8740127
+=================================  ===============  ===============
+wire capacitance                   77.07 pF         80.43 pF
+setup at SS, rdc_929 / rdc         +25.6 / +42.6    +25.5 / +42.5
+hold at SS / FF                    +28.2 / +7.4     +28.2 / +7.4
+drop on VDD, rdc_929               2.90%            2.91%
+drop on VSS, rdc_929               2.40%            2.40%
+power at TT, rdc_929 / rdc         86.8 / 85.2 mW   87.1 / 85.4 mW
+core_clk insertion, SS / TT / FF   313.4 / 250.2 /  315.4 / 252.0 /
+                                   217.9 ps         219.7 ps
+reg_clk insertion, SS              274.8 ps         275.9 ps
+skew, SS / TT / FF                 62.3 / 54.8 /    63.0 / 55.5 /
+                                   52.5 ps          53.2 ps
+=================================  ===============  ===============
+
+The own checks in the same call read the clock tree on the new parasitics,
+as the table gives, and the rest as before (SLVT 20.5%, M7 28.3%, M6 13.8%,
+loop 10, utilization 56.8%), each with its bad-input run failing. The
+placed netlist proved equal to the RTL (exit 0), the XNOR fault gave a
+difference (exit 1), and the x fault ended on its budget without a pass,
+its cause not shown (exit 2).
+
 The 1.111 ns build
 ~~~~~~~~~~~~~~~~~~
 
