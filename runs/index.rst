@@ -399,3 +399,33 @@ the paths, causes and fixes.
      - 19,647
      - 56,838
      - signoff, handoff
+   * - 48df40c
+     - sign-off of the release layout with the stack's seven-level extraction rules in place of the kit's, timing, power and drop only (--only), both configurations: every check passed
+     - +25.5
+     - 0
+     - +7.4
+     - -
+     - -
+     - -
+     - -
+     - handoff
+   * - 8740127
+     - release runs of release 1.1, re-cut, in a clean clone: SIGNOFF PASS under rdc_929 and rdc with --release on the seven-level extraction, own checks passed, hand-off views of both grades and their checks passed
+     - +25.5
+     - 0
+     - +7.4
+     - 211 over adjusted
+     - 0
+     - 19,647
+     - 56,838
+     - signoff, handoff
+   * - 8740127
+     - GRADE=rdc build (1.111 ns alone), whole sign-off as rdc-alone with --record on the seven-level extraction: SIGNOFF PASS, 28 checks; own checks pass
+     - +28.7
+     - 0
+     - +4.6
+     - -
+     - 0
+     - -
+     - -
+     - signoff

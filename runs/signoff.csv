@@ -24,10 +24,10 @@ rdc-alone,core_area_um2,34849.6
 rdc-alone,die_area_um2,36578.9
 rdc-alone,excepted_endpoints,0
 rdc-alone,exceptions,4
-rdc-alone,hold_slack_ns,0.004195
+rdc-alone,hold_slack_ns,0.004598
 rdc-alone,period_ns,1.111
-rdc-alone,power_mw,85.4387
-rdc-alone,setup_slack_ns,0.028124
+rdc-alone,power_mw,85.6825
+rdc-alone,setup_slack_ns,0.02873
 rdc-alone,synth_cells,51674
 rdc-alone,timed_endpoints,32106
 rdc-alone,wire_length_um,487293

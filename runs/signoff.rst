@@ -211,6 +211,14 @@ placed netlist proved equal to the RTL (exit 0), the XNOR fault gave a
 difference (exit 1), and the x fault ended on its budget without a pass,
 its cause not shown (exit 2).
 
+``make -k -j2 THREADS=3 handoff handoff-checks`` then ran in the same clone,
+in 58 minutes, and exited 0. The three hand-off SPEFs equal the sign-off
+run's below the date, all twelve stand-alone SDCs give the project's slacks
+to 0.001 ps (setup at SS +25.5317 ps under ``rdc_929`` and +42.4673 ps
+under ``rdc``), the six timing models lie within 1.30 ps of flat timing, the
+six shift reports of each grade time all 7,425 registers, and the four
+bad-input runs failed as they must.
+
 The 1.111 ns build
 ~~~~~~~~~~~~~~~~~~
 
@@ -248,6 +256,20 @@ at SS, TT and FF, SLVT 16.9%, M7 28.3% (28.4% in the worst window), M6 13.8%
 eight chains, no unknown control output after reset, no shape on a removed
 layer. The placed netlist proved equal to the RTL, the XNOR fault gave a
 difference, and the x fault ended without a pass, its cause not shown.
+
+After commit 48df40c named the stack's extraction rules, ``make signoff
+GRADE=rdc SIGNOFF_FLAGS=--record THREADS=8`` ran again on the same build at
+commit 8740127 and renewed the rows of ``rdc-alone``::
+
+   SIGNOFF PASS rdc-alone: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=51674 ... power_mw=85.682 period_ns=1.111 setup_slack_ns=0.02873 hold_slack_ns=0.004598
+
+The clock-tree check of that call read the parasitics of an older
+``--only`` run of the build, which it found first, so we removed that folder
+and ran ``make clock-tree GRADE=rdc`` again on sign-off's new extraction:
+insertion 330.3 ps on ``core_clk`` and 271.4 ps on ``reg_clk`` at SS, skew
+71.1, 59.7 and 53.8 ps at SS, TT and FF. The other own checks gave the
+figures above again, and the equivalence runs the same exits.
 
 
 Closure and release
