@@ -36,11 +36,9 @@ signed off under both configurations, since a layout that meets 1.076 ns meets
 Release 1.1 (see below) closes the 1.076 ns grade. One layout, built by
 `make gds` at 1.076 ns, passes `signoff run` under both configurations with
 **SIGNOFF PASS**, and the project's own checks pass on it. The figures below
-come from the sign-off runs with `--record` of commit 7ff8251 in this
-repository's build on eight threads (runs/signoff.csv) and from the own
-checks of the same build; the release runs of commit ed319da gave the same
-figures on the same routed DEF. No item is pending, so there is no
-`signoff/pending`.
+come from the release runs of commit 8740127 in a clean clone on eight
+threads (runs/signoff.rst), on the routed DEF of commit 7ff8251, byte for
+byte. No item is pending, so there is no `signoff/pending`.
 
 What changed for the grade, with its records in `runs/`:
 
@@ -60,23 +58,32 @@ What changed for the grade, with its records in `runs/`:
   pin, and three of the five heads get an SLVT buffer in front of their
   clock pin, so the scan input keeps its half cycle at 1.076 ns.
 - Gated register groups that stand early are delayed after the tree, which
-  keeps the skew at 62.3 ps at SS.
+  keeps the skew at 63.0 ps at SS.
 - The ECO stage pads only the ends under its 12 ps hold margin: 1,485
   buffers on the release 1.0 layout became 76 (`runs/eco.rst`).
 - M7 straps every 4.992 um (28.3% of the tracks) keep the drop under 3% at
   the 87 mW that the block draws at 1.076 ns.
+- Sign-off and the hand-off SPEF extract with the stack's seven-level
+  rules. The extractor finds a table between two levels by its place in the
+  rules file, counted over the technology's levels, so the kit's ten-level
+  rules, which sign-off took until commit 48df40c, gave the wires of the
+  release layout 4.2% too little capacitance (77.07 against 80.43 pF). The
+  worst setup moved from +25.6 to +25.5 ps (runs/handoff.rst, section
+  "Extraction rules of the cut stack").
 - The hand-off folder holds the SDCs, timing models and reports of both
   grades, and its SPEF is sign-off's extraction, so the chip reads the
-  block's signed-off timing (runs/handoff.rst).
+  block's signed-off timing (runs/handoff.rst). The shift reports time all
+  7,425 registers, those behind clock gates that `test_mode` holds open
+  included.
 
 Open and left alone:
 
 - The SRAM timing views are typical only, so every figure on a path that
   touches an SRAM, and the SRAMs' share of power and drop, is an estimate.
-- The block's own static drop on VDD, 2.90% at 1.076 ns, leaves the chip
-  grid 0.10% of the 3% limit.
+- The block's own static drop on VDD, 2.91% at 1.076 ns, leaves the chip
+  grid 0.09% of the 3% limit.
 - The worst setup path at 1.076 ns is the scan input into a falling-edge
-  SRAM input flop, at +25.6 ps. It has half a cycle less the turned-phase
+  SRAM input flop, at +25.5 ps. It has half a cycle less the turned-phase
   loss against the locked 400 ps input budget, so a faster grade needs that
   budget or the head flop moved, not logic.
 - The 1% frequency offset locks from every start phase with the model's scan
@@ -95,39 +102,42 @@ Open and left alone:
   it and says "cause not shown"; a trial with every other output taken off,
   one on a quiet machine and one with three times the budget were undecided
   too (tools/README.rst).
-- The stack's cut extraction rules, which the flow's own timing uses, give
-  4.4% more wire capacitance than the kit's rules that sign-off reads (80.43
-  against 77.07 pF on the release layout), so the flow's setup is a little
-  pessimistic and its hold a little optimistic against sign-off. Each level
-  cut adds capacitance (78.50 pF at nine levels, 79.15 at eight), which was
-  not explained further. The hand-off SPEF is
-  extracted with the kit's rules and equals sign-off's (runs/handoff.rst).
+- The flow's own timing after routing reads the router's extraction, which
+  gives the release layout 86.48 pF of wire capacitance against sign-off's
+  80.43 pF with the same rules, so the flow's setup is a little pessimistic
+  and its hold a little optimistic against sign-off (tools/README.rst).
 - Synthesis warns that `frequency_q` in the timing loop is used ahead of its
   declaration; the RTL was left as it is.
 - A layout built with `GRADE=rdc` alone is signed off as the variant
   `rdc-alone` of the 1.111 ns configuration, with record rows of its own.
-  Its whole sign-off passed (setup +28.1 ps at SS, hold +4.2 ps at FF,
+  Its whole sign-off passed (setup +28.7 ps at SS, hold +4.6 ps at FF,
   runs/signoff.rst), but it is not the release layout.
 
 ## Release
 
-Release 1.1 is commit ed319da. Its layout is that of commit 7ff8251, one
+Release 1.1 is commit 8740127. Its layout is that of commit 7ff8251, one
 layout closed at 1.076 ns and signed off under both grades: `rdc_929`
 (1.076 ns, for a PHY reference of up to 900 MHz) and `rdc` (1.111 ns, up to
 872 MHz). The release runs ran on that commit in a clean clone beside the
 locked limits (runs/signoff.rst, runs/handoff.rst):
 
-- `make signoff SIGNOFF_FLAGS=--release THREADS=8`, from the RTL, in 69
+- `make signoff SIGNOFF_FLAGS=--release THREADS=8`, from the RTL, in 85
   minutes: the routed DEF of 7ff8251, byte for byte, SIGNOFF PASS
   with 29 checks under `rdc_929` and under `rdc`, with the figures of the
   table below; every own check passed and failed on its bad input; the
   placed netlist proved equal to the RTL, the XNOR fault gave a difference,
   and the x fault ended without a pass, its cause not shown.
-- `make -k -j2 THREADS=3 handoff handoff-checks`, in 56 minutes: the views
+- `make -k -j2 THREADS=3 handoff handoff-checks`, in 58 minutes: the views
   of the layout and of both grades written, the SPEFs equal to sign-off's
   extraction, the twelve stand-alone SDCs equal to the project's slacks to
-  0.001 ps, the six timing models within 1.31 ps of flat timing, and the
+  0.001 ps, the six timing models within 1.30 ps of flat timing, and the
   four bad-input runs failed as they must.
+
+Commit ed319da was named release 1.1 before, with the same layout and
+release runs that passed. Its sign-off and hand-off SPEF took the kit's
+ten-level extraction rules, which the extractor misreads against the
+seven-level technology, so its figures rest on 4.2% too little wire
+capacitance (setup +25.6 ps at SS against +25.5 ps now).
 
 Commit 74a743d was named release 1.1 first. Its release runs passed on the
 same layout with the same sign-off figures, but it wrote the hand-off views
@@ -155,17 +165,17 @@ layout, at 1.076 ns.
 
 | target | limit | rdc_929 (1.076 ns) | rdc (1.111 ns) | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` (ed319da) | SIGNOFF PASS, 29 checks with `--release` (ed319da) | `signoff run` |
-| setup at SS, 5% OCV, 35 ps uncertainty (52.4 / 52.9 ps between clock edges) | slack >= 0 | +25.6 ps (func), +1.905 ns (shift) | +42.6 ps (func) | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` (8740127) | SIGNOFF PASS, 29 checks with `--release` (8740127) | `signoff run` |
+| setup at SS, 5% OCV, 35 ps uncertainty (52.4 / 52.9 ps between clock edges) | slack >= 0 | +25.5 ps (func), +1.905 ns (shift) | +42.5 ps (func) | `signoff run` |
 | hold at SS and FF, 10 ps uncertainty | slack >= 0 | +28.2 ps at SS, +7.4 ps at FF | +28.2 ps at SS, +7.4 ps at FF | `signoff run` |
 | core clock | grade's period | 1.076 ns | 1.111 ns | `signoff run` |
-| insertion delay, core_clk | <= 350 ps | 313.4 ps at SS, 250.2 at TT, 217.9 at FF (latest pin) | same layout | `make clock-tree` |
-| insertion delay, reg_clk | <= 420 ps | 274.8 ps at SS | same layout | `make clock-tree` |
-| skew, registers and SRAM clock pins | <= 80 ps | 62.3 ps at SS, 54.8 at TT, 52.5 at FF | same layout | `make clock-tree` |
-| clock-pin slew at TT | <= 60 ps | 21.6 ps | 21.6 ps | `signoff run` |
-| port registers from the mean arrival | <= 5% of the period | 39.9 ps (limit 53.8) | 39.9 ps (limit 55.6) | `signoff run` |
+| insertion delay, core_clk | <= 350 ps | 315.4 ps at SS, 252.0 at TT, 219.7 at FF (latest pin) | same layout | `make clock-tree` |
+| insertion delay, reg_clk | <= 420 ps | 275.9 ps at SS | same layout | `make clock-tree` |
+| skew, registers and SRAM clock pins | <= 80 ps | 63.0 ps at SS, 55.5 at TT, 53.2 at FF | same layout | `make clock-tree` |
+| clock-pin slew at TT | <= 60 ps | 22.0 ps | 22.0 ps | `signoff run` |
+| port registers from the mean arrival | <= 5% of the period | 40.4 ps (limit 53.8) | 40.4 ps (limit 55.6) | `signoff run` |
 | SLVT share of instances | <= 35% | 20.5% | same layout | `make slvt-share` |
-| static IR drop per rail, 4 mW per SRAM | <= 3% | 2.90% VDD, 2.40% VSS at 86.8 mW (estimate) | 2.83% VDD, 2.33% VSS at 85.2 mW (estimate) | `signoff run` |
+| static IR drop per rail, 4 mW per SRAM | <= 3% | 2.91% VDD, 2.40% VSS at 87.1 mW (estimate) | 2.84% VDD, 2.34% VSS at 85.4 mW (estimate) | `signoff run` |
 | grid share of M7 tracks | <= 30% | 28.3% of the core, 28.4% in the worst 20 um window | same layout | `make grid-share` |
 | grid share of M6 tracks | <= 20% | 13.8% of the core, 15.6% in the worst window | same layout | `make grid-share` |
 | timing loop, sample pins to phase code | <= 12 cycles | 12 by simulation (goal); 10 as the fewest register stages | 12 | bench, `make loop-latency` |
@@ -178,8 +188,8 @@ layout, at 1.076 ns.
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor proved unobservable | 30 of 30, 19 of 20 | `signoff run`, `make lms-reset-proof` |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | 99.6%, 99.4% | `signoff run` |
 | equivalence, placed netlist with the RTL | proved, x free | proved (eqcheck exit 0) | same netlist | `make equivalence` |
-| hand-off views | stand alone | SPEF equal to sign-off's; SDCs give the project's slacks to 0.001 ps; models within 1.31 ps of flat timing (release run of ed319da) | the same, with the 1.111 ns SDCs (setup +42.58 ps at SS) | `make handoff-checks` |
-| power at TT, workload | (no limit) | 86.8 mW, 53.0 mW of it SRAM (estimate) | 85.2 mW, 52.4 mW of it SRAM (estimate) | `signoff run` |
+| hand-off views | stand alone | SPEF equal to sign-off's; SDCs give the project's slacks to 0.001 ps; models within 1.30 ps of flat timing (release run of 8740127) | the same, with the 1.111 ns SDCs (setup +42.47 ps at SS) | `make handoff-checks` |
+| power at TT, workload | (no limit) | 87.1 mW, 53.0 mW of it SRAM (estimate) | 85.4 mW, 52.4 mW of it SRAM (estimate) | `signoff run` |
 
 ## Repository
 
