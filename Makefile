@@ -257,9 +257,11 @@ final-netlist:
 
 # $(call clock_tree,DEF,CORNER)
 # The parasitics of a sign-off run are used when that run's copy of the
-# layout is the same file as the DEF under check.
-clock_tree = spef_dir=""; for run in $(SIGNOFF_DIR)/*; do \
-        if [ -f $$run/layout/final.def ] && cmp -s $$run/layout/final.def $(1); then spef_dir=$$run/parasitics; fi; \
+# layout is the same file as the DEF under check. The newest such run is
+# taken, since an older one may have been extracted with other rules.
+clock_tree = spef_dir=""; for spef in $$(ls -t $(SIGNOFF_DIR)/*/parasitics/$(2).spef 2>/dev/null); do \
+        run=$$(dirname $$(dirname $$spef)); \
+        if [ -f $$run/layout/final.def ] && cmp -s $$run/layout/final.def $(1); then spef_dir=$$run/parasitics; break; fi; \
     done; \
     CLOCK_DEF=$(1) CLOCK_CORNER=$(2) CLOCK_SPEF_DIR=$$spef_dir CLOCK_WORK_DIR=$(OWN_DIR) \
     $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_tree.tcl
