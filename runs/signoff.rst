@@ -268,7 +268,9 @@ The clock-tree check of that call read the parasitics of an older
 ``--only`` run of the build, which it found first, so we removed that folder
 and ran ``make clock-tree GRADE=rdc`` again on sign-off's new extraction:
 insertion 330.3 ps on ``core_clk`` and 271.4 ps on ``reg_clk`` at SS, skew
-71.1, 59.7 and 53.8 ps at SS, TT and FF. The other own checks gave the
+71.1, 59.7 and 53.8 ps at SS, TT and FF. Commit c29712e has the check take
+the newest sign-off run of the same layout, and with a stale folder put back
+under a name that sorts last it read ``full_rdc`` and gave the same figures. The other own checks gave the
 figures above again, and the equivalence runs the same exits.
 
 
