@@ -150,7 +150,9 @@ SIGNOFF_DIR = $(BUILD)/signoff
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 ROUTE_SETTINGS = $(PLATFORM_DIR)/route_layers.tcl
 
-bench:
+# Sign-off reads the platform's extraction rules for every check, so the
+# platform is derived first.
+bench: | $(PLATFORM_DIR)/platform.tcl
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function
 
 early: $(PNR_DIR)/3_place.odb
