@@ -132,6 +132,9 @@ $(PNR_DIR)/5_eco.odb: $(STAMP_DIR)/eco.sum
 $(PNR_DIR)/6_final.odb: $(STAMP_DIR)/fill.sum
 	$(pnr_command) flow/fill.tcl 2>&1 | tee $(LOG_DIR)/6_fill.log
 
+# The fill stage writes the DEF beside the database.
+$(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.odb ;
+
 $(PNR_DIR)/6_final.gds: $(STAMP_DIR)/gds.sum
 	klayout -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/6_final.def -rd gds_file=$@ -rd top=$(TOP) \
 	    2>&1 | tee $(LOG_DIR)/6_gds.log
