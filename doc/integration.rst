@@ -7,7 +7,7 @@ its north edge and the clock entry at its southwest corner, next to the ADC
 and PHY. The chip has no metal above M7, so no chip wire crosses the block:
 the abstract blocks M1 to M7 over the whole outline outside the pins. Every
 figure below names the run it comes from. Unless stated otherwise this is
-the release run of release 1.1, commit 8740127, under the ``rdc_929``
+the release run of release 1.1, commit cb74d97, under the ``rdc_929``
 configuration, with the own checks of the same call (runs/index.rst). Its
 layout is that of commit 7ff8251, built for 1.076 ns. The same layout is
 signed off under ``rdc`` at 1.111 ns, so the views serve both speed grades.

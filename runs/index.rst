@@ -429,3 +429,23 @@ the paths, causes and fixes.
      - -
      - -
      - signoff
+   * - 21f8b39
+     - CI run (.ci/run) on a clean checkout with an empty home: the bench target now derives the platform before sign-off, which had stopped the run at once; passed in 11.2 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff
+   * - cb74d97
+     - release runs of release 1.1, re-cut, in two clean clones: SIGNOFF PASS under rdc_929 and rdc with --release, own checks passed; make gds at eight threads wrote the same DEF, and the hand-off views of both grades and their checks passed
+     - +25.5
+     - 0
+     - +7.4
+     - 211 over adjusted
+     - 0
+     - 19,647
+     - 56,838
+     - signoff, handoff

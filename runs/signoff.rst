@@ -219,6 +219,34 @@ under ``rdc``), the six timing models lie within 1.30 ps of flat timing, the
 six shift reports of each grade time all 7,425 registers, and the four
 bad-input runs failed as they must.
 
+Release runs of cb74d97
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The CI run of ``.ci/run`` on a clean checkout of the commits after 8740127,
+with an empty home, stopped in two seconds, because sign-off looks for each
+corner's extraction rules before any check and ``make ci`` had not yet
+derived the platform::
+
+   ERROR bench        0 of 1 items passed, 0 s
+           error run: corner SS: there is no file build/rdc_929/platform/asap7_7m/rcx_patterns.rules
+
+Commit 21f8b39 makes the bench target derive the platform first, and the
+same CI run then passed in 11.2 minutes. A ``make handoff`` on a clean
+checkout also stopped at once, with ``No rule to make target
+'build/rdc_929/handoff/rdc_SS.spef'``, since no rule named the routed DEF
+that the fill stage writes beside the database; commit cb74d97 adds it, and
+the same call then started the flow. Release 1.1 was re-cut on cb74d97.
+
+In one clean clone, ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran
+from the RTL in 90 minutes and wrote the same routed DEF (MD5
+325056b6...). Both configurations gave SIGNOFF PASS with 29 checks and the
+figures of 8740127 to the last digit (setup +0.025532 ns under ``rdc_929``
+and +0.042467 ns under ``rdc``, hold +0.007392 ns, 87.081 and 85.383 mW),
+and every own check passed with its bad-input run failing. In a second
+clean clone, ``make gds THREADS=8`` wrote the same routed DEF in 3.7
+minutes, and ``make -k -j2 THREADS=3 handoff handoff-checks`` then ran in
+68 minutes and exited 0 with the figures of 8740127.
+
 The 1.111 ns build
 ~~~~~~~~~~~~~~~~~~
 

@@ -36,7 +36,7 @@ signed off under both configurations, since a layout that meets 1.076 ns meets
 Release 1.1 (see below) closes the 1.076 ns grade. One layout, built by
 `make gds` at 1.076 ns, passes `signoff run` under both configurations with
 **SIGNOFF PASS**, and the project's own checks pass on it. The figures below
-come from the release runs of commit 8740127 in a clean clone on eight
+come from the release runs of commit cb74d97 in clean clones on eight
 threads (runs/signoff.rst), on the routed DEF of commit 7ff8251, byte for
 byte. No item is pending, so there is no `signoff/pending`.
 
@@ -115,25 +115,32 @@ Open and left alone:
 
 ## Release
 
-Release 1.1 is commit 8740127. Its layout is that of commit 7ff8251, one
+Release 1.1 is commit cb74d97. Its layout is that of commit 7ff8251, one
 layout closed at 1.076 ns and signed off under both grades: `rdc_929`
 (1.076 ns, for a PHY reference of up to 900 MHz) and `rdc` (1.111 ns, up to
-872 MHz). The release runs ran on that commit in a clean clone beside the
+872 MHz). The release runs ran on that commit in two clean clones beside the
 locked limits (runs/signoff.rst, runs/handoff.rst):
 
-- `make signoff SIGNOFF_FLAGS=--release THREADS=8`, from the RTL, in 85
+- `make signoff SIGNOFF_FLAGS=--release THREADS=8`, from the RTL, in 90
   minutes: the routed DEF of 7ff8251, byte for byte, SIGNOFF PASS
   with 29 checks under `rdc_929` and under `rdc`, with the figures of the
   table below; every own check passed and failed on its bad input; the
   placed netlist proved equal to the RTL, the XNOR fault gave a difference,
   and the x fault ended without a pass, its cause not shown.
-- `make -k -j2 THREADS=3 handoff handoff-checks`, in 58 minutes: the views
+- `make gds THREADS=8`, which wrote the same routed DEF, then `make -k -j2
+  THREADS=3 handoff handoff-checks`, in 68 minutes: the views
   of the layout and of both grades written, the SPEFs equal to sign-off's
   extraction, the twelve stand-alone SDCs equal to the project's slacks to
   0.001 ps, the six timing models within 1.30 ps of flat timing, and the
   four bad-input runs failed as they must.
 
-Commit ed319da was named release 1.1 before, with the same layout and
+Commit 8740127 was named release 1.1 before, and its release runs passed
+with the same figures, but on a clean checkout of it `make ci` stopped
+before the bench, since sign-off looks for the platform's extraction rules
+before make had derived them, and `make handoff` found no rule for the
+routed DEF. Commits 21f8b39 and cb74d97 mend both.
+
+Commit ed319da was named release 1.1 before that, with the same layout and
 release runs that passed. Its sign-off and hand-off SPEF took the kit's
 ten-level extraction rules, which the extractor misreads against the
 seven-level technology, so its figures rest on 4.2% too little wire
@@ -165,7 +172,7 @@ layout, at 1.076 ns.
 
 | target | limit | rdc_929 (1.076 ns) | rdc (1.111 ns) | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` (8740127) | SIGNOFF PASS, 29 checks with `--release` (8740127) | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` (cb74d97) | SIGNOFF PASS, 29 checks with `--release` (cb74d97) | `signoff run` |
 | setup at SS, 5% OCV, 35 ps uncertainty (52.4 / 52.9 ps between clock edges) | slack >= 0 | +25.5 ps (func), +1.905 ns (shift) | +42.5 ps (func) | `signoff run` |
 | hold at SS and FF, 10 ps uncertainty | slack >= 0 | +28.2 ps at SS, +7.4 ps at FF | +28.2 ps at SS, +7.4 ps at FF | `signoff run` |
 | core clock | grade's period | 1.076 ns | 1.111 ns | `signoff run` |
@@ -188,7 +195,7 @@ layout, at 1.076 ns.
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor proved unobservable | 30 of 30, 19 of 20 | `signoff run`, `make lms-reset-proof` |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | 99.6%, 99.4% | `signoff run` |
 | equivalence, placed netlist with the RTL | proved, x free | proved (eqcheck exit 0) | same netlist | `make equivalence` |
-| hand-off views | stand alone | SPEF equal to sign-off's; SDCs give the project's slacks to 0.001 ps; models within 1.30 ps of flat timing (release run of 8740127) | the same, with the 1.111 ns SDCs (setup +42.47 ps at SS) | `make handoff-checks` |
+| hand-off views | stand alone | SPEF equal to sign-off's; SDCs give the project's slacks to 0.001 ps; models within 1.30 ps of flat timing (release run of cb74d97) | the same, with the 1.111 ns SDCs (setup +42.47 ps at SS) | `make handoff-checks` |
 | power at TT, workload | (no limit) | 87.1 mW, 53.0 mW of it SRAM (estimate) | 85.4 mW, 52.4 mW of it SRAM (estimate) | `signoff run` |
 
 ## Repository
@@ -231,4 +238,6 @@ Verilator, SymbiYosys, jq and Python 3.
 | `make ... GRADE=rdc` | the same for a layout timed at 1.111 ns alone, in `build/rdc/` |
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt from
-the committed files.
+the committed files. The flow was seen to repeat its layout exactly at one
+thread count, so the release layout is rebuilt with `THREADS=8`, and a
+hand-off run with fewer threads follows a `make gds THREADS=8`.
