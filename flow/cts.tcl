@@ -1,5 +1,6 @@
 source $::env(PLATFORM_DIR)/platform.tcl
 source [file dirname [info script]]/checks.tcl
+source $::env(PNR_HOOKS)
 
 # DESIGN
 # Setup is repaired at the slow corner and hold at the fast one, and the
@@ -492,8 +493,8 @@ report_tree
 # TIMING REPAIR
 # Setup and hold apart, and threshold voltages kept, for the reasons given
 # in the routing and placement stages.
-set_opt_config -keep_sizing_vt 1 -area_per_period 20
-repair_timing -setup -few_cells
+set_repair_policy
+repair_setup_failing
 repair_timing -hold -hold_margin 5
 detailed_placement
 

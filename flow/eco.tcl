@@ -1,5 +1,6 @@
 source $::env(PLATFORM_DIR)/platform.tcl
 source [file dirname [info script]]/checks.tcl
+source $::env(PNR_HOOKS)
 set start [clock seconds]
 
 # DESIGN
@@ -70,7 +71,7 @@ set hold_faults [expr {[worst_slack -min] < $hold_margin}]
 
 source $route_tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_opt_config -keep_sizing_vt 1 -area_per_period 20
+set_repair_policy
 if {$design_faults || $setup_faults || $hold_faults} {
     global_route -start_incremental
     if {$design_faults} { repair_design }
@@ -82,10 +83,10 @@ if {$design_faults || $setup_faults || $hold_faults} {
         repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
         if {[worst_slack -max] <= $worst} break
     }
-    # Only ends under the margin are padded. Without -hold_missed_only the
-    # repair also kept slack in hand at ends that met, and put 1,485 buffers
-    # on 62 failing ends where 76 serve.
-    if {[worst_slack -min] < $hold_margin} { repair_timing -hold -hold_missed_only -hold_margin $hold_margin }
+    # Only ends under the margin are padded. A repair that also kept slack
+    # in hand at ends that met put 1,485 buffers on 62 failing ends where 76
+    # serve.
+    if {[worst_slack -min] < $hold_margin} { repair_hold_failing $hold_margin }
     report_figures repaired
 
     # Only new and resized cells may move, so every other one is locked

@@ -1,5 +1,6 @@
 source $::env(PLATFORM_DIR)/platform.tcl
 source [file dirname [info script]]/checks.tcl
+source $::env(PNR_HOOKS)
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
@@ -20,7 +21,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 # SLVT share from 20% to 5% and the add-compare-select recursions from 115 to
 # 32 ps at 1.076 ns by the placement's estimate. The outline is frozen and the
 # core has room, so area is also priced low against period.
-set_opt_config -keep_sizing_vt 1 -area_per_period 20
+set_repair_policy
 
 set density 0.60
 

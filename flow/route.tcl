@@ -1,5 +1,6 @@
 source $::env(PLATFORM_DIR)/platform.tcl
 source [file dirname [info script]]/checks.tcl
+source $::env(PNR_HOOKS)
 
 # DESIGN
 define_corners slow typical fast
@@ -62,9 +63,9 @@ report_timing_summary "global route"
 # cell for slack and area as soon as hold ends failed, and 21,000 threshold
 # swaps on paths that met took the deep paths down to the worst slack. Setup
 # repair here changes only the cells of failing paths.
-set_opt_config -keep_sizing_vt 1 -area_per_period 20
+set_repair_policy
 repair_design
-repair_timing -setup -few_cells
+repair_setup_failing
 repair_timing -hold -hold_margin 12
 global_route -start_incremental
 detailed_placement
@@ -116,7 +117,7 @@ write_db $::env(PNR_DIR)/5_route.odb
 write_def $::env(PNR_DIR)/5_route.def
 
 # REPORTS
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_routed_parasitics $rcx_rules
 report_timing_summary "routed"
 foreach corner {slow typical fast} {
     puts "CLOCK TREE AT $corner"
