@@ -1,9 +1,9 @@
 Clock tree: trunk, taps and balance
 ===================================
 
-The clock tree follows the plan. A root buffer at the ``clk`` pin drives a
-trunk east through the south strip, and taps about every 50 um feed local
-trees. The trunk net carries a non-default rule of 0.16 um width on M6 and M7.
+The clock tree follows the specification (section "Clocking"). A root
+buffer at the ``clk`` pin drives a trunk east through the south strip, and
+taps about every 50 um feed local trees. The trunk net carries a non-default rule of 0.16 um width on M6 and M7.
 The SRAM clock pins hang on the register trees, and the clock gates are
 balanced with the registers.
 
@@ -76,7 +76,10 @@ changed, and its spread hides a wide range at the early corners (135 ps of
 latency spread with derates, against 92 ps balanced).
 
 On the routed layout sign-off measured the tree as below, with all 13
-items of its clock check passed.
+items of its clock check passed. This record does not name the run behind
+these figures. They equal those of the layout checks in run record "Routing
+to the filled layout", section "Sign-off", which ran on an earlier build
+whose commit is not named there either.
 
 .. list-table::
    :header-rows: 1

@@ -208,14 +208,15 @@ Hold repair at its ends
 
 The repair above found 62 ends under 12 ps at FF and inserted 1,485 buffers,
 and it raised hold at SS from 25.6 to 38.7 ps, which shows that it padded
-ends that already met. By default the hold repair keeps slack in hand at ends
-that meet the margin as well; ``-hold_missed_only`` keeps nothing in hand
-there. We ran the stage of commit e0e8296 (the flow of ee696a8) on its own
-routed database rebuilt in a clean work tree, once as it was and once with
-that option, on three and eight threads:
+ends that already met. By default the router's hold repair also keeps slack
+in hand at ends that meet the margin. Limited to failing ends, it keeps
+nothing in hand there. We ran the stage of commit e0e8296 (the flow of
+ee696a8) on its own routed database rebuilt in a clean work tree, once as it
+was and once with the repair limited to failing ends, on three and eight
+threads:
 
 ===============================  ==============  ===================
-figure (stage's extraction)      as released     ``-hold_missed_only``
+figure (stage's extraction)      as released     failing ends only
 ===============================  ==============  ===================
 ends under 12 ps at FF           62              62
 hold buffers inserted            1,485           76
@@ -228,7 +229,8 @@ setup at SS after                +24.7 ps        +24.7 ps
 nets rerouted                    3,182           152
 ===============================  ==============  ===================
 
-The stage now passes ``-hold_missed_only`` (commit aac8f91). On the released
+The stage now repairs hold at failing ends only (commit aac8f91, through the
+procedure ``repair_hold_failing`` since commit 9e37883). On the released
 1.076 ns layout (commit 7ff8251) it found hold at FF at 8.6 ps, inserted 76
 buffers and resized 2 cells, and hold at FF ended at 12.0 ps by the stage's
 extraction, with setup at SS at +16.5 ps after it. Sign-off read +7.4 ps of

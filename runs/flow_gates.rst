@@ -39,9 +39,10 @@ Each gate was tried once on a bad input built outside the repository, by
 running the stage script on scratch copies of its inputs.
 
 We misspelled one port in a copy of the flow SDC (``reg_clk_phse`` for
-``reg_clk_phase``). The floorplan stage stopped with exit 1::
+``reg_clk_phase``). The timer warned that the port was not found, and the
+floorplan stage stopped with exit 1 on that warning (the timer's line is kept
+in the tools README, section "Log excerpts quoted by the run records")::
 
-   [WARNING STA-0366] port 'reg_clk_phse' not found. Near it: reg_clk_phase.
    Error: floorplan.tcl, 10 reading .../bad_port.sdc gave 1 warning lines
 
 The same SDC through ``make place`` in a scratch build folder stopped make
@@ -67,11 +68,9 @@ exit 1 at the macro placement itself::
 Because that refusal only covers macros placed through ``place_macro``, we
 also moved ``u_sram_1`` 2 um east of ``u_sram_0`` directly in a copy of the
 power-grid database and ran the place stage on it. It stopped with exit 1
-after legalization::
-
-   [WARNING DPL-9520] Macro and fixed cell overlap check failed (1).
-    u_retry_buffer.u_sram_1.u_macro overlaps u_retry_buffer.u_sram_0.u_macro
-   [ERROR DPL-0033] detailed placement checks failed during check placement.
+after legalization, when the placement check found ``u_sram_1`` overlapping
+``u_sram_0`` (the log lines are kept in the tools README, section "Log
+excerpts quoted by the run records").
 
 We deleted the 880 VDD M5 straps and M4-M5 vias inside ``u_sram_0`` in a
 copy of the power-grid database. The place stage stopped with exit 1::

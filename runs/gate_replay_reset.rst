@@ -1,11 +1,10 @@
 Gate, replay and core-reset rules
 =================================
 
-A second reading of the plan gave four cases (R13 to R16 in the review
-table). For each we first wrote the directed test from the rule that the
-interface document now states, and ran it on the frozen RTL of commit
-208d58f. Three of them failed there. This record gives what the bench printed,
-the change, and the figures after it.
+A second reading of the specification ("SUTTON-RDC specification") gave
+four cases (rows R13 to R16 of "Design review"). For each we first wrote the
+directed test from the rule that the interface note ("SUTTON-RDC
+interface") now states, and ran it on the frozen RTL of commit 208d58f. Three of them failed there.
 
 Before the change
 -----------------

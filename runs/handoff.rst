@@ -2,13 +2,15 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views that chip integration takes from the routed
-database into ``build/handoff``, and ``make handoff-checks`` checks them.
-Every view is meant to be usable with the hand-off folder and the installed
-ASAP7 kit alone. The figures of the first sections come from the routed
-layout of a whole flow run of commit f6672be (58,131 instances in the
-hand-off netlist, taps and fillers left out), the last section from the
-release layout of commit ee696a8. Make ran on four threads a session, two
-sessions at a time::
+database into ``build/rdc_929/handoff``, and ``make handoff-checks`` checks
+them. Every view is meant to be usable with the hand-off folder and the
+installed ASAP7 kit alone. The figures of the first sections come from the
+routed layout of a whole flow run of commit f6672be (58,131 instances in the
+hand-off netlist, taps and fillers left out), and those of the section
+"Release layout" from the release layout of commit ee696a8. The later
+sections use the 1.076 ns release layout (the routed DEF of commit 7ff8251),
+and each names its run. Make ran on four threads a session, two sessions at
+a time::
 
     make -k -j2 THREADS=4 handoff handoff-checks
 
@@ -128,7 +130,8 @@ Every failing arc was an AXI input, where the model's constraints were larger
 than the flat ones. The router's timer counts inputs of one gate that carry
 one signal as switching together, which sign-off's timer does not, and the
 AXI address and data decode has such gates. The tools' settings file for the
-models now turns that off (tools/README.rst), and all three models pass:
+models now turns that off (the tools README, section "Hand-off timing
+models"), and all three models pass:
 
 =======  ===================  ===================  ===================  ===================
 corner   setup constraint     hold constraint      clock to output,     clock to output,
@@ -140,18 +143,21 @@ FF       +0.84 (+8.97)        -0.08 (+10.58)       +0.37 (+0.37)        -0.26 (-
 =======  ===================  ===================  ===================  ===================
 
 Largest model minus flat difference in ps over 152 input and 144 output
-arcs, with the joint inputs off and, in brackets, at the timer's default. No port path touches an SRAM, so no arc is an estimate.
+arcs, with inputs that carry one signal timed separately and, in brackets,
+at the timer's default. No port path touches an SRAM, so no arc is an
+estimate.
 
-At 40 ps of input slew the two part further. With the joint inputs off, at
-SS the model's late clock-to-output is up to 8.6 ps early, its setup
-constraints up to 9.1 ps small and its hold constraints up to 10.0 ps large
-(6.1, 7.6 and 8.3 ps at TT, 4.5, 6.1 and 6.7 ps at FF). The model therefore
+At 40 ps of input slew the two part further. With inputs that carry one
+signal timed separately, at SS the model's late clock-to-output is up to
+8.6 ps early, its setup constraints up to 9.1 ps small and its hold
+constraints up to 10.0 ps large (6.1, 7.6 and 8.3 ps at TT, 4.5, 6.1 and
+6.7 ps at FF). The model therefore
 follows a slew at ``clk`` less than the flat timing does, and is optimistic
 for setup there. This point is not judged.
 
 ``make check-handoff-lib-fault`` makes the setup arc of ``adc_read_gate`` in
-the SS model 20 ps longer, and failed on that arc as it must. With the joint
-inputs off it was the only failure::
+the SS model 20 ps longer, and failed on that arc as it must. With inputs
+that carry one signal timed separately it was the only failure::
 
     FAIL: 0ps/5fF adc_read_gate rise setup constraint: model +19.91 ps from flat
 
@@ -230,10 +236,12 @@ FF      54.0      6.5       142.9 / 161.6 / 177.6, 34.8     160.0 to 170.7
     _091761_/Y                             23.0    8.9   14.1 (MET)
     nets by fanout: 32696 with 0 or 1, 28458 with 2 to 8, 3108 with 9 to 32, 117 above 32
 
-The shift reports time 6,996 registers. The other 429, such as
-``u_clock_reset.axi_port_q``, sit behind clock gates that ``test_mode``
-holds open, which pass no clock edge in OpenSTA. The shift reports also show
-no path to the PHY ports or to and from the AXI ports.
+Until commit 3d0a5f9 the shift reports timed 6,996 registers. The other
+429, such as ``u_clock_reset.axi_port_q``, sit behind clock gates that
+``test_mode`` holds open, which pass no clock edge in OpenSTA. Those shift
+reports also showed no path to the PHY ports or to and from the AXI ports.
+The section "Shift reports over every register" gives the reports since
+that commit.
 
 Release layout
 --------------

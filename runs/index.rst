@@ -28,7 +28,7 @@ the paths, causes and fixes.
      -
      - 19,153
      - 53,777
-     - placement_timing
+     - "Placement timing and the number of FIR taps"
    * - b1f176a
      - placement, 10 taps, margin 130 ps
      - -47.8
@@ -38,7 +38,7 @@ the paths, causes and fixes.
      -
      - 19,258
      - 55,104
-     - placement_timing
+     - "Placement timing and the number of FIR taps"
    * - fd71aa4
      - placement, 8 taps, margin 130 ps
      - -134.7
@@ -48,7 +48,7 @@ the paths, causes and fixes.
      -
      - 19,234
      - 54,275
-     - placement_timing
+     - "Placement timing and the number of FIR taps"
    * - fd71aa4
      - placement, 8 taps, margin 220 ps
      - -128.0
@@ -58,7 +58,7 @@ the paths, causes and fixes.
      -
      - 19,441
      -
-     - placement_timing
+     - "Placement timing and the number of FIR taps"
    * - f36add9
      - placement with setup repair
      - +51.3
@@ -68,7 +68,7 @@ the paths, causes and fixes.
      -
      - 19,438
      - 56,344
-     - placement_timing, routing
+     - "Placement timing and the number of FIR taps", "Routing to the filled layout"
    * - f36add9
      - clock tree, repaired
      - +29.7
@@ -78,7 +78,7 @@ the paths, causes and fixes.
      -
      - 19,565
      - 57,195
-     - clock_tree, routing
+     - "Clock tree: trunk, taps and balance", "Routing to the filled layout"
    * - f36add9
      - global route, repaired
      - +28.4
@@ -88,7 +88,7 @@ the paths, causes and fixes.
      -
      - 19,591
      - 57,514
-     - routing
+     - "Routing to the filled layout"
    * - f36add9
      - detailed route, extracted
      - +37.9
@@ -98,7 +98,7 @@ the paths, causes and fixes.
      - 0
      - 19,591
      - 57,514
-     - routing
+     - "Routing to the filled layout"
    * - f36add9
      - whole sign-off: IR drop on VDD 3.05%
      - +32.3
@@ -108,7 +108,7 @@ the paths, causes and fixes.
      - 0
      -
      -
-     - routing
+     - "Routing to the filled layout"
    * - d37d8be
      - detailed route, M5 straps 0.312 um: IR drop on VDD 2.89%
      - +40.1
@@ -128,7 +128,7 @@ the paths, causes and fixes.
      - 0
      - 19,386
      - 56,808
-     - signoff
+     - "Whole sign-off runs"
    * - f1bf9f0
      - frozen outline: electrical failed on the buffer of axi_araddr[3]
      -
@@ -138,7 +138,7 @@ the paths, causes and fixes.
      -
      -
      -
-     - signoff
+     - "Whole sign-off runs"
    * - f436efa
      - whole sign-off at RTL freeze: SIGNOFF PASS, drop 2.96%
      - +27.5
@@ -148,7 +148,7 @@ the paths, causes and fixes.
      - 0
      - 19,348
      - 56,825
-     - signoff
+     - "Whole sign-off runs"
    * - 2843fdf
      - routed, review-case RTL: setup missed on scan_in[4] (-84.9 ps at SS)
      - -84.9
@@ -158,7 +158,7 @@ the paths, causes and fixes.
      - 0
      - 19,528
      - 58,025
-     - gate_replay_reset
+     - "Gate, replay and core-reset rules"
    * - 75f52be
      - whole sign-off after the review cases: SIGNOFF PASS, drop 2.77%
      - +13.8
@@ -168,7 +168,7 @@ the paths, causes and fixes.
      - 0
      - 19,579
      - 58,123
-     - signoff
+     - "Whole sign-off runs"
    * - f6672be
      - whole sign-off beside the locked limits, with the outline and loop goals: SIGNOFF PASS, 29 checks
      - +13.8
@@ -178,7 +178,7 @@ the paths, causes and fixes.
      - 0
      - 19,579
      - 58,123
-     - worst_paths
+     - "Worst paths by class"
    * - a5b3d6d
      - whole sign-off after R17 (x sources): record failed on wire length only, all else passed
      - +31.9
@@ -188,7 +188,7 @@ the paths, causes and fixes.
      - 0
      - 19,444
      - 57,515
-     - worst_paths
+     - "Worst paths by class"
    * - e9ea18d
      - whole sign-off, routing hold margin 12 ps: SIGNOFF PASS; own x-fault run ran out of budget
      - +31.8
@@ -198,7 +198,7 @@ the paths, causes and fixes.
      - 0
      - 19,513
      - 58,456
-     - eco
+     - "Post-route ECO stage"
    * - ee696a8
      - whole sign-off, ECO hold margin 12 ps: SIGNOFF PASS, recorded
      - +31.8
@@ -208,7 +208,7 @@ the paths, causes and fixes.
      - 0
      - 19,625
      - 59,941
-     - signoff
+     - "Whole sign-off runs"
    * - e0e8296
      - placement, 1.111 ns, release flow rebuilt in a clean work tree: 14,754 threshold swaps in the repair
      - +37.6
@@ -218,7 +218,7 @@ the paths, causes and fixes.
      - -
      - 19,432
      - -
-     - setup_margin
+     - "Setup margin of the deep paths"
    * - e0e8296
      - global route, same build: setup met, 1,221 hold ends; the repair made 20,998 threshold swaps
      - +3.0
@@ -228,7 +228,7 @@ the paths, causes and fixes.
      - -
      - 19,654
      - -
-     - setup_margin
+     - "Setup margin of the deep paths"
    * - e0e8296
      - ECO stage, same build: 1,485 hold buffers for 62 ends (stage's extraction)
      - +24.7
@@ -238,9 +238,9 @@ the paths, causes and fixes.
      - 0
      - -
      - -
-     - eco
+     - "Post-route ECO stage"
    * - e0e8296
-     - ECO stage with -hold_missed_only on the same routed database: 76 buffers
+     - ECO stage with the hold repair limited to failing ends, on the same routed database: 76 buffers
      - +24.7
      - 0
      - +12.0
@@ -248,7 +248,7 @@ the paths, causes and fixes.
      - 0
      - -
      - -
-     - eco
+     - "Post-route ECO stage"
    * - 5180b8c
      - placement, 1.076 ns, release flow and synthesis: 42,094 threshold swaps
      - -29.0
@@ -258,9 +258,9 @@ the paths, causes and fixes.
      - -
      - 19,362
      - -
-     - setup_margin
+     - "Setup margin of the deep paths"
    * - 308b810
-     - placement, 1.076 ns, zero synthesis latency, -few_cells repair
+     - placement, 1.076 ns, zero synthesis latency, setup repair limited to the cells of failing paths
      - -76.6
      - -2,881
      - -2.6
@@ -268,7 +268,7 @@ the paths, causes and fixes.
      - -
      - 19,422
      - -
-     - setup_margin
+     - "Setup margin of the deep paths"
    * - 308b810
      - routed, 1.076 ns: scan input into a falling-edge head
      - -9.7
@@ -278,7 +278,7 @@ the paths, causes and fixes.
      - 0
      - 19,630
      - -
-     - setup_margin
+     - "Setup margin of the deep paths"
    * - aac8f91
      - whole sign-off, 1.076 ns, buffered chain heads: power and IR not run (workload at 1.111 ns), own skew 84.6 ps; rdc on the same layout passed all but record
      - +17.0
@@ -288,7 +288,7 @@ the paths, causes and fixes.
      - 0
      - -
      - -
-     - setup_margin
+     - "Setup margin of the deep paths"
    * - d07a2a3
      - placement, 1.076 ns, threshold voltages kept: SLVT 20.1%
      - +15.8
@@ -298,7 +298,7 @@ the paths, causes and fixes.
      - -
      - 19,531
      - -
-     - setup_margin
+     - "Setup margin of the deep paths"
    * - d07a2a3
      - ECO stage, 1.111 ns build: add-compare-select 123.9 and 144.3 ps (stage's extraction)
      - +37.1
@@ -308,7 +308,7 @@ the paths, causes and fixes.
      - 0
      - -
      - -
-     - setup_margin
+     - "Setup margin of the deep paths"
    * - 40e8fd9
      - whole sign-off, 1.076 ns, gated groups balanced: port skew 61.2 ps at SS on three buffered heads
      - +35.7
@@ -318,7 +318,7 @@ the paths, causes and fixes.
      - 0
      - 19,786
      - -
-     - setup_margin
+     - "Setup margin of the deep paths"
    * - 11c7835
      - whole sign-off of rdc_929, SLVT buffers on three chain heads: IR drop on VDD 3.0014% (failed); a trial with 0.504 um M5 straps read 3.0231%
      - +26.8
@@ -328,7 +328,7 @@ the paths, causes and fixes.
      - 0
      - -
      - -
-     - signoff
+     - "Whole sign-off runs"
    * - 7ff8251
      - whole sign-off of rdc_929, M7 straps every 4.992 um: SIGNOFF PASS, recorded; drop 2.90%
      - +25.6
@@ -338,7 +338,7 @@ the paths, causes and fixes.
      - 0
      - 19,647
      - 56,838
-     - signoff
+     - "Whole sign-off runs"
    * - f4012e3
      - release runs in a clean clone: SIGNOFF PASS under rdc_929 and rdc with --release, own checks passed; make handoff stopped on the grade variable
      - +25.6
@@ -348,7 +348,7 @@ the paths, causes and fixes.
      - 0
      - 19,647
      - 56,838
-     - signoff, handoff
+     - "Whole sign-off runs", "Hand-off views"
    * - 74a743d
      - release runs of release 1.1 in a clean clone: SIGNOFF PASS under rdc_929 and rdc with --release, own checks passed, hand-off views and checks passed
      - +25.6
@@ -358,7 +358,7 @@ the paths, causes and fixes.
      - 0
      - 19,647
      - 56,838
-     - signoff, handoff
+     - "Whole sign-off runs", "Hand-off views"
    * - 2251c02
      - GRADE=rdc build (1.111 ns alone), sign-off slack and electrical only: PASS
      - +28.1
@@ -368,7 +368,7 @@ the paths, causes and fixes.
      - -
      - -
      - -
-     - signoff
+     - "Whole sign-off runs"
    * - 98dd975
      - GRADE=rdc build (1.111 ns alone), whole sign-off as rdc-alone with --record: SIGNOFF PASS, 28 checks; own checks pass
      - +28.1
@@ -378,7 +378,7 @@ the paths, causes and fixes.
      - 0
      - -
      - -
-     - signoff
+     - "Whole sign-off runs"
    * - db54c6f
      - hand-off of the release layout for both grades, SPEF by OpenRCX with the kit's rules: every view and check passed; hand-off slacks equal sign-off's
      - +25.6
@@ -388,7 +388,7 @@ the paths, causes and fixes.
      - -
      - -
      - -
-     - handoff
+     - "Hand-off views"
    * - ed319da
      - release runs of release 1.1, re-cut, in a clean clone: SIGNOFF PASS under rdc_929 and rdc with --release, own checks passed, hand-off views of both grades and their checks passed
      - +25.6
@@ -398,7 +398,7 @@ the paths, causes and fixes.
      - 0
      - 19,647
      - 56,838
-     - signoff, handoff
+     - "Whole sign-off runs", "Hand-off views"
    * - 48df40c
      - sign-off of the release layout with the stack's seven-level extraction rules in place of the kit's, timing, power and drop only (--only), both configurations: every check passed
      - +25.5
@@ -408,7 +408,7 @@ the paths, causes and fixes.
      - -
      - -
      - -
-     - handoff
+     - "Hand-off views"
    * - 8740127
      - release runs of release 1.1, re-cut, in a clean clone: SIGNOFF PASS under rdc_929 and rdc with --release on the seven-level extraction, own checks passed, hand-off views of both grades and their checks passed
      - +25.5
@@ -418,7 +418,7 @@ the paths, causes and fixes.
      - 0
      - 19,647
      - 56,838
-     - signoff, handoff
+     - "Whole sign-off runs", "Hand-off views"
    * - 8740127
      - GRADE=rdc build (1.111 ns alone), whole sign-off as rdc-alone with --record on the seven-level extraction: SIGNOFF PASS, 28 checks; own checks pass
      - +28.7
@@ -428,7 +428,7 @@ the paths, causes and fixes.
      - 0
      - -
      - -
-     - signoff
+     - "Whole sign-off runs"
    * - 21f8b39
      - CI run (.ci/run) on a clean checkout with an empty home: the bench target now derives the platform before sign-off, which had stopped the run at once; passed in 11.2 minutes
      - -
@@ -438,7 +438,7 @@ the paths, causes and fixes.
      - -
      - -
      - -
-     - signoff
+     - "Whole sign-off runs"
    * - cb74d97
      - release runs of release 1.1, re-cut, in two clean clones: SIGNOFF PASS under rdc_929 and rdc with --release, own checks passed; make gds at eight threads wrote the same DEF, and the hand-off views of both grades and their checks passed
      - +25.5
@@ -448,4 +448,4 @@ the paths, causes and fixes.
      - 0
      - 19,647
      - 56,838
-     - signoff, handoff
+     - "Whole sign-off runs", "Hand-off views"

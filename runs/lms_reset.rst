@@ -3,6 +3,7 @@ LMS input-sign reset
 
 Sign-off's mutant check (``signoff run signoff/rdc.toml --only mutants``, default
 draw) caught 30 of 30 mutants over all modules and 19 of 20 in control logic.
+The commit of that run is not named in this record.
 The survivor, mutant 94, drops the reset of entry 36 of the LMS input-sign
 line::
 
@@ -17,9 +18,9 @@ the LMS unit at eight taps with a copy whose entry 36 keeps its value through
 first edge has ``rst_n`` and ``reg_rst_n`` low, as at power-up. Every flop
 starts unknown, and ``taps`` and ``tap_accumulators`` must be equal in every
 cycle after that edge. An undecided result or the 900 s time-out counts as a
-failure. Because the unit's inputs are free, every sequence that the block can
-apply is covered, and the rest of the block sees the LMS only through those
-two outputs.
+failure. Because the unit's inputs are free, every sequence after the first
+edge with both resets low is covered, and the rest of the block sees the LMS
+only through those two outputs.
 
 .. list-table::
    :header-rows: 1

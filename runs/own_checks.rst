@@ -13,9 +13,10 @@ cannot be read or when the figure misses its target.
 Results
 -------
 
-The figures below are from the routed layout ``6_final.def`` with 56,436
+The figures below are from a routed layout ``6_final.def`` with 56,436
 standard cells, 7,386 scan flip-flops and eight SRAMs, and from the RTL as of
-the zero-phase start in the timing loop.
+the zero-phase start in the timing loop. The commit and run of that layout
+are not named in this record.
 
 .. list-table::
    :header-rows: 1

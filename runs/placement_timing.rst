@@ -14,9 +14,10 @@ The first synthesis at ten taps (commit b1f176a) gave 50,904 cells, 7,287 of
 them registers, and 53,777 cells after placement, taps left out. The
 synthesis with its hierarchy kept put the FIR at about 3,200 cells and the
 LMS at about 2,300, so each tap costs about 550 cells. The final detector,
-at about 29,500 cells against the 20,000 of the plan, is what puts the block
-over 50,000. Eight taps come nearest 50,000 placed cells, so ``FIR_TAPS`` is
-8. The zero-phase start added later brought about 2,000 cells back.
+at about 29,500 cells against the 20,000 of the plan (specification,
+section "Size"), is what puts the block over 50,000. Eight taps come
+nearest 50,000 placed cells, so ``FIR_TAPS`` is 8. The zero-phase start added
+later brought about 2,000 cells back.
 
 ====================  ==========  ===========  ==============================
 run                   taps        synthesis    placed cells (taps left out)

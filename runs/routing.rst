@@ -171,7 +171,7 @@ the final netlist with the RTL. The failures are:
   third pair of SRAMs, about 70 to 80 um from the south edge. Total power is
   83.4 mW against the 57 mW that the grid was sized for, and most of the
   difference is in the SRAMs, 52.4 mW for the eight against 32 mW in the
-  plan. VSS drops 2.48%.
+  plan (specification, section "Power grid"). VSS drops 2.48%.
 - We tried the tree with sink clusters of 40 over 60 um in place of 20 over
   40 um, with BUFx2 and BUFx3 added to the buffer list. It cut the clock
   cells from 586 to 473 (115 in the channel against 125) and the clock

@@ -6,7 +6,7 @@ On the routed layout of commit f6672be the final add-compare-select had
 loop's CORDIC step 151.7 ps, all at 1.111 ns. On ee696a8 the same classes had
 31.8, 33.0 and 34.4 ps at the same logic depth, and the SLVT share had fallen
 from 16.5% to 6.6%. The RTL change between the two touched none of these
-paths. This record finds where the margin went and fixes it at that cause.
+paths.
 
 Method
 ------
@@ -26,11 +26,10 @@ Synthesis
 ---------
 
 Synthesis reported the clock as missed in both builds, and by far more at
-the faster clock::
-
-   FLOW-040 ... the clock of 1111 ps is missed by 7 ps ... (e0e8296)
-   FLOW-040 ... the clock of 1076 ps is missed by 38 ps ...
-   FLOW-046 the latest path runs from u_ldpc_out.ldpc_last$_DFF_P_/QN to ldpc_last
+the faster clock. It missed 1.111 ns by 7 ps (e0e8296) and 1.076 ns by
+38 ps, with the latest path from ``u_ldpc_out.ldpc_last`` to its port
+``ldpc_last``. The log lines are kept in the tools README, section "Log
+excerpts quoted by the run records".
 
 The path is one flip-flop and an inverter. The estimate report shows it
 needed 56 ps after the clock edge, against 75 ps of clock-to-output alone:
@@ -43,8 +42,8 @@ synthesis then aims all the logic at what is in reach. The fix
 (``tools/synth.tcl``) gives both clocks a latency of 0, so ports and registers
 are timed from the same edge. The clock is then met by the estimate (1 ps to
 spare at 1.076 ns), and the latest path is the crossing from ``reg_clk`` into
-the timing loop. More effort did not help while the port path stood: at
-``-effort high`` the miss was 31 ps.
+the timing loop. More synthesis effort did not help while the port path
+stood, and the miss was then 31 ps.
 
 The netlist itself was not the loss. Its SLVT share was 19.6% at e0e8296,
 20.2% at f6672be and 20.2% at 1.076 ns.
@@ -53,16 +52,16 @@ Repair
 ------
 
 The loss came from the repairs of the place-and-route program, which change
-cells on paths that met::
+cells on paths that met. The router's repair sizes every cell before
+detailed routing, on paths that met as well, and says so in its log (the
+line is kept in the tools README, section "Log excerpts quoted by the run
+records"). The placement repair of e0e8296, with 5 failing ends, reported::
 
    RSZ-0051 Resized 16085 instances: 1015 up, 0 up match, 316 down, 14754 VT
-   RSZ-9969 Before detailed routing all cells are sized together, for slack
-            and area, whichever ends fail: most of these are on paths that met.
 
-That was the placement repair of e0e8296, with 5 failing ends. The routing
-stage's repair of the same build, with setup met (+3.0 ps at SS) but 1,221
-ends under the 12 ps hold margin, resized 25,089 cells, 20,998 of them to
-another threshold voltage. At f6672be the two repairs made 16,525 and 8,728
+The routing stage's repair of the same build, with setup met (+3.0 ps at SS)
+but 1,221 ends under the 12 ps hold margin, resized 25,089 cells, 20,998 of
+them to another threshold voltage. At f6672be the two repairs made 16,525 and 8,728
 threshold swaps. Each swap trades spare setup slack for leakage and area, so
 the paths that met were brought down toward the worst slack of the moment,
 and which class ends where depends on what that repair saw. After placement
@@ -84,11 +83,11 @@ We tried the settings one at a time at placement, 1.076 ns, on the same
 
    * - placement settings
      - swaps
-     - 20.5%
+     - SLVT share
      - WNS
      - final ACS
      - tentative ACS
-     - 147.1
+     - timing loop
      - crossing
    * - release flow
      - 42,094
@@ -98,7 +97,7 @@ We tried the settings one at a time at placement, 1.076 ns, on the same
      - 28.1
      - 58.1
      - 47.8
-   * - ``-few_cells`` repair
+   * - setup repair on the cells of failing paths only
      - not counted
      - 3.8%
      - -76.6
@@ -123,16 +122,19 @@ We tried the settings one at a time at placement, 1.076 ns, on the same
      - 150.1
      - 151.2
 
-Slacks are in ps at SS with ideal clocks. ``-few_cells`` left the repair too
-weak to close anything. The price of area alone did not stop the swaps. With
-``set_opt_config -keep_sizing_vt 1`` the repair only sizes and buffers, and
-the deep classes keep 115 to 158 ps; the worst path is then a scan input.
+Slacks are in ps at SS with ideal clocks. Limited to the cells of failing
+paths, the setup repair was too weak to close anything. The price of area
+alone did not stop the swaps. With ``set_opt_config -keep_sizing_vt 1`` the
+repair only sizes and buffers, and the deep classes keep 115 to 158 ps; the
+worst path is then a scan input.
 
 The flow now keeps the threshold voltage that synthesis gave each cell, in
 every stage, prices area at 20 against period (the outline is frozen and the
 core has room), leaves the netlist to the repair after timing-driven
 placement, and repairs setup and hold apart, with setup on failing paths
-only. Commits a68bff2, 308b810 and d07a2a3.
+only. Commits a68bff2, 308b810 and d07a2a3. Since commit 9e37883 the layout
+scripts take these settings through the procedures ``set_repair_policy`` and
+``repair_setup_failing``.
 
 After
 -----
@@ -140,8 +142,11 @@ After
 The same classes after routing, read by ``scripts/worst_paths.tcl`` at SS in
 the functional mode. The first two columns are 1.111 ns builds on the ECO
 stage's own extraction: the release flow at e0e8296 and this flow at d07a2a3
-(the ``rdc`` grade). The last is the released 1.076 ns layout on sign-off's
-extraction (run record "Whole sign-off runs").
+(the ``rdc`` grade). The last is the released 1.076 ns layout (the routed
+DEF of commit 7ff8251) on sign-off's extraction with the kit's rules, which
+sign-off used until commit 48df40c (run record "Whole sign-off runs"). The
+same classes on the stack's seven-level rules are in run record "Worst paths
+by class", section "Release 1.1 at 1.076 ns".
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +154,7 @@ extraction (run record "Whole sign-off runs").
    * - class
      - 1.111 ns, e0e8296
      - 1.111 ns, d07a2a3
-     - 1.076 ns, release
+     - 1.076 ns, release layout, kit rules
    * - final add-compare-select
      - 33.2
      - 123.9
@@ -180,10 +185,10 @@ extraction (run record "Whole sign-off runs").
      - 20.5%
 
 The deep classes now keep 70 to 120 ps more than the release flow left them
-at 1.111 ns, and at 1.076 ns they keep 127 to 160 ps. The worst path of the
-block is the half-cycle scan input, which sizing cannot reach; the clock-tree
-stage moves the capture edge of the chain heads that need it (run record
-"Worst paths by class").
+at 1.111 ns, and at 1.076 ns on the kit's rules they keep 127 to 160 ps. The
+worst path of the block is the half-cycle scan input, which sizing cannot
+reach; the clock-tree stage moves the capture edge of the chain heads that
+need it (run record "Worst paths by class").
 
 Not checked
 -----------

@@ -721,9 +721,7 @@ The same sessions on sign-off's extraction with the kit's ten-level rules
 slack. The most was lost on paths into the final detector's registers
 (``reg_final`` 7.9 ps, ``final_acs`` 6.6 ps) and on the scan shift (6.1 ps),
 whose wires run between two levels of other wires, and 0.1 ps on the worst
-path, which is mostly cell delay. Hold moved by -1.5 to +1.7 ps. The
-earlier table of this section gave shift hold at FF for the two scan input
-classes alone; this one gives it for every class.
+path, which is mostly cell delay. Hold moved by -1.5 to +1.7 ps.
 
 The half-cycle classes are the scan input into the falling-edge SRAM input
 flops and the SRAM input (flops into the macro pins); both carry the
