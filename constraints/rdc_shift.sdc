@@ -5,10 +5,11 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # TEST PINS
 # Shift mode holds test_mode high, which opens every clock gate, the divider
-# gate included, so every flop shifts on core_clk. scan_en selects the scan
-# inputs of every flop.
+# gate included, so every flop shifts on core_clk. scan_en is left free, so
+# the mode times the shift, the capture cycle at the same clock, and the
+# paths from scan_en itself in one 10 ns cycle, which is the timing that the
+# flow's multicycle on scan_en relies on.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95

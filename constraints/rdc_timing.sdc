@@ -18,10 +18,14 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # The PHY may turn its phase 16 codes toward earlier at one sampling edge,
 # which makes that half of clk a 32nd of a sampling period shorter than half
 # the period: P / 62, or 17.4 ps at 1.076 ns and 17.9 ps at 1.111 ns. Checks
-# between opposite edges of core_clk take it as setup uncertainty.
+# between opposite edges of core_clk take it as uncertainty. The short half
+# can come before the capture edge, where it costs setup, or before the
+# launch edge, where it costs hold.
 set half_cycle_loss [expr {$core_period / 62.0}]
 set_clock_uncertainty -setup [expr {35 + $half_cycle_loss}] -rise_from core_clk -fall_to core_clk
 set_clock_uncertainty -setup [expr {35 + $half_cycle_loss}] -fall_from core_clk -rise_to core_clk
+set_clock_uncertainty -hold [expr {10 + $half_cycle_loss}] -rise_from core_clk -fall_to core_clk
+set_clock_uncertainty -hold [expr {10 + $half_cycle_loss}] -fall_from core_clk -rise_to core_clk
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

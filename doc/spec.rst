@@ -613,23 +613,33 @@ The constraints are arranged by mode. ``func`` times ``core_clk`` at the
 grade's period (1.111 ns for ``rdc``, 1.076 ns for ``rdc_929``, named by
 ``RDC_GRADE``) and ``reg_clk`` as a clock generated at the divider gate's
 output, with the port budgets counted from the mean clock arrival at the port
-registers. Checks between opposite edges of ``core_clk`` carry ``P / 62`` of
-setup uncertainty on top of the 35 ps, as derived under the timing loop. It
-holds ``test_mode`` and ``scan_en`` low. ``shift`` times ``core_clk`` at 10 ns
-with both test pins high and every port at 3 ns. Both functional SDCs, the
-flow's and sign-off's, source one file of clocks, derates and port budgets.
-The flow's leaves the test pins free, so that shift paths through clock gates
-get hold repair.
+registers. It holds ``test_mode`` and ``scan_en`` low, and sets them ahead of
+the port budgets, since the mean arrival is read from the clock tree.
+``shift`` times ``core_clk`` at 10 ns with ``test_mode`` high and every port
+at 3 ns. It leaves ``scan_en`` free, so the one mode times the shift, a
+capture cycle at the shift clock and the paths from ``scan_en`` itself. Both
+functional SDCs, the flow's and sign-off's, source one file of clocks,
+derates and port budgets. The flow's leaves the test pins free, so that shift
+paths through clock gates get hold repair.
 
-The sign-off SDCs have no timing exception. The flow's SDC has one: paths
-from ``scan_en`` into ``core_clk`` registers get a second cycle for setup, and
-hold keeps its first-edge check. The proof is by the modes. In functional use
-``scan_en`` is 0 and never changes, so no data travels on these paths. In
-shift, where it does, the shift SDC times the same paths in one 10 ns cycle.
-The exception only keeps placement from sizing the ``scan_en`` tree for a
-1.111 ns transfer that never takes place. ``scan_in`` had the same exception
-until a run showed that it hides the paths that sign-off's functional mode
-still times: each ``scan_in`` bit feeds the first flop of its chain, often a
+Uncertainty is the requirements' 35 ps for setup and 10 ps for hold. Checks
+between opposite edges of ``core_clk`` carry ``P / 62`` more, for setup and
+for hold, as derived under the timing loop: the short half of a turned clock
+can lie before the capture edge or before the launch edge.
+
+The sign-off SDCs have no multicycle or false path. The exceptions that
+sign-off counts in them are the three case analyses of the test pins, both
+pins in ``func`` and ``test_mode`` in ``shift``. The flow's SDC adds one
+multicycle:
+paths from ``scan_en`` into ``core_clk`` registers get a second cycle for
+setup, and hold keeps its first-edge check. The proof is by the modes. In
+functional use ``scan_en`` is held at 0, so no data travels on these paths
+at the functional period. In test, where it changes, the shift mode times
+the same paths in one 10 ns cycle at every corner. The exception only keeps
+placement from sizing the ``scan_en`` tree for a transfer at the functional
+period that never takes place. ``scan_in`` had the same exception until a
+run showed that it hides the paths that sign-off's functional mode still
+times: each ``scan_in`` bit feeds the first flop of its chain, often a
 falling-edge SRAM input flop with half a cycle, and with the exception the
 flow let placement put 115 ps of inverters on one of them (run record
 "Gate, replay and core-reset rules").
@@ -754,6 +764,7 @@ after the first global placement. ``scan_en`` has its own buffer tree. Every
 clock gate has its test enable on ``test_mode`` or ``scan_en``, and
 ``test_mode`` forces the divider gate open, so in shift mode every flip-flop
 shifts on ``clk`` at 10 ns. The falling-edge flip-flops of the SRAM wrappers
-stand first in their chains. The sign-off SDCs hold ``test_mode`` and
-``scan_en`` by case analysis, while the flow's SDC leaves both free so that
-shift paths through gated clocks still get hold repair.
+stand first in their chains. The functional sign-off SDC holds both test
+pins low and the shift SDC holds ``test_mode`` high with ``scan_en`` free,
+while the flow's SDC leaves both free so that shift paths through gated
+clocks still get hold repair.
