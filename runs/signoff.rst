@@ -73,17 +73,17 @@ release bars, with the same figures::
    SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every own check passed and failed on its bad input. The equivalence proved
-the placed netlist equal (exit 0), the XNOR fault gave a difference on
-``ldpc_decision[1]`` (exit 1), and the x fault ended on its 600 s budget
-with no pass, ``Found difference: NOT VERIFIED``, no trace and 7,258
-differing points listed (exit 2), which the target counted. Its
+the placed netlist equal, the XNOR fault gave a difference on
+``ldpc_decision[1]``, and the x fault ended on its 600 s budget with no pass,
+no trace and 7,258 differing points listed, its cause not shown, which the
+target counted. Its
 ``make handoff`` then stopped (run record "Hand-off views", section "Grade
 of 1.076 ns"), so f4012e3 is not the release.
 
 Release runs of 74a743d
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is commit 74a743d. ``make signoff SIGNOFF_FLAGS=--release
+Release 1.1 was first cut on commit 74a743d. ``make signoff SIGNOFF_FLAGS=--release
 THREADS=8`` ran on it in a clean clone beside the locked limits, from the
 RTL, in 74 minutes. It wrote the same routed DEF as the clone of f4012e3
 (MD5 325056b6...), and both configurations passed with the release bars::
@@ -113,11 +113,10 @@ SLVT 20.5%, M7 28.3% (28.4% in the worst window), M6 13.8% (15.6%), loop
 10 register stages, utilization 56.8%, the four-state power-up, the scan
 chain trace and shift, the LMS reset proof and no shape on a removed layer,
 each with its bad-input run failing. The placed netlist proved equal to the
-RTL (exit 0) and the XNOR fault gave a difference on ``ldpc_decision[1]``
-(exit 1). The x fault ended on its 600 s budget without a pass and with its
-cause not shown, as the target now says::
-
-   no pass on the x of the reference, cause not shown: eqcheck exit 2, Found difference: NOT VERIFIED (INCONCLUSIVE: budget-exhausted, golden-x)
+RTL and the XNOR fault gave a difference on ``ldpc_decision[1]``. The x
+fault ended on its 600 s budget without a pass and with its cause not shown,
+as the target now says (its line is in the tools README, section
+"Equivalence check").
 
 ``make -k -j2 THREADS=4 handoff handoff-checks`` then ran in the same clone
 and passed with the figures of the build of 975ba4a (run record "Hand-off
@@ -207,9 +206,8 @@ skew, SS / TT / FF                 62.3 / 54.8 /    63.0 / 55.5 /
 The own checks in the same call read the clock tree on the new parasitics,
 as the table gives, and the rest as before (SLVT 20.5%, M7 28.3%, M6 13.8%,
 loop 10, utilization 56.8%), each with its bad-input run failing. The
-placed netlist proved equal to the RTL (exit 0), the XNOR fault gave a
-difference (exit 1), and the x fault ended on its budget without a pass,
-its cause not shown (exit 2).
+placed netlist proved equal to the RTL, the XNOR fault gave a difference,
+and the x fault ended on its budget without a pass, its cause not shown.
 
 ``make -k -j2 THREADS=3 handoff handoff-checks`` then ran in the same clone,
 in 58 minutes, and exited 0. The three hand-off SPEFs equal the sign-off
@@ -357,8 +355,8 @@ unpack-slot assertion on its fault, no shape on a removed layer, and the
 equivalence of the placed netlist with its XNOR fault. The one exception was
 the x fault of the equivalence, whose 300 s budget ran out under the load of
 the run with the differing output found but not yet traced to the x; commit
-b6f5ccb gave it 600 s and takes a found difference as the evidence
-(tools/README.rst), and ``make equivalence-x-fault`` then passed on the same
+b6f5ccb gave it 600 s and takes a found difference as the evidence (the
+tools README, section "Equivalence check"), and ``make equivalence-x-fault`` then passed on the same
 build.
 
 Release run
