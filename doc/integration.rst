@@ -5,11 +5,13 @@ SUTTON-RDC is one hard block of 268.272 x 136.35 um on the seven-metal ASAP7
 stack. It is placed in the north orientation (R0), with the SRAM row along
 its north edge and the clock entry at its southwest corner, next to the ADC
 and PHY. The chip has no metal above M7, so no chip wire crosses the block:
-the abstract blocks M1 to M7 over the whole outline outside the pins. Every
-figure below names the run it comes from. Unless stated otherwise this is
-the release run of release 1.1, commit cb74d97, under the ``rdc_929``
-configuration, with the own checks of the same call (runs/index.rst). Its
-layout is that of commit 7ff8251, built for 1.076 ns. The same layout is
+the abstract blocks M1 to M7 over the whole outline outside the pins. Unless
+stated otherwise, the figures below come from the release run of release
+1.1, commit cb74d97, under the ``rdc_929`` configuration, with the own checks
+of the same call. That run gave the figures of the run of commit 8740127 to
+the last digit (run record "Whole sign-off runs", sections "Release runs of
+8740127" and "Release runs of cb74d97"). Its layout is that of commit
+7ff8251, built for 1.076 ns. The same layout is
 signed off under ``rdc`` at 1.111 ns, so the views serve both speed grades.
 
 Hand-off folder
@@ -20,7 +22,7 @@ database, and ``make handoff-checks`` checks it. The layout's own views stand
 in the folder itself. The SDCs, timing models and reports depend on the
 period, so each grade that the layout is signed off under has a subfolder of
 its own: ``rdc_929`` for 1.076 ns and a PHY reference of up to 900 MHz, and
-``rdc`` for 1.111 ns and up to 872 MHz. The chip takes the subfolder of the
+``rdc`` for 1.111 ns and up to 871.9 MHz. The chip takes the subfolder of the
 grade that its PHY reference needs. ``make handoff GRADE=rdc`` writes the
 same folder for a layout timed at 1.111 ns alone, with the ``rdc`` subfolder
 only.
@@ -75,7 +77,8 @@ south   M5     18    ``scan_en`` and ``test_mode`` at x 12.2 and 32.1 um, the
 
 The pins are placed by the floorplan script, so their positions along an edge
 can move with the netlist; the LEF of the hand-off folder is the reference.
-The interface document gives each port's function and timing.
+The interface document gives each port's function and its budget
+("SUTTON-RDC interface", sections "Ports" and "Port timing").
 
 Supply
 ------
@@ -99,7 +102,10 @@ Clocks
 
 ``clk`` enters at the southwest corner on M4. The tree runs east along the
 south strip as a trunk on M6 and M7. Insertion delay from the ``clk`` pin
-(``make clock-tree`` on the sign-off parasitics):
+(``make clock-tree`` on the sign-off parasitics) is given below. The latest
+``core_clk`` arrivals are those of the release run. The earliest and mean
+arrivals, the SRAM clock pins and the ``reg_clk`` mean were read on the same
+layout and parasitics in a run that no run record holds.
 
 =======  ===========================  ====================  ===========
 corner   ``core_clk`` min / mean /    SRAM clock pins       ``reg_clk``
@@ -111,18 +117,18 @@ FF       166.5 / 188.3 / 219.7        196.1 to 210.6        179.3
 =======  ===========================  ====================  ===========
 
 The chip balances its own registers that talk to the block against the mean
-arrival. The port budgets of the SDCs are counted from the block's mean
-clock arrival at its port registers, so the timing models already carry the
-tree's delay in their arcs, all of them related to ``clk``.
+arrival. The port budgets count from the block's mean clock arrival at its
+port registers, so the timing models already carry the tree's delay in
+their arcs, all of them related to ``clk``.
 
 ``reg_clk`` is ``clk`` divided by two inside the block, through a clock gate
-whose enable is ``reg_clk_phase`` registered once. ``reg_clk_phase`` high at
-core edge ``k`` makes ``reg_clk`` rise at edge ``k + 1``. The chip's divider
-must drive it high for one core cycle out of two, in the cycle before each
-rising edge of the AXI master's 450 MHz clock, so the AXI inputs launched on
-that edge are captured at the next ``reg_clk`` edge, two core cycles later
-(2.152 ns in the 1.076 ns grade, 2.222 ns in the 1.111 ns grade). The
-AXI ports are timed against ``reg_clk`` at 1.1 ns input and output delay.
+whose enable is ``reg_clk_phase`` registered once. ``reg_clk_phase`` captured
+high at core edge ``k`` makes ``reg_clk`` rise at edge ``k + 1``. The AXI
+master's clock runs at half the core clock, and for each of its rising edges,
+at core edge ``M``, the chip's divider must drive ``reg_clk_phase`` so that it
+is captured high at core edge ``M - 1`` and low at ``M``. ``reg_clk`` then
+rises with the master's clock, and the AXI inputs launched at ``M`` are
+captured at the next ``reg_clk`` edge, two core cycles later.
 
 Resets
 ------
@@ -132,11 +138,14 @@ Both resets are synchronous and active low, and each acts alone.
 - ``rst_n`` (core clock), at least one core cycle: clears the datapath, the
   loops, both detectors, the retry buffer's controller and the output
   stream, three core edges after the pin, and pulses ``ldpc_abort`` if a
-  frame is open. The registers keep their values. The AXI ready outputs are
-  held low while the core is in reset.
+  frame is open. It also clears STATUS, LENGTH and LOOP_STATE, so a
+  recording cannot be replayed after it. The RW registers and the taps keep
+  their values. The AXI ready outputs are held low while the core is in
+  reset.
 - ``axi_aresetn`` (register clock), at least one ``reg_clk`` cycle: returns
-  every register to its default, taps included, three ``reg_clk`` edges after
-  the pin. The core keeps running.
+  every RW register and every tap to its default and clears STATUS bits FULL
+  and REFUSED, three ``reg_clk`` edges after the pin. The core keeps
+  running.
 
 The exact cycles, and the first access after each reset, are in the
 interface document.
@@ -157,7 +166,7 @@ rotation included, and with it the PHY's reference:
 =========  ===============  ===================  =========================
 grade      shortest cycle   PHY reference        ``clk`` at a 1% offset
 =========  ===============  ===================  =========================
-rdc        1.111 ns         872 MHz at most      881 MHz on average
+rdc        1.111 ns         871.9 MHz at most    881 MHz on average
 rdc_929    1.076 ns         900 MHz at most      909 MHz on average
 =========  ===============  ===================  =========================
 
@@ -176,7 +185,7 @@ which ``ldpc_valid`` is high; a pair captured at core edge 1 leaves at edge
 21. There is
 no back-pressure. ``ldpc_last`` marks the last pair of a frame, one frame for
 each read gate and one for each replay, and ``ldpc_abort`` drops an open
-frame cut by a core reset. The outputs are timed at 560 ps output delay.
+frame cut by a core reset.
 
 Scan
 ----
@@ -204,13 +213,16 @@ without driving cells. ``make check-handoff-lib`` compares it with flat timing
 of the hand-off netlist and parasitics: with every port delay at 0 and the
 SDC's conditions (an ideal edge at every input, the clock included, and 5 fF
 on every output), each port's slack through the model must equal its flat
-slack within 1.5 ps. The model holds its values to 0.01 ps, clock-to-output
-delays at 5 fF were seen within 0.6 ps, and the two timers' delay
-calculations differ by up to 1.1 ps on AXI address inputs. 1.5 ps is 0.14% of
-the period and a sixth of the 10 ps hold uncertainty, so a top that meets
-timing with the model meets it flat. At 40 ps of slew on ``clk`` the model
-reads up to 10 ps apart from flat timing, on the optimistic side for setup,
-so the chip should keep the slew at ``clk`` small or keep that margin. The
+slack within 1.5 ps. The model holds its values to 0.01 ps. On the layout of
+commit f6672be, clock-to-output delays at 5 fF were seen within 0.6 ps, the
+two timers' delay calculations differed by up to 1.1 ps on AXI address
+inputs, and at 40 ps of slew on ``clk`` the model read up to 10 ps apart from
+flat timing, on the optimistic side for setup (run record "Hand-off views",
+section "Timing models"). 1.5 ps is 0.14% of the period and a sixth of the
+10 ps hold uncertainty, so with an ideal edge at every input, the clock
+included, and 5 fF on every output, a top that meets timing with the model
+meets it flat within 1.5 ps. The chip should keep the slew at ``clk`` small
+or keep the margin that 40 ps of slew costs. The
 setup and hold constraints include the block's derates and no clock
 uncertainty. No port path passes through an SRAM.
 
@@ -224,5 +236,8 @@ Power
 -----
 
 In the bench's workload run (a read gate of the reference model's workload
-case with LMS on, then its replay) the block takes 87.1 mW at TT and 1.076 ns, of which 53.0 mW are the eight SRAMs,
-an estimate from their typical view and 4 mW a macro.
+case with LMS on, then its replay) the block takes 87.1 mW at TT and
+1.076 ns. The eight SRAMs took 53.0 mW of the total in the release run of
+commit 74a743d on the same layout (run record "Whole sign-off runs", section
+"Release runs of 74a743d"), an estimate from their typical view and 4 mW a
+macro.

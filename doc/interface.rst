@@ -4,7 +4,9 @@ SUTTON-RDC interface
 The block has one core clock, a register clock divided from it, and five
 interfaces: the ADC and PHY on the west edge, the LDPC decoder on the east
 edge, AXI4-Lite on the north edge and scan on the south edge. Every input is
-sampled on a rising clock edge and every output is driven from a register.
+sampled on a rising clock edge. Every output is driven from registers. The
+AXI readies and valids pass one AND gate with the reset holds, and
+``axi_bresp`` and ``axi_rresp`` are constant.
 
 Ports
 -----
@@ -13,8 +15,7 @@ Ports
 port                   dir   bits   clock      function
 =====================  ====  =====  =========  ===================================
 ``clk``                in    1      (clock)    core clock, the PHY's sampling
-                                               clock divided by two, 900 MHz
-                                               at most
+                                               clock divided by two
 ``rst_n``              in    1      core       core reset, active low, synchronous
 ``reg_clk_phase``      in    1      core       register clock phase from the
                                                chip's divider
@@ -55,7 +56,33 @@ port                   dir   bits   clock      function
 =====================  ====  =====  =========  ===================================
 
 In functional use ``test_mode`` and ``scan_en`` are held low. ``scan_out`` is
-driven by the last flip-flop of each chain once the chains are stitched.
+driven by the last flip-flop of each chain once the chains are stitched, and
+is 0 in the RTL.
+
+Port timing
+-----------
+
+The port budgets are the customer's requirements ("SUTTON-RDC requirements",
+section "Clocks, modes and interfaces"). We count each budget from the
+block's mean clock arrival at its port registers. Every input is driven by a
+``BUFx2_ASAP7_75t_R``, and every output carries 5 fF.
+
+====================  ==========================================  ==========  ======  ==========
+interface             ports                                       clock       delay   max / min
+====================  ==========================================  ==========  ======  ==========
+ADC, reset, divider   ``adc_*``, ``rst_n``, ``reg_clk_phase``     core        input   400 / 0 ps
+PHY                   ``phy_*``                                   core        output  450 / 0 ps
+LDPC                  ``ldpc_*``                                  core        output  560 / 0 ps
+AXI4-Lite             ``axi_*`` inputs, ``axi_aresetn`` included  reg         input   1.1 ns / 0
+AXI4-Lite             ``axi_*`` outputs                           reg         output  1.1 ns / 0
+test                  ``test_mode``, ``scan_en``, ``scan_in``     core        input   400 / 0 ps
+test                  ``scan_out``                                core        output  450 / 0 ps
+shift mode            every port                                  core        input,  3 ns / 0
+                                                                              output
+====================  ==========================================  ==========  ======  ==========
+
+The first seven rows hold in functional mode at the grade's period. In shift
+mode ``test_mode`` is high and ``clk`` runs at 10 ns.
 
 Register clock
 --------------
@@ -67,10 +94,13 @@ so::
     reg_clk_phase = 1 at core edge k   ->   phase_q = 1 after edge k
                                        ->   reg_clk rises at core edge k + 1
 
-The chip's divider must drive ``reg_clk_phase`` high for one core cycle out of
-two, in the cycle before each rising edge of the AXI master's 450 MHz clock.
-The AXI inputs then arrive on the master's edge and are captured at the next
-``reg_clk`` edge, 2.222 ns later. ``reg_clk`` runs through both resets.
+The AXI master's clock runs at half the core clock. For each of its rising
+edges, at core edge ``M``, the chip's divider must drive ``reg_clk_phase`` so
+that it is captured high at core edge ``M - 1`` and low at ``M``. ``reg_clk``
+then rises at ``M`` together with the master's clock, and the AXI inputs
+launched at ``M`` are captured at the next ``reg_clk`` edge, ``M + 2``, two
+core cycles later (2.222 ns at 1.111 ns and 2.152 ns at 1.076 ns).
+``reg_clk`` runs through both resets.
 If ``reg_clk_phase`` stays high, ``reg_clk`` follows ``clk``, which the block
 is not timed for.
 
@@ -103,9 +133,9 @@ for no ``clk`` cycle shorter than its grade's period, offset and rotation
 included: 1.111 ns for ``rdc`` and 1.076 ns for ``rdc_929``. It asks for steps
 of up to 128 codes at the zero-phase step and when ``rst_n`` returns the code
 to 0, so in both grades the PHY must turn toward earlier by at most 16 codes a
-cycle and carry the rest over. Its reference must then run at 872 MHz at most
-for ``rdc`` and 900 MHz at most for ``rdc_929``, where ``clk`` averages 881
-and 909 MHz at a 1% offset. A step may fall on either sampling edge of a
+cycle and carry the rest over. Its reference must then run at 871.9 MHz at
+most for ``rdc`` and 900 MHz at most for ``rdc_929``, where ``clk`` averages
+881 and 909 MHz at a 1% offset. A step may fall on either sampling edge of a
 cycle. In the reference model the loop locks as well with such a PHY as with
 one that applies every step at once.
 
@@ -136,24 +166,33 @@ AXI4-Lite
 ---------
 
 The slave accepts one write and one read at a time, and ignores address bits
-1:0. Its ready outputs are registered, so they rise in the cycle after the
-request is seen.
+1:0. Its ready outputs come from registers, so they rise in the cycle after
+the request is seen.
 
 - Write. When ``axi_awvalid`` and ``axi_wvalid`` are both high at a
-  ``reg_clk`` edge and no write response is pending, ``axi_awready`` and
-  ``axi_wready`` are high together in the next cycle, and the handshake
-  completes at the edge after. ``axi_bvalid`` rises in the cycle after the
-  handshake and stays high until ``axi_bready``.
-- Read. When ``axi_arvalid`` is high and no read response is pending,
-  ``axi_arready`` is high in the next cycle. ``axi_rvalid`` with the data rises
-  in the cycle after the handshake and stays high until ``axi_rready``.
+  ``reg_clk`` edge at which no write handshake completes, and no write
+  response is pending or the pending one completes at that edge,
+  ``axi_awready`` and ``axi_wready`` are high together in the next cycle, and
+  the handshake completes at the edge after. ``axi_bvalid`` rises in the
+  cycle after the handshake and stays high until ``axi_bready``.
+- An address or data phase that arrives alone waits, with both readies low,
+  until the other is valid, so the address and the data are always taken at
+  the same edge.
+- Read. When ``axi_arvalid`` is high at a ``reg_clk`` edge at which no read
+  handshake completes, and no read response is pending or the pending one
+  completes at that edge, ``axi_arready`` is high in the next cycle.
+  ``axi_rvalid`` with the data rises in the cycle after the handshake and
+  stays high until ``axi_rready``.
+- The readies are low for at least one cycle after each handshake, so the
+  slave accepts at most one write and one read every two ``reg_clk`` cycles.
 - While the core is in reset the three ready outputs are held low, and a
   request waits (Resets below). Responses already owed are not held.
 - ``axi_bresp`` and ``axi_rresp`` are always OKAY. Unmapped addresses read as
   zero and ignore writes. Byte strobes are honoured for every register. A tap
   written with some strobes low keeps the other bytes as they stood at the
   handshake, so an LMS update of those bytes in the next two core cycles is
-  lost.
+  lost. A write to a read-only register (ID, LENGTH, LOOP_STATE) or with
+  every strobe low completes with OKAY and has no effect.
 
 Where requests meet:
 
@@ -162,23 +201,34 @@ Where requests meet:
 - An AXI write of a tap and an LMS update of the same tap in one core cycle:
   the AXI write wins and that update is lost. The LMS update of every other tap
   goes ahead.
-- A register is written at the ``reg_clk`` edge that completes the write
-  handshake, and the core domain uses the new value from the next core edge.
-  The final detector registers its table of ideal levels, so a TARGET write
-  reaches its branch metrics one core edge later than the other units. A tap
-  write reaches the tap accumulator at the second core edge after the
-  handshake. No setting is held back to a sector boundary, so the order of a
+- A register other than a tap is written at the ``reg_clk`` edge that
+  completes the write handshake, and the core domain uses the new value from
+  the next core edge. The final detector registers its table of ideal levels,
+  so a TARGET write reaches its branch metrics one core edge later than the
+  other units. No setting is held back to a sector boundary, so the order of a
   write and a sector is free.
-- A STATUS bit that is set by the core and cleared by a write in the same
-  cycle stays set.
-- CONTROL.REPLAY written while ``adc_read_gate`` is captured high (an ignored
-  gate too), while recording or while a replay runs, or with LENGTH zero: the
-  request is dropped and STATUS.REFUSED is set.
-- A replay that starts right after a gate never joins the live frame. The
-  request is refused until the gate's fall has been captured, and the first
-  replayed pair enters the FIR six core edges after the request is taken, so it
-  follows the gate's last pair by at least seven cycles and the live frame
-  closes with its own ``ldpc_last``.
+- A tap takes the written value at the next ``reg_clk`` edge, which is the
+  second core edge after the handshake. A tap read accepted at the same or the
+  next ``reg_clk`` edge returns the value before the write, and a read issued
+  after ``axi_bvalid`` returns the new value.
+- A clear of FULL or REFUSED written at ``reg_clk`` edge ``E`` acts at core
+  edge ``E + 1``. If the core sets the same bit at that edge, the bit stays
+  set. A FULL set at a core edge at which ``axi_aresetn`` clears the sticky
+  bits (Resets) is lost.
+- With ``E`` the ``reg_clk`` edge of its handshake, a CONTROL.REPLAY request
+  is refused when ``adc_read_gate`` is captured high at core edge ``E`` (an
+  ignored gate too), or when RECORDING or REPLAYING is high or LENGTH is zero
+  after that edge. The request is then dropped and STATUS.REFUSED is set.
+  RECORDING rises at the core edge after the first pair of a recorded gate is
+  captured. It falls at the edge after the gate's fall is captured, or at the
+  edge that writes the last word of a full buffer.
+- A replay that starts right after a gate never joins the live frame. A
+  request taken at the edge at which the gate's fall is captured is accepted
+  after a gate that was not recorded, and refused after a recorded one,
+  because RECORDING falls one edge later. The first replayed pair enters the
+  FIR six core edges after the request is taken, so it follows the gate's last
+  pair by at least seven cycles and the live frame closes with its own
+  ``ldpc_last``.
 - A read gate that rises during a replay, or at the edge where one starts, is
   ignored until it falls, even when the replay ends first. Its pairs give no
   frame and are not recorded, and the loops hold through them.
@@ -201,22 +251,29 @@ reset               minimum width     effect
 ==================  ================  ===========================================
 ``rst_n``           1 core cycle      datapath, loops, detectors, retry-buffer
                                       controller and output stream cleared,
-                                      ``ldpc_abort`` for an open frame; acts
+                                      with STATUS (FULL and REFUSED
+                                      included), LENGTH and LOOP_STATE.
+                                      ``ldpc_abort`` for an open frame. Acts
                                       three core edges after the pin, two on
-                                      the ``ldpc_*`` outputs; AXI readies low
-                                      while the core is in reset
-``axi_aresetn``     1 ``reg_clk``     every register to its default, taps
-                    cycle             included; AXI ready and valid outputs low
-                                      from the first registered stage until
-                                      the last releases; acts three
-                                      ``reg_clk`` edges after the pin
+                                      the ``ldpc_*`` outputs. AXI readies low
+                                      while the core is in reset.
+``axi_aresetn``     1 ``reg_clk``     every RW register and every tap to its
+                    cycle             default, STATUS.FULL and REFUSED to 0.
+                                      AXI ready and valid outputs low from the
+                                      first registered stage until the last
+                                      releases. Acts three ``reg_clk`` edges
+                                      after the pin.
 ==================  ================  ===========================================
 
-Each reset acts alone. The register contents survive ``rst_n``, and the core
-keeps running through ``axi_aresetn``, which also clears the sticky STATUS
-bits FULL and REFUSED. With ``Q`` the first ``reg_clk`` edge at which the
-``axi_aresetn`` pin is sampled high, the ready and valid outputs stay low until
-edge ``Q + 2``, the registers work normally from edge ``Q + 3``, and a request
+Each reset acts alone. ``rst_n`` keeps the RW registers and the taps.
+Because it clears LENGTH, a recording cannot be replayed after it, although
+the SRAMs keep their data. The core keeps running through ``axi_aresetn``,
+and the read-only fields other than FULL and REFUSED keep following it. The
+taps, FULL and REFUSED are reset on the core clock. They clear at the core
+edge before the ``reg_clk`` edge at which the other registers clear, and are
+released one core edge earlier too. With ``Q`` the first ``reg_clk`` edge at
+which the ``axi_aresetn`` pin is sampled high, the ready and valid outputs
+stay low until edge ``Q + 2``, the registers work normally from edge ``Q + 3``, and a request
 that is valid in the first cycle after the reset ends completes its handshake
 at edge ``Q + 4``. After ``rst_n`` rises, the core runs normally from the third
 core edge.
@@ -228,12 +285,22 @@ in every ``reg_clk`` cycle that begins at a ``reg_clk`` edge ``k`` at which
 no write or read handshake therefore completes at a ``reg_clk`` edge from
 ``p + 2`` to ``p + w + 3``. A request taken at edge ``E`` reaches the core at
 ``E + 1``, and the core is in reset at edges ``p + 3`` to ``p + w + 2``, so no
-request meets a core in reset. ``axi_bvalid`` and ``axi_rvalid`` are not held,
-so a response already owed completes during the core reset. With ``q`` the
-first core edge at which ``rst_n`` is captured high again and ``k0`` the first
-``reg_clk`` edge at or after ``q + 2``, a request that is waiting, or that is
-first valid at ``k0``, sees its ready in the cycle after ``k0`` and completes
-its handshake at ``k0 + 2``.
+request meets a core in reset. The hold cannot act before ``rst_n`` is
+captured, so a CONTROL.REPLAY request taken at ``reg_clk`` edge ``p + 1`` or
+earlier still reaches the core at the next core edge, and unless it is
+refused its replay starts and STATUS.REPLAYING rises. The core reset ends a
+replay that is still running at edge ``p + 3``. A request
+taken at ``p - 24`` or later has put no pair on the ``ldpc_*`` outputs by
+then, so its replay ends with no frame, no ``ldpc_abort`` and no
+STATUS.REFUSED. A replay whose frame has begun ends with ``ldpc_abort``, as
+any open frame cut by a core reset does. A tap write taken at an edge up to
+``p + 1`` still lands, because the taps are on the register reset.
+``axi_bvalid`` and ``axi_rvalid`` are not held, so a response already owed
+completes during the core reset. With ``q`` the first core edge at which
+``rst_n`` is captured high again and ``k0`` the first ``reg_clk`` edge at or
+after ``q + 2``, a request that is waiting, or that is first valid at ``k0``,
+sees its ready in the cycle after ``k0`` and completes its handshake at
+``k0 + 2``.
 
 Register map
 ------------
@@ -254,18 +321,22 @@ address     name          access  fields                                      de
 ``0x014``   LOOP_ACQ      RW      [3:0] kp, [11:8] ki, [19:16] kg             ``0x0008040B``
 ``0x018``   LOOP_TRACK    RW      [3:0] kp, [11:8] ki, [19:16] kg             ``0x0004010A``
 ``0x01C``   LOOP_TIME     RW      [7:0] Z (zero-phase window in pairs, taken  ``0x0000C020``
-                                  as the next lower power of two, 0 or 1
-                                  for none), [23:8] A (acquisition pairs)
+                                  as the largest power of two not above Z,
+                                  0 or 1 for none), [23:8] A (acquisition
+                                  pairs)
 ``0x020``   LMS           RW      [2:0] mu                                    ``0x00000000``
 ``0x024``   LOOP_STATE    RO      [7:0] ``phy_phase``, [13:8] ``phy_gain``,   ``0x00002000``
                                   [17:16] state (0 idle, 1 zero-phase start
                                   including its step and coast, 2
                                   acquisition, 3 tracking)
 ``0x100``   TAP0          RW      [15:0] accumulator, tap value in [15:8]     see below
-+4k         TAPk          RW      as TAP0, for k < ``FIR_TAPS``               see below
++4k         TAPk          RW      as TAP0, for k = 1 to 7                     see below
 ==========  ============  ======  ==========================================  ============
 
-Tap defaults are 0 except the main tap, ``M = FIR_TAPS/2 - 1``, at
-``0x4000`` (1.0). STATUS bits FULL and REFUSED are sticky and cleared by
-writing 1. Writing STATUS has no other effect. RECORDING and REPLAYING show the
-retry buffer's state in the core domain.
+The FIR has eight taps (``FIR_TAPS`` is 8), so TAP0 to TAP7 lie at
+``0x100`` to ``0x11C`` and the addresses from ``0x120`` up read as zero. Tap
+defaults are 0 except the main tap, TAP3 at ``0x10C``, at ``0x4000`` (1.0).
+The defaults of STATUS, LENGTH and LOOP_STATE are those after ``rst_n``,
+since they show the core domain (Resets). STATUS bits FULL and REFUSED are
+sticky and cleared by writing 1. Writing STATUS has no other effect.
+RECORDING and REPLAYING show the retry buffer's state in the core domain.

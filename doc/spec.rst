@@ -2,17 +2,17 @@ SUTTON-RDC specification
 ========================
 
 SUTTON-RDC is the detector front end of one read channel of a dual-actuator
-nearline drive controller. Every 900 MHz core cycle it takes two 6-bit ADC
-samples, equalizes them with an adaptive two-phase FIR, closes the timing and
-gain loops back to the PHY, and sends two decisions with 4-bit reliabilities to
-the LDPC decoder. A retry buffer of eight 256x128 SRAMs records the raw samples
-of one sector and replays them into the FIR at full rate. Registers sit behind
-AXI4-Lite on a 450 MHz register clock divided from the core clock.
+nearline drive controller. It runs on the PHY's sampling clock divided by two,
+at up to 929 MHz in the 1.076 ns grade. Every core cycle it takes two 6-bit
+ADC samples, equalizes them with an adaptive two-phase FIR, closes the timing
+and gain loops back to the PHY, and sends two decisions with 4-bit
+reliabilities to the LDPC decoder. A retry buffer of eight 256x128 SRAMs
+records the raw samples of one sector and replays them into the FIR at full
+rate. Registers sit behind AXI4-Lite on a register clock at half the core
+clock, divided from it inside the block.
 
 The block is one flat level, top module ``rdc``, on ASAP7 with the stack cut to
-seven metals. Ports and registers are in the interface document. This note
-gives the function of every unit exactly enough to verify from, the pipeline,
-the clocks and resets, and the physical plan.
+seven metals. Ports and registers are in the interface document.
 
 Number formats
 --------------
@@ -435,12 +435,12 @@ cycles, against the 16 of the coast. So ``2 * Tref * (1 - 16 / 512)`` must be
 at least the period that the block is timed at. The block has two speed
 grades, each a sign-off configuration of its own:
 
-=========  ==========  ==========  ===================  =====================
-grade      ``clk``     ``reg_clk`` PHY reference        ``clk`` at 1% offset
-=========  ==========  ==========  ===================  =====================
-rdc        1.111 ns    2.222 ns    872 MHz at most      881 MHz on average
-rdc_929    1.076 ns    2.152 ns    900 MHz at most      909 MHz on average
-=========  ==========  ==========  ===================  =====================
+=========  ==========  ===========  ===================  =====================
+grade      ``clk``     ``reg_clk``  PHY reference        ``clk`` at 1% offset
+=========  ==========  ===========  ===================  =====================
+rdc        1.111 ns    2.222 ns     871.9 MHz at most    881 MHz on average
+rdc_929    1.076 ns    2.152 ns     900 MHz at most      909 MHz on average
+=========  ==========  ===========  ===================  =====================
 
 The grades share the RTL, the outline and the floorplan, and differ only in
 the period of the constraints. A layout closed at 1.076 ns meets 1.111 ns too.
@@ -589,9 +589,10 @@ clock after the pin.
   with ``rst_n`` low, its registers are then known before the first edge at
   which the abort flag reads them, so ``ldpc_abort`` is never unknown.
   ``phy_phase`` and ``phy_gain`` return to 0 and 32, ``ldpc_valid`` stays low,
-  and ``ldpc_abort`` closes an open frame. The registers, taps included, keep
+  and ``ldpc_abort`` closes an open frame. The RW registers and the taps keep
   their values. The SRAM contents are not cleared.
-- ``axi_aresetn`` alone returns every register to its default, taps included.
+- ``axi_aresetn`` alone returns every RW register and every tap to its
+  default, and clears STATUS bits FULL and REFUSED.
   ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
   ``axi_rvalid`` are low from the first registered stage of the reset until
   the last stage releases, so no transfer is accepted or answered while any
@@ -602,9 +603,12 @@ clock after the pin.
   the pin and the next values of the core reset's stages, and holds
   ``axi_awready``, ``axi_wready`` and ``axi_arready`` low while it is set. A
   request taken at a ``reg_clk`` edge reaches the core at the next core edge,
-  and the core is then never in reset, so no replay request or tap write is
-  accepted and then dropped. The responses are not held. The exact cycles are
-  in the interface document.
+  and the core is then never in reset. The hold cannot act before ``rst_n``
+  is captured at its port, so a replay request taken at the ``reg_clk`` edge
+  at or right after that capture starts and is then cleared by the core
+  reset, with no frame and no REFUSED. A tap write taken at that edge is
+  kept, because the taps are on the register reset. The responses are not
+  held. The exact cycles are in the interface document.
 
 Timing constraints
 ------------------
@@ -647,7 +651,8 @@ flow let placement put 115 ps of inverters on one of them (run record
 Size
 ----
 
-The architecture's cell plan is corrected here from synthesis. The counts
+We estimated the cells of each unit before synthesis (the plan column) and
+correct the estimate here from synthesis. The counts
 come from the synthesis of the whole block with its hierarchy kept, at ten
 taps and before the zero-phase start was added, except the timing loop, which
 was synthesized alone afterwards. The function is as specified throughout.
@@ -725,7 +730,7 @@ tracks: at 1.076 ns the block draws 87 mW, and with pairs every 5.12 um
 (27.5%) the drop on VDD was 3.0014%.
 
 Drop per SRAM column. We take the typical corner at 0.7 V, so 3% is 21 mV.
-The plan is 25 mW of logic and 32 mW of SRAM, 81 mA per rail. One SRAM pair's
+We estimate 25 mW of logic and 32 mW of SRAM, 81 mA per rail. One SRAM pair's
 column is 43.4 um wide (two macros and the channel) and carries 8 mW of SRAM in
 its north 84 um and about 1.5 mW of detector logic in the 42 um below. With a
 15% share per rail on M7 and 85% of the blocked width as metal, each rail has
@@ -734,8 +739,8 @@ square. Fed from both ends, the column then drops 16.9 mV (2.4%) on M7 alone,
 at about 67 um from the south edge. Dense M5 straps over the SRAMs, a quarter
 of the column's width per rail at 0.463 ohm a square, bring the north part to
 0.027 ohm per um, and the column's peak falls to 9.1 mV (1.3%). The rails, M5
-to M6 vias and the SRAM pins add about 0.5% from the review's estimate, for
-about 1.8% in all. For the whole core under a uniform 81 mA the M7 straps alone
+to M6 vias and the SRAM pins add about 0.5% by our estimate, for about 1.8%
+in all. For the whole core under a uniform 81 mA the M7 straps alone
 drop 16 mV (2.3%), which is why the north part is strengthened and the grid
 keeps its full M7 share.
 
@@ -752,8 +757,8 @@ and a clock-pin slew of at most 60 ps at the typical corner.
 
 The SRAM inputs are launched from falling-edge flip-flops in the wrappers,
 which gives half a period of hold margin against the macros' 50 ps hold time.
-The plan estimates that setup on these paths needs about 185 ps of the 555 ps
-half period.
+We estimate that setup on these paths needs about 185 ps of the half period,
+which is 555 ps at 1.111 ns and 538 ps at 1.076 ns.
 
 Test
 ----
