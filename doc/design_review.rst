@@ -133,9 +133,15 @@ status gives the result of its last run.
    * - R20
      - medium
      - A 16-code step at one sampling edge shortens that half of ``clk`` to 0.521 ns at a 900 MHz reference, while a 1.076 ns clock with equal halves times half-cycle paths against 0.538 ns. The scan input into a falling-edge SRAM input flop then has 17.4 ps less than timed, and at 1.111 ns the same class was 17.9 ps optimistic.
-     - The constraints of both grades add ``P / 62`` (17.4 ps at 1.076 ns, 17.9 ps at 1.111 ns) to the setup uncertainty of the checks from rise to fall and from fall to rise of ``core_clk``. The PHY rule stays at 16 codes a cycle, on either edge, so the model and its cases do not change.
+     - The constraints of both grades add ``P / 62`` (17.4 ps at 1.076 ns, 17.9 ps at 1.111 ns) to the setup uncertainty of the checks from rise to fall and from fall to rise of ``core_clk``, and to their hold uncertainty since commit 3fd3c43, as the short half can also lie before the launch edge. The PHY rule stays at 16 codes a cycle, on either edge, so the model and its cases do not change.
      - ``signoff`` setup on every half-cycle path in both configurations; the worst-path record of the half-cycle classes at 1.076 ns.
      - closed by the constraints: the sign-off runs of the 1.076 ns layout under both configurations time every half-cycle path with the added uncertainty; the scan input into a falling-edge SRAM input flop is the worst setup path of ``rdc_929`` at +25.5 ps, and the SRAM input class has +151.8 ps (run records "Worst paths by class" and "Whole sign-off runs")
+   * - R21
+     - low
+     - ``rst_n`` first captured low at core edge ``p``, with a CONTROL.REPLAY write whose handshake completes at ``reg_clk`` edge ``p + 1``. The readies were last set before ``p``, so the write is taken, the replay starts at ``p + 2`` and the core reset clears it at ``p + 3``. The master gets OKAY, and the block gives no frame, no ``ldpc_abort`` and no STATUS.REFUSED, which the core reset clears anyway.
+     - None in the logic. A ready that the master samples at ``p + 1`` must be driven before ``p`` to keep the 1.1 ns output budget, so no hold can act on a reset first seen at ``p``. The interface document now states the outcome, and that a core reset clears LENGTH, so no replay can follow it.
+     - None in the project's tests, since the bench is locked. A simulation of the RTL outside them, with ``rst_n`` captured low at edge 164 and the handshake at 165, showed REPLAYING high at 166 and low at 167, with no ``ldpc_valid`` and no REFUSED.
+     - open, listed as a weakness: found by reading the RTL against the interface document after release 1.1
 
 Rows R13 to R16 come from a second reading of the plan against the
 requirements after the RTL freeze. Each case was first run on the design as it
@@ -148,3 +154,5 @@ of the floorplan. Besides the constraints' period it changes how the flow
 builds what the plan describes (buffers in the clock tree, the order of the
 scan chain heads, the M7 strap pitch within the plan's 30% share), so no
 further review was held.
+Row R21 comes from a reading of the RTL against the interface document after
+release 1.1.

@@ -3,8 +3,10 @@ SUTTON-RDC interface
 
 The block has one core clock, a register clock divided from it, and five
 interfaces: the ADC and PHY on the west edge, the LDPC decoder on the east
-edge, AXI4-Lite on the north edge and scan on the south edge. Every input is
-sampled on a rising clock edge. Every output is driven from registers. The
+edge, AXI4-Lite on the north edge and scan on the south edge. Every
+functional input is sampled on a rising clock edge. ``scan_in[7:3]`` enter
+the falling-edge flip-flops that head chains 3 to 7. Every output is driven
+from registers. The
 AXI readies and valids pass one AND gate with the reset holds, and
 ``axi_bresp`` and ``axi_rresp`` are constant.
 
