@@ -651,8 +651,8 @@ flow let placement put 115 ps of inverters on one of them (run record
 Size
 ----
 
-We estimated the cells of each unit before synthesis (the plan column) and
-correct the estimate here from synthesis. The counts
+The plan column is the estimate of "SUTTON-RDC architecture", section
+"Units and data flow", which we correct here from synthesis. The counts
 come from the synthesis of the whole block with its hierarchy kept, at ten
 taps and before the zero-phase start was added, except the timing loop, which
 was synthesized alone afterwards. The function is as specified throughout.
@@ -730,7 +730,8 @@ tracks: at 1.076 ns the block draws 87 mW, and with pairs every 5.12 um
 (27.5%) the drop on VDD was 3.0014%.
 
 Drop per SRAM column. We take the typical corner at 0.7 V, so 3% is 21 mV.
-We estimate 25 mW of logic and 32 mW of SRAM, 81 mA per rail. One SRAM pair's
+The architecture plans 25 mW of logic and 32 mW of SRAM ("SUTTON-RDC
+architecture", section "Power grid and stack"), 81 mA per rail. One SRAM pair's
 column is 43.4 um wide (two macros and the channel) and carries 8 mW of SRAM in
 its north 84 um and about 1.5 mW of detector logic in the 42 um below. With a
 15% share per rail on M7 and 85% of the blocked width as metal, each rail has
@@ -739,8 +740,8 @@ square. Fed from both ends, the column then drops 16.9 mV (2.4%) on M7 alone,
 at about 67 um from the south edge. Dense M5 straps over the SRAMs, a quarter
 of the column's width per rail at 0.463 ohm a square, bring the north part to
 0.027 ohm per um, and the column's peak falls to 9.1 mV (1.3%). The rails, M5
-to M6 vias and the SRAM pins add about 0.5% by our estimate, for about 1.8%
-in all. For the whole core under a uniform 81 mA the M7 straps alone
+to M6 vias and the SRAM pins add about 0.5% ("Design review", row R9), for
+about 1.8% in all. For the whole core under a uniform 81 mA the M7 straps alone
 drop 16 mV (2.3%), which is why the north part is strengthened and the grid
 keeps its full M7 share.
 
@@ -757,8 +758,9 @@ and a clock-pin slew of at most 60 ps at the typical corner.
 
 The SRAM inputs are launched from falling-edge flip-flops in the wrappers,
 which gives half a period of hold margin against the macros' 50 ps hold time.
-We estimate that setup on these paths needs about 185 ps of the half period,
-which is 555 ps at 1.111 ns and 538 ps at 1.076 ns.
+The architecture estimates that setup on these paths needs about 185 ps of
+the half period ("SUTTON-RDC architecture", section "Clock tree"), which is
+555 ps at 1.111 ns and 538 ps at 1.076 ns.
 
 Test
 ----
