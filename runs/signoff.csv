@@ -7,13 +7,13 @@ rdc,cell_area_um2,8410.85
 rdc,core_area_um2,34849.6
 rdc,die_area_um2,36578.9
 rdc,excepted_endpoints,0
-rdc,exceptions,4
-rdc,hold_slack_ns,0.007425
+rdc,exceptions,3
+rdc,hold_slack_ns,0.007392
 rdc,period_ns,1.111
-rdc,power_mw,85.1564
-rdc,setup_slack_ns,0.04258
+rdc,power_mw,85.3826
+rdc,setup_slack_ns,0.042467
 rdc,synth_cells,52529
-rdc,timed_endpoints,32106
+rdc,timed_endpoints,39523
 rdc,wire_length_um,489322
 rdc-alone,bench_cycles,38095
 rdc-alone,bench_decisions_per_cycle,2
@@ -39,11 +39,11 @@ rdc_929,cell_area_um2,8410.85
 rdc_929,core_area_um2,34849.6
 rdc_929,die_area_um2,36578.9
 rdc_929,excepted_endpoints,0
-rdc_929,exceptions,4
-rdc_929,hold_slack_ns,0.007425
+rdc_929,exceptions,3
+rdc_929,hold_slack_ns,0.007392
 rdc_929,period_ns,1.076
-rdc_929,power_mw,86.8476
-rdc_929,setup_slack_ns,0.025644
+rdc_929,power_mw,87.0812
+rdc_929,setup_slack_ns,0.025532
 rdc_929,synth_cells,52529
-rdc_929,timed_endpoints,32106
+rdc_929,timed_endpoints,39523
 rdc_929,wire_length_um,489322

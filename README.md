@@ -1,14 +1,14 @@
 # SUTTON-RDC
 
 SUTTON-RDC is the detector front end of one read channel of a dual-actuator
-nearline drive controller. Every 900 MHz core cycle it takes two 6-bit ADC
-samples, equalizes them with an eight-tap adaptive FIR (sign-sign LMS), closes
+nearline drive controller. Every core cycle, at up to 929 MHz, it takes two
+6-bit ADC samples, equalizes them with an eight-tap adaptive FIR (sign-sign LMS), closes
 a Mueller-Muller timing loop and a gain loop back to the PHY, detects with an
 8-state EPR4 tentative Viterbi detector and a 16-state soft-output final
 detector on a programmable target, and streams two decisions with 4-bit
 reliabilities a cycle to the LDPC decoder. Eight 256x128 SRAMs record the raw
 samples of a sector and replay them at full rate. Registers sit behind
-AXI4-Lite on a 450 MHz register clock divided from the core clock. The block
+AXI4-Lite on a register clock at half the core clock, divided from it. The block
 is one flat level on ASAP7 with the metal stack cut to seven layers.
 
 <img src="doc/images/layout_routed.png" alt="Routed layout" width="640">
@@ -21,7 +21,7 @@ in the period of the constraints, which `GRADE` selects in make.
 
 | grade | configuration | `clk` | `reg_clk` | PHY reference |
 |---|---|---|---|---|
-| rdc | `signoff/rdc.toml` | 1.111 ns | 2.222 ns | 872 MHz at most |
+| rdc | `signoff/rdc.toml` | 1.111 ns | 2.222 ns | 871.9 MHz at most |
 | rdc_929 | `signoff/rdc_929.toml` | 1.076 ns | 2.152 ns | 900 MHz at most |
 
 A core cycle is two PHY sampling periods, and the PHY turns its phase toward
