@@ -57,7 +57,7 @@ status gives the result of its last run.
      - Case analysis of ``scan_en`` and ``test_mode`` in the flow hid every gated register from hold repair in shift mode.
      - Only the sign-off SDCs hold them. The flow's SDC leaves both free.
      - Sign-off hold in ``shift`` at FF; scan shift simulation through every chain.
-     - closed: shift hold at FF is +5.9 ps in sign-off, and the scan shift simulation passes on all eight chains
+     - closed: shift hold at FF is +7.4 ps in the release runs of daf67a7, where the shift mode also leaves ``scan_en`` free, and the scan shift simulation passes on all eight chains
    * - R8
      - medium
      - ``rst_n`` in mid-sector dropped ``ldpc_valid`` with no ``ldpc_last``, so the decoder merged two sectors.
@@ -69,13 +69,13 @@ status gives the result of its last run.
      - At a 30% M7 share a column under an SRAM pair reaches 2.3 to 3.0% of static drop on M7 alone, 3.2 to 3.5% with M5 and vias.
      - Dense M5 straps over the SRAM row tied to M6 and M7 near the north edge. The specification derives the drop per SRAM column.
      - Sign-off ``ir`` on the routed layout; the grid-share script on M6 and M7.
-     - closed: 2.96% on VDD and 2.28% on VSS in sign-off at 83 mW, after the core M5 straps were widened from 0.12 to 0.312 um (3.05% before); the grid takes 13.8% of M6 and 27.5% of M7 tracks
+     - closed: 2.91% on VDD and 2.40% on VSS at 87.1 mW in the release runs of daf67a7 at 1.076 ns, with the core M5 straps at 0.312 um (3.05% at 0.12 um on an earlier layout) and M7 straps every 4.992 um; the grid takes 13.8% of M6 and 28.3% of M7 tracks
    * - R10
      - medium
      - Against 50 ps SRAM hold, an early SRAM clock spends 52 to 56 ps of the 80 ps skew limit at SS.
      - SRAM inputs are launched from falling-edge flops in the wrappers, and the SRAM clock pins are balanced with the tree.
      - Sign-off hold at every corner on the SRAM pins; the skew script with SRAM clock pins.
-     - closed: hold passes at every corner in sign-off, and the skew over registers and SRAM clock pins is 55.0 ps at SS (``make clock-tree``)
+     - closed: hold passes at every corner in sign-off, and the skew over registers and SRAM clock pins is 63.0 ps at SS in the release runs of daf67a7 (``make clock-tree``)
    * - R11
      - medium
      - A 0.064 um trunk wire is not a legal width on M6 and M7.
@@ -135,7 +135,7 @@ status gives the result of its last run.
      - A 16-code step at one sampling edge shortens that half of ``clk`` to 0.521 ns at a 900 MHz reference, while a 1.076 ns clock with equal halves times half-cycle paths against 0.538 ns. The scan input into a falling-edge SRAM input flop then has 17.4 ps less than timed, and at 1.111 ns the same class was 17.9 ps optimistic.
      - The constraints of both grades add ``P / 62`` (17.4 ps at 1.076 ns, 17.9 ps at 1.111 ns) to the setup uncertainty of the checks from rise to fall and from fall to rise of ``core_clk``, and to their hold uncertainty since commit 3fd3c43, as the short half can also lie before the launch edge. The PHY rule stays at 16 codes a cycle, on either edge, so the model and its cases do not change.
      - ``signoff`` setup on every half-cycle path in both configurations; the worst-path record of the half-cycle classes at 1.076 ns.
-     - closed by the constraints: the sign-off runs of the 1.076 ns layout under both configurations time every half-cycle path with the added uncertainty; the scan input into a falling-edge SRAM input flop is the worst setup path of ``rdc_929`` at +25.5 ps, and the SRAM input class has +151.8 ps (run records "Worst paths by class" and "Whole sign-off runs")
+     - closed by the constraints: the release runs of daf67a7 on the 1.076 ns layout under both configurations time every half-cycle path with the added uncertainty, for setup and hold; the scan input into a falling-edge SRAM input flop is the worst setup path of ``rdc_929`` at +25.5 ps, and the SRAM input class has +151.8 ps (run records "Worst paths by class" and "Whole sign-off runs")
    * - R21
      - low
      - ``rst_n`` first captured low at core edge ``p``, with a CONTROL.REPLAY write whose handshake completes at ``reg_clk`` edge ``p + 1``. The readies were last set before ``p``, so the write is taken, the replay starts at ``p + 2`` and the core reset clears it at ``p + 3``. The master gets OKAY, and the block gives no frame, no ``ldpc_abort`` and no STATUS.REFUSED, which the core reset clears anyway.

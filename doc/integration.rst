@@ -7,11 +7,9 @@ its north edge and the clock entry at its southwest corner, next to the ADC
 and PHY. The chip has no metal above M7, so no chip wire crosses the block:
 the abstract blocks M1 to M7 over the whole outline outside the pins. Unless
 stated otherwise, the figures below come from the release run of release
-1.1, commit cb74d97, under the ``rdc_929`` configuration, with the own checks
-of the same call. That run gave the figures of the run of commit 8740127 to
-the last digit (run record "Whole sign-off runs", sections "Release runs of
-8740127" and "Release runs of cb74d97"). Its layout is that of commit
-7ff8251, built for 1.076 ns. The same layout is
+1.1, commit daf67a7, under the ``rdc_929`` configuration, with the own checks
+of the same call (run record "Whole sign-off runs", section "Release runs of
+daf67a7"). Its layout is that of commit 7ff8251, built for 1.076 ns. The same layout is
 signed off under ``rdc`` at 1.111 ns, so the views serve both speed grades.
 
 Hand-off folder
@@ -102,10 +100,8 @@ Clocks
 
 ``clk`` enters at the southwest corner on M4. The tree runs east along the
 south strip as a trunk on M6 and M7. Insertion delay from the ``clk`` pin
-(``make clock-tree`` on the sign-off parasitics) is given below. The latest
-``core_clk`` arrivals are those of the release run. The earliest and mean
-arrivals, the SRAM clock pins and the ``reg_clk`` mean were read on the same
-layout and parasitics in a run that no run record holds.
+(``make clock-tree`` on the sign-off parasitics of the release run) is given
+below.
 
 =======  ===========================  ====================  ===========
 corner   ``core_clk`` min / mean /    SRAM clock pins       ``reg_clk``
@@ -237,7 +233,5 @@ Power
 
 In the bench's workload run (a read gate of the reference model's workload
 case with LMS on, then its replay) the block takes 87.1 mW at TT and
-1.076 ns. The eight SRAMs took 53.0 mW of the total in the release run of
-commit 74a743d on the same layout (run record "Whole sign-off runs", section
-"Release runs of 74a743d"), an estimate from their typical view and 4 mW a
-macro.
+1.076 ns, of which the eight SRAMs take 53.0 mW, an estimate from their
+typical view and 4 mW a macro.

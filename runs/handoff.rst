@@ -522,6 +522,31 @@ reference registers for the port budgets were chosen without the 429
 registers; that this causes the difference was not checked. Every
 functional figure equals sign-off's.
 
+Shift mode with ``scan_en`` free
+--------------------------------
+
+Commit 3fd3c43 leaves ``scan_en`` free in the shift SDC, so the shift views
+now time the capture paths and the paths from ``scan_en`` at 10 ns (run
+record "Whole sign-off runs", section "Release runs of daf67a7"). In the
+release run of daf67a7, in a clean clone, ``make -k -j2 THREADS=3 handoff
+handoff-checks`` ran in 58 minutes after ``make gds THREADS=8`` and exited
+0. The three SPEFs equal sign-off's below their headers, each shift SDC
+case now compares 16 figures with the project's, all within 0.001 ps, and
+the models lie within 1.30 ps of flat timing (``axi_awaddr[8]``, setup). The
+worst shift slacks of ``core_clk`` (ps), where setup is now the path from
+``scan_en`` into a falling-edge SRAM input flop:
+
+=======  ===============  ===============  ===============  ===============
+corner   setup, report    setup, sign-off  hold, report     hold, sign-off
+=======  ===============  ===============  ===============  ===============
+SS       1476.3           1476.0           28.2             28.2
+TT       1628.9           1629.2           17.4             17.4
+FF       1701.0           1701.5           7.4              7.4
+=======  ===============  ===============  ===============  ===============
+
+The reports still stand up to 0.5 ps from sign-off's on shift setup, as
+before, and that cause was not traced.
+
 Not checked
 -----------
 

@@ -449,3 +449,33 @@ the paths, causes and fixes.
      - 19,647
      - 56,838
      - "Whole sign-off runs", "Hand-off views"
+   * - 3fd3c43
+     - sign-off timing checks and crossings with --only on the release layout, after the shift mode left scan_en free and the half-cycle loss went on hold too: all passed, 39,523 timed ends, three exceptions; make gds at eight threads wrote the same DEF
+     - +25.5
+     - 0
+     - +7.4
+     - -
+     - -
+     - -
+     - -
+     - "Whole sign-off runs"
+   * - d895155
+     - release run in a clean clone: rdc_929 failed only its record (three exceptions and 39,523 ends against four and 32,106 recorded); stopped
+     - +25.5
+     - 0
+     - +7.4
+     - -
+     - 0
+     - -
+     - 56,838
+     - "Whole sign-off runs"
+   * - daf67a7
+     - record renewed with --only timing,power --record under rdc_929 and rdc on the release layout, then the release runs of release 1.1 in two clean clones: SIGNOFF PASS under rdc_929 and rdc with --release, own checks passed in 86 minutes; make gds at eight threads wrote the same DEF, and the hand-off views of both grades and their checks passed in 58 minutes
+     - +25.5
+     - 0
+     - +7.4
+     - 211 over adjusted
+     - 0
+     - 19,647
+     - 56,838
+     - "Whole sign-off runs", "Hand-off views"

@@ -245,6 +245,99 @@ clean clone, ``make gds THREADS=8`` wrote the same routed DEF in 3.7
 minutes, and ``make -k -j2 THREADS=3 handoff handoff-checks`` then ran in
 68 minutes and exited 0 with the figures of 8740127.
 
+Release runs of daf67a7
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A reading of the constraints after cb74d97 found that the flow's
+multicycle on ``scan_en`` claimed, as its proof, that the shift mode times
+the same paths in one 10 ns cycle, while the shift SDC held ``scan_en`` at 1,
+so no mode timed them. Commit 3fd3c43 leaves ``scan_en`` free in shift, sets
+the functional test pins ahead of the port budgets, and adds the ``P / 62``
+half-cycle loss to the hold uncertainty between opposite edges as well.
+``signoff run signoff/rdc_929.toml --only`` with the timing checks and
+crossings, on the release layout, passed at once::
+
+   PASS  slack        36 of 36 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       13 of 13 items passed
+   figures: period_ns=1.076 setup_slack_ns=0.025532 hold_slack_ns=0.007392 timed_endpoints=39523 exceptions=3 excepted_endpoints=0
+
+The worst shift setup is now the path from ``scan_en`` itself::
+
+   setup/shift/SS | 1.476 ns (at least 0), scan_en to u_retry_buffer.u_sram_2.wdata_q[44]$_DFF_N_/SE
+
+The layout scripts also moved the place-and-route program's own options
+into procedures under ``tools/`` (commits 5177264 and 9e37883). ``make gds
+THREADS=8`` after both changes wrote the routed DEF of 7ff8251 again, byte
+for byte, with the same synthesized netlist.
+
+The first release run of these changes, on commit d895155, failed its
+record under ``rdc_929``, since the record still held the figures of the
+older shift mode::
+
+   FAIL  record       16 of 18 items passed, 0 s
+           fail exceptions: 3, recorded as 4 (within 0.02)
+           fail timed_endpoints: 39523, recorded as 32106 (within 642)
+   SIGNOFF FAIL rdc_929 (not signed off): 28 passed; failed: record; ...
+
+We stopped that run and renewed the rows of both configurations with
+``signoff run ... --only timing,power --record`` on the same layout (commit
+daf67a7). That also brought the power, setup and hold rows, which had been
+written on the kit's ten-level extraction, to the seven-level rules: 87.081
+and 85.383 mW, setup +0.025532 and +0.042467 ns, hold +0.007392 ns.
+
+Release 1.1 was then cut on daf67a7. In one clean clone, ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` ran from the RTL in 86 minutes and
+wrote the routed DEF of 7ff8251 (MD5 325056b6...). Both configurations
+passed::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rdc_929: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+==============================  =====================  =====================
+figure                          rdc_929 (1.076 ns)     rdc (1.111 ns)
+==============================  =====================  =====================
+setup at SS, func               +25.532 ps             +42.467 ps
+setup at SS, shift              +1.476 ns              +1.476 ns
+hold at FF, func and shift      +7.392 ps              +7.392 ps
+port skew at SS                 40.4 ps                40.4 ps
+clock-pin slew at TT            21.96 ps               21.96 ps
+static drop, VDD / VSS          2.91% / 2.40%          2.84% / 2.34%
+power at TT, SRAM share         87.08 mW, 53.04 mW     85.38 mW, 52.41 mW
+timed ends, exceptions          39,523, 3              39,523, 3
+placed cells                    56,838                 56,838
+lines, branches                 99.6%, 99.4%           99.6%, 99.4%
+==============================  =====================  =====================
+
+The own checks in the same call, with ``make clock-tree`` on the run's
+parasitics::
+
+   SS reg_clk: 139 sinks (0 SRAM), insertion min 272.6 max 275.9 mean 274.7 ps, skew 3.2 ps
+   SS core_clk: 7286 sinks (8 SRAM), insertion min 252.4 max 315.4 mean 272.4 ps, skew 63.0 ps
+   SS core_clk: SRAM clock pins min 279.6 max 295.9 ps
+   TT reg_clk: 139 sinks (0 SRAM), insertion min 210.6 max 213.5 mean 212.1 ps, skew 2.9 ps
+   TT core_clk: 7286 sinks (8 SRAM), insertion min 196.5 max 252.0 mean 217.6 ps, skew 55.5 ps
+   TT core_clk: SRAM clock pins min 225.5 max 240.3 ps
+   FF reg_clk: 139 sinks (0 SRAM), insertion min 178.0 max 180.8 mean 179.3 ps, skew 2.8 ps
+   FF core_clk: 7286 sinks (8 SRAM), insertion min 166.5 max 219.7 mean 188.3 ps, skew 53.2 ps
+   FF core_clk: SRAM clock pins min 196.1 max 210.6 ps
+
+SLVT 20.5%, M7 28.3% (28.4% in the worst window), M6 13.8% (15.6%), loop 10 register stages, utilization 56.8%, the four-state
+power-up, the scan chain trace and shift through all eight chains, the LMS
+reset proof and no shape on a removed layer, each with its bad-input run
+failing. The placed netlist proved equal to the RTL, the XNOR fault gave a
+difference, and the x fault ended on its budget without a pass, its cause
+not shown.
+
+In a second clean clone, ``make gds THREADS=8`` wrote the same routed DEF,
+and ``make -k -j2 THREADS=3 handoff handoff-checks`` then ran in 58 minutes
+and exited 0. The three hand-off SPEFs equal those of the sign-off run
+below their headers, the twelve stand-alone SDCs give the project's slacks
+to 0.001 ps (the shift cases now carry 16 figures each, with the paths from
+``scan_en``), the six timing models lie within 1.30 ps of flat timing at
+0 ps and 5 fF, and the four bad-input runs failed as they must.
+
 The 1.111 ns build
 ~~~~~~~~~~~~~~~~~~
 

@@ -36,11 +36,12 @@ signed off under both configurations, since a layout that meets 1.076 ns meets
 Release 1.1 (see below) closes the 1.076 ns grade. One layout, built by
 `make gds` at 1.076 ns, passes `signoff run` under both configurations with
 **SIGNOFF PASS**, and the project's own checks pass on it. The figures below
-come from the release runs of commit cb74d97 in clean clones on eight
-threads (runs/signoff.rst), on the routed DEF of commit 7ff8251, byte for
-byte. No item is pending, so there is no `signoff/pending`.
+come from the release runs of commit daf67a7 in clean clones (run record
+"Whole sign-off runs", section "Release runs of daf67a7"), on the routed DEF of
+commit 7ff8251, byte for byte. No item is pending, so there is no
+`signoff/pending`.
 
-What changed for the grade, with its records in `runs/`:
+What changed for the grade, with its run records:
 
 - The lost setup margin of release 1.0 came from the place-and-route
   repairs, which swapped tens of thousands of cells to slower threshold
@@ -49,18 +50,20 @@ What changed for the grade, with its records in `runs/`:
   could not meet. The repairs now keep the threshold voltage that synthesis
   chose, and synthesis times the ports from the registers' edge. The
   add-compare-select recursions, the CORDIC step and the crossing from
-  `reg_clk` went from 26 to 33 ps to 98 to 144 ps at 1.111 ns
-  (`runs/setup_margin.rst`).
+  `reg_clk` went from 26 to 33 ps to 98 to 144 ps at 1.111 ns (run record
+  "Setup margin of the deep paths").
 - A 16-code phase step at one sampling edge shortens that half of `clk` by
   P/62 (17.4 ps at 1.076 ns). The constraints of both grades carry it as
-  setup uncertainty between opposite edges of `core_clk` (review row R20).
+  setup and hold uncertainty between opposite edges of `core_clk` (review
+  row R20).
 - Each scan chain starts at the falling-edge SRAM input flop nearest its
   pin, and three of the five heads get an SLVT buffer in front of their
   clock pin, so the scan input keeps its half cycle at 1.076 ns.
 - Gated register groups that stand early are delayed after the tree, which
   keeps the skew at 63.0 ps at SS.
-- The ECO stage pads only the ends under its 12 ps hold margin: 1,485
-  buffers on the release 1.0 layout became 76 (`runs/eco.rst`).
+- The ECO stage pads only the ends under its 12 ps hold margin. On the
+  release 1.0 layout that is 76 buffers where 1,485 went before (run record
+  "Post-route ECO stage").
 - M7 straps every 4.992 um (28.3% of the tracks) keep the drop under 3% at
   the 87 mW that the block draws at 1.076 ns.
 - Sign-off and the hand-off SPEF extract with the stack's seven-level
@@ -68,13 +71,30 @@ What changed for the grade, with its records in `runs/`:
   rules file, counted over the technology's levels, so the kit's ten-level
   rules, which sign-off took until commit 48df40c, gave the wires of the
   release layout 4.2% too little capacitance (77.07 against 80.43 pF). The
-  worst setup moved from +25.6 to +25.5 ps (runs/handoff.rst, section
-  "Extraction rules of the cut stack").
+  worst setup moved from +25.6 to +25.5 ps (run record "Hand-off views",
+  section "Extraction rules of the cut stack").
 - The hand-off folder holds the SDCs, timing models and reports of both
   grades, and its SPEF is sign-off's extraction, so the chip reads the
-  block's signed-off timing (runs/handoff.rst). The shift reports time all
-  7,425 registers, those behind clock gates that `test_mode` holds open
-  included.
+  block's signed-off timing (run record "Hand-off views"). The shift
+  reports time all 7,425 registers, those behind clock gates that
+  `test_mode` holds open included.
+
+What changed in this cut of the release, with the same layout:
+
+- The shift mode leaves `scan_en` free, so sign-off times the shift, a
+  capture cycle at the shift clock and the paths from `scan_en` itself in
+  one 10 ns cycle. The flow's multicycle on `scan_en` rests on that timing.
+  Before, the shift mode held `scan_en` at 1 and no mode timed its paths,
+  although the specification said that one did. Sign-off now times 39,523
+  ends against 32,106, and the worst shift setup is +1.476 ns at SS.
+- The layout scripts keep to OpenROAD's commands and options. The four
+  repair and extraction calls that use options of the place-and-route
+  program stand in procedures under `tools/`, and the layout came out the
+  same.
+- The interface document gives the outcomes that the RTL has where requests
+  meet, each reset alone, the tap count, the port budgets and the
+  `reg_clk_phase` relation to the edge. They were checked against the RTL
+  and short simulations.
 
 Open and left alone:
 
@@ -86,79 +106,74 @@ Open and left alone:
   SRAM input flop, at +25.5 ps. It has half a cycle less the turned-phase
   loss against the locked 400 ps input budget, so a faster grade needs that
   budget or the head flop moved, not logic.
+- A CONTROL.REPLAY request taken at the `reg_clk` edge right after `rst_n`
+  is first captured low starts a replay that the core reset then clears,
+  with no frame and no REFUSED. No ready can be held on a reset that the
+  block first sees one core edge before the handshake, under the 1.1 ns
+  output budget (review row R21). The interface document states it.
 - The 1% frequency offset locks from every start phase with the model's scan
   seeds, but 7 of 980 starts over seven seed sets were lost, and 4 to 6 of 60
-  when the gain is 20% low or the noise is 0.07 of the peak (`runs/model.rst`).
+  when the gain is 20% low or the noise is 0.07 of the peak (run record
+  "Reference model runs").
 - Only EPR4 and 1 2 -2 -1 0 lock among the targets tried with the EPR4
-  tentative detector; the review's 1 2 0 -2 -1 does not.
+  tentative detector. The review's 1 2 0 -2 -1 does not.
 - Sign-off still counts the proved LMS mutant as a survivor (19 of 20 caught
-  in control logic). The equivalence reference still lists two findings of
-  kind x, the unassigned arms of if chains and in-range indexed reads, which
-  the proof with x free shows to reach no register or port.
+  in control logic). The RTL still holds two constructs that default to x,
+  the unassigned arms of if chains and in-range indexed reads, and the
+  equivalence proof with x free shows that neither reaches a register or a
+  port.
 - The equivalence run on an x in the reference (`make
-  equivalence-x-fault`) ends on its budget without a pass, but with the
-  difference unverified, no trace and every compare point listed, so the
-  planted x on `axi_rresp` is not shown to be the cause. The target counts
-  it and says "cause not shown"; a trial with every other output taken off,
-  one on a quiet machine and one with three times the budget were undecided
-  too (tools/README.rst).
+  equivalence-x-fault`) ends on its time budget without a pass, so it
+  counts as the fault found, but the planted x on `axi_rresp` is not shown
+  to be the cause. A trial with every other output taken off, one on a quiet
+  machine and one with three times the budget ended the same way (see
+  `tools/`).
 - The flow's own timing after routing reads the router's extraction, which
   gives the release layout 86.48 pF of wire capacitance against sign-off's
-  80.43 pF with the same rules, so the flow's setup is a little pessimistic
-  and its hold a little optimistic against sign-off (tools/README.rst).
+  80.43 pF with the same rules. The flow's setup is therefore a little
+  pessimistic and its hold a little optimistic against sign-off (see
+  `tools/`).
 - Synthesis warns that `frequency_q` in the timing loop is used ahead of its
-  declaration; the RTL was left as it is.
+  declaration. The RTL was left as it is.
 - A layout built with `GRADE=rdc` alone is signed off as the variant
   `rdc-alone` of the 1.111 ns configuration, with record rows of its own.
-  Its whole sign-off passed (setup +28.7 ps at SS, hold +4.6 ps at FF,
-  runs/signoff.rst), but it is not the release layout.
+  It is not the release layout (run record "Whole sign-off runs", section
+  "The 1.111 ns build").
 
 ## Release
 
-Release 1.1 is commit cb74d97. Its layout is that of commit 7ff8251, one
+Release 1.1 is commit daf67a7. Its layout is that of commit 7ff8251, one
 layout closed at 1.076 ns and signed off under both grades: `rdc_929`
 (1.076 ns, for a PHY reference of up to 900 MHz) and `rdc` (1.111 ns, up to
-872 MHz). The release runs ran on that commit in two clean clones beside the
-locked limits (runs/signoff.rst, runs/handoff.rst):
+871.9 MHz). The release runs ran on that commit in two clean clones beside
+the locked limits (run records "Whole sign-off runs" and "Hand-off views"):
 
-- `make signoff SIGNOFF_FLAGS=--release THREADS=8`, from the RTL, in 90
-  minutes: the routed DEF of 7ff8251, byte for byte, SIGNOFF PASS
-  with 29 checks under `rdc_929` and under `rdc`, with the figures of the
-  table below; every own check passed and failed on its bad input; the
-  placed netlist proved equal to the RTL, the XNOR fault gave a difference,
-  and the x fault ended without a pass, its cause not shown.
-- `make gds THREADS=8`, which wrote the same routed DEF, then `make -k -j2
-  THREADS=3 handoff handoff-checks`, in 68 minutes: the views
-  of the layout and of both grades written, the SPEFs equal to sign-off's
-  extraction, the twelve stand-alone SDCs equal to the project's slacks to
-  0.001 ps, the six timing models within 1.30 ps of flat timing, and the
-  four bad-input runs failed as they must.
+- `make signoff SIGNOFF_FLAGS=--release THREADS=8` ran from the RTL in 86
+  minutes and wrote the routed DEF of 7ff8251, byte for byte. It gave
+  SIGNOFF PASS with 29 checks under `rdc_929` and under `rdc`, with the
+  figures of the table below. Every own check passed and failed on its bad
+  input. The placed netlist proved equal to the RTL, the XNOR fault gave a
+  difference, and the x fault ended without a pass, its cause not shown.
+- `make gds THREADS=8` wrote the same routed DEF, and `make -k -j2 THREADS=3
+  handoff handoff-checks` then ran in 58 minutes. It wrote the views of the
+  layout and of both grades. The SPEFs equal sign-off's extraction, the
+  twelve stand-alone SDCs give the project's slacks to 0.001 ps, the six
+  timing models lie within 1.30 ps of flat timing, and the four bad-input
+  runs failed as they must.
 
-Commit 8740127 was named release 1.1 before, and its release runs passed
-with the same figures, but on a clean checkout of it `make ci` stopped
-before the bench, since sign-off looks for the platform's extraction rules
-before make had derived them, and `make handoff` found no rule for the
-routed DEF. Commits 21f8b39 and cb74d97 mend both.
+Earlier cuts of release 1.1 had the same layout and passed their release
+runs. Each was replaced for a fault in what it held, and the run record
+"Whole sign-off runs" gives each one's runs:
 
-Commit ed319da was named release 1.1 before that, with the same layout and
-release runs that passed. Its sign-off and hand-off SPEF took the kit's
-ten-level extraction rules, which the extractor misreads against the
-seven-level technology, so its figures rest on 4.2% too little wire
-capacitance (setup +25.6 ps at SS against +25.5 ps now).
-
-Commit 74a743d was named release 1.1 first. Its release runs passed on the
-same layout with the same sign-off figures, but it wrote the hand-off views
-of the 1.076 ns grade alone, and its SPEF came from the router's extraction,
-which read the worst setup at SS 10.9 ps under sign-off's and the hold at
-FF 4.6 ps over it.
-
-An earlier candidate, commit f4012e3, passed `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone (SIGNOFF PASS with 29 checks under
-each configuration, and every own check with its bad-input run), but its
-`make handoff` stopped: the writer of the stand-alone SDCs refused a comment
-that named the grade variable, and the check of the timing models lost the
-period variable. Commits c5a3229 and 975ba4a mend both, and a build of them
-passed `make handoff handoff-checks` (runs/handoff.rst).
+- cb74d97 held the shift mode with `scan_en` at 1, used options of the
+  place-and-route program in the layout scripts, and left the interface
+  document short of the outcomes above.
+- 8740127 stopped `make ci` and `make handoff` on a clean checkout.
+- ed319da extracted with the kit's ten-level rules, which the extractor
+  misreads against the seven-level technology.
+- 74a743d wrote the hand-off views of the 1.076 ns grade alone, with the
+  router's extraction as SPEF.
+- The candidate f4012e3 passed its sign-off, but its `make handoff` stopped.
 
 Release 1.0 is commit 2d686e0, the 1.111 ns layout of commit ee696a8.
 
@@ -172,9 +187,9 @@ layout, at 1.076 ns.
 
 | target | limit | rdc_929 (1.076 ns) | rdc (1.111 ns) | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` (cb74d97) | SIGNOFF PASS, 29 checks with `--release` (cb74d97) | `signoff run` |
-| setup at SS, 5% OCV, 35 ps uncertainty (52.4 / 52.9 ps between clock edges) | slack >= 0 | +25.5 ps (func), +1.905 ns (shift) | +42.5 ps (func) | `signoff run` |
-| hold at SS and FF, 10 ps uncertainty | slack >= 0 | +28.2 ps at SS, +7.4 ps at FF | +28.2 ps at SS, +7.4 ps at FF | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` (daf67a7) | SIGNOFF PASS, 29 checks with `--release` (daf67a7) | `signoff run` |
+| setup at SS, 5% OCV, 35 ps uncertainty (52.4 / 52.9 ps between clock edges) | slack >= 0 | +25.5 ps (func), +1.476 ns (shift) | +42.5 ps (func), +1.476 ns (shift) | `signoff run` |
+| hold at SS and FF, 10 ps uncertainty (27.4 / 27.9 ps between clock edges) | slack >= 0 | +28.2 ps at SS, +7.4 ps at FF | +28.2 ps at SS, +7.4 ps at FF | `signoff run` |
 | core clock | grade's period | 1.076 ns | 1.111 ns | `signoff run` |
 | insertion delay, core_clk | <= 350 ps | 315.4 ps at SS, 252.0 at TT, 219.7 at FF (latest pin) | same layout | `make clock-tree` |
 | insertion delay, reg_clk | <= 420 ps | 275.9 ps at SS | same layout | `make clock-tree` |
@@ -194,8 +209,8 @@ layout, at 1.076 ns.
 | utilization | 53% at the start | 56.8% placed | same layout | `make utilization` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor proved unobservable | 30 of 30, 19 of 20 | `signoff run`, `make lms-reset-proof` |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | 99.6%, 99.4% | `signoff run` |
-| equivalence, placed netlist with the RTL | proved, x free | proved (eqcheck exit 0) | same netlist | `make equivalence` |
-| hand-off views | stand alone | SPEF equal to sign-off's; SDCs give the project's slacks to 0.001 ps; models within 1.30 ps of flat timing (release run of cb74d97) | the same, with the 1.111 ns SDCs (setup +42.47 ps at SS) | `make handoff-checks` |
+| equivalence, placed netlist with the RTL | proved, x free | proved | same netlist | `make equivalence` |
+| hand-off views | stand alone | SPEF equal to sign-off's, SDCs at the project's slacks to 0.001 ps, models within 1.30 ps of flat timing (release run of daf67a7) | the same, with the 1.111 ns SDCs (setup +42.47 ps at SS) | `make handoff-checks` |
 | power at TT, workload | (no limit) | 87.1 mW, 53.0 mW of it SRAM (estimate) | 85.4 mW, 52.4 mW of it SRAM (estimate) | `signoff run` |
 
 ## Repository
