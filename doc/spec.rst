@@ -727,7 +727,8 @@ vertical M7 straps at most 30% of the M7 tracks. A track counts as taken when a
 grid shape or its required spacing blocks it, so a 0.544 um M7 strap takes 10
 tracks of 0.064 um. The M7 straps stand in pairs every 4.992 um, 28.3% of the
 tracks: at 1.076 ns the block draws 87 mW, and with pairs every 5.12 um
-(27.5%) the drop on VDD was 3.0014%.
+(27.5%) the drop on VDD was 3.0014% in the sign-off run of commit 11c7835
+(run record "Whole sign-off runs", section "Release 1.1").
 
 Drop per SRAM column. We take the typical corner at 0.7 V, so 3% is 21 mV.
 The architecture plans 25 mW of logic and 32 mW of SRAM ("SUTTON-RDC

@@ -23,13 +23,13 @@ rdc-alone,cell_area_um2,8382.14
 rdc-alone,core_area_um2,34849.6
 rdc-alone,die_area_um2,36578.9
 rdc-alone,excepted_endpoints,0
-rdc-alone,exceptions,4
+rdc-alone,exceptions,3
 rdc-alone,hold_slack_ns,0.004598
 rdc-alone,period_ns,1.111
 rdc-alone,power_mw,85.6825
 rdc-alone,setup_slack_ns,0.02873
 rdc-alone,synth_cells,51674
-rdc-alone,timed_endpoints,32106
+rdc-alone,timed_endpoints,39523
 rdc-alone,wire_length_um,487293
 rdc_929,bench_cycles,38095
 rdc_929,bench_decisions_per_cycle,2

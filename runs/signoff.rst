@@ -34,8 +34,10 @@ The same layout under ``rdc`` (1.111 ns, the bench and workload at 1.111 ns)::
    port_skew/func/SS/core_clk 0.039873 ns (at most 0.05555); 0 of 58 port registers over
    drop/VDD 2.8257 % (at most 3), 19.8 mV at clkbuf_0_clock_tap_1_out (79.11, 52.65)
 
-Both runs wrote their figures to ``runs/signoff.csv`` with ``--record``; the
-rows of ``rdc`` replace those of release 1.0. The own checks of the build
+Both runs wrote their figures to ``runs/signoff.csv`` with ``--record``, and
+the rows of ``rdc`` replaced those of release 1.0. They were written on the
+kit's ten-level extraction and renewed at commit daf67a7 (section "Release
+runs of daf67a7"). The own checks of the build
 passed (their bad-input runs were left to the release run): insertion 313.4 ps on
 ``core_clk`` and 274.8 ps on ``reg_clk`` at SS, skew 62.3 ps, SLVT 20.5%, M7
 28.3% (28.4% in the worst window), M6 13.8% (15.6%), loop 10 register stages,
@@ -393,6 +395,17 @@ under a name that sorts last it read ``full_rdc`` and gave the same figures. The
 figures above again, and the equivalence runs the same exits.
 
 
+After the release runs of daf67a7, ``make gds GRADE=rdc THREADS=8`` in a
+clean clone of that commit wrote the DEF of this build again (MD5
+797eaf2f...), and ``signoff run signoff/rdc.toml -D layout=build/rdc -D
+variant=-alone --only timing,power --record`` renewed the two rows that the
+shift mode's free ``scan_en`` moved. Every check that it ran passed::
+
+   PASS  slack        36 of 36 items passed
+   PASS  exceptions   3 of 3 items passed
+   figures: power_mw=85.682 period_ns=1.111 setup_slack_ns=0.02873 hold_slack_ns=0.004598 timed_endpoints=39523 exceptions=3 excepted_endpoints=0
+
+
 Closure and release
 -------------------
 
@@ -537,8 +550,8 @@ At RTL freeze
 ``make signoff SIGNOFF_FLAGS=--record`` ran on commit f436efa in a clean
 clone, from the RTL to the GDS and then every sign-off check, in 31 minutes on
 eight threads. It recorded ``runs/signoff.csv``. The clone had no locked
-limits beside it, so the lock check printed N/A there; it passes in the
-project's checkout. Excerpts of the report::
+limits beside it, so the lock check printed N/A there. Every later release
+run ran beside the locked limits and printed ``PASS  lock``. Excerpts of the report::
 
    PASS  bench        12 of 12 items passed
    PASS  coverage     3 of 3 items passed
