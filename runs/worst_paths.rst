@@ -501,11 +501,12 @@ Release 1.1 at 1.076 ns
 
 The released layout, built at 1.076 ns (``rdc_929``), is timed here the same
 way, one class at a time, in both modes at SS and FF, from ``6_final.def``
-and sign-off's extraction of the release runs of commit 8740127, which uses
+and sign-off's extraction of the release runs of commit daf67a7, which uses
 the stack's seven-level rules (run record "Whole sign-off runs"). The SDCs
-are the grade's, so every check between opposite edges of ``core_clk``
-carries the 17.4 ps of the turned phase on top of the 35 ps of setup
-uncertainty. The four sessions ran two at a time on two threads each.
+are those of that commit for the grade, so every check between opposite
+edges of ``core_clk`` carries the 17.4 ps of the turned phase on top of the
+35 ps of setup and the 10 ps of hold uncertainty, and the shift mode leaves
+``scan_en`` free. The four sessions ran two at a time on two threads each.
 
 .. list-table::
    :header-rows: 1
@@ -519,8 +520,8 @@ uncertainty. The four sessions ran two at a time on two threads each.
      - worst end (func)
    * - ``scan_in_to_sram_flops``
      - 25.53
-     - 477.27
-     - 461.19
+     - 459.91
+     - 443.83
      - 1904.89
      - 4940.20
      - ``u_retry_buffer.u_sram_3.wdata_q[61]$_DFF_N_/SI``
@@ -535,8 +536,8 @@ uncertainty. The four sessions ran two at a time on two threads each.
      - none
      - none
      - none
-     - none
-     - none
+     - 1475.98
+     - 51.75
      -
    * - ``scan_out``
      - 405.21
@@ -610,8 +611,8 @@ uncertainty. The four sessions ran two at a time on two threads each.
      - ``u_retry_buffer.word_b_q[12]$_DFFE_PP_/D``
    * - ``sram_input``
      - 151.78
-     - 493.68
-     - 529.84
+     - 476.33
+     - 512.49
      - 4631.13
      - 4955.68
      - ``u_retry_buffer.u_sram_5.u_macro/wd_in[39]``
@@ -673,8 +674,8 @@ uncertainty. The four sessions ran two at a time on two threads each.
      - ``u_retry_buffer.word_a_q[82]$_DFFE_PP_/D``
    * - ``reg_falling_sram``
      - 193.87
-     - 510.83
-     - 526.78
+     - 493.48
+     - 509.42
      - 4673.22
      - 4972.83
      - ``u_retry_buffer.u_sram_7.wdata_q[9]$_DFF_N_/D``
@@ -709,12 +710,22 @@ mode, corner  setup (ps)  hold (ps)
 ============  ==========  ==========
 func, SS      25.53       28.21
 func, FF      50.82       7.39
-shift, SS     1904.89     28.21
-shift, FF     1931.60     7.39
+shift, SS     1475.98     28.21
+shift, FF     1701.47     7.39
 ============  ==========  ==========
 
 They equal sign-off's figures of the same run (setup +25.532 ps at SS and
-hold +7.392 ps at FF in the functional mode).
+hold +7.392 ps at FF in the functional mode, shift setup +1.476 ns at SS).
+
+Against the same sessions on the extraction of 8740127 with the SDCs of that
+commit, which gave the same functional setup figures, two things moved. The
+class ``test_pins`` now has paths in the shift mode, from ``scan_en`` into
+the scan-enable pins of 7,417 flops, and its setup into a falling-edge SRAM
+input flop (1,476 ps) is the worst of the mode, where the scan hops gave
+1,905 ps before. The hold of the three half-cycle classes
+(``scan_in_to_sram_flops``, ``sram_input``, ``reg_falling_sram``) fell by
+17.4 ps with the turned-phase loss on hold, and they keep 443 ps or more.
+The other classes read the same in both modes.
 
 The same sessions on sign-off's extraction with the kit's ten-level rules
 (release runs of ed319da) read every class with 0.1 to 7.9 ps more setup
