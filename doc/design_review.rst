@@ -155,4 +155,7 @@ builds what the plan describes (buffers in the clock tree, the order of the
 scan chain heads, the M7 strap pitch within the plan's 30% share), so no
 further review was held.
 Row R21 comes from a reading of the RTL against the interface document after
-release 1.1.
+release 1.1. The cut of release 1.1 at commit daf67a7 also leaves ``scan_en``
+free in the shift mode's SDC, where the plan's test section held it at 1, so
+that sign-off times the paths from it. That changes no unit, clock or part of
+the floorplan, and no further review was held for it.
