@@ -81,12 +81,14 @@ What changed for the grade, with its run records:
 
 What changed in this cut of the release, with the same layout:
 
-- The shift mode leaves `scan_en` free, so sign-off times the shift, a
-  capture cycle at the shift clock and the paths from `scan_en` itself in
-  one 10 ns cycle. The flow's multicycle on `scan_en` rests on that timing.
-  Before, the shift mode held `scan_en` at 1 and no mode timed its paths,
+- The shift mode leaves `scan_en` free, so sign-off also times the paths
+  from `scan_en` into the scan-enable pins of all 7,417 flip-flops in one
+  10 ns cycle. The flow's multicycle on `scan_en` rests on that timing.
+  Before, the shift mode held `scan_en` at 1 and no mode timed these paths,
   although the specification said that one did. Sign-off now times 39,523
-  ends against 32,106, and the worst shift setup is +1.476 ns at SS.
+  ends against 32,106, and the worst shift setup is +1.476 ns at SS, from
+  `scan_en` (run record "Worst paths by class", section "Release 1.1 at
+  1.076 ns").
 - The layout scripts keep to OpenROAD's commands and options. The four
   repair and extraction calls that use options of the place-and-route
   program stand in procedures under `tools/`, and the layout came out the
