@@ -479,3 +479,23 @@ the paths, causes and fixes.
      - 19,647
      - 56,838
      - "Whole sign-off runs", "Hand-off views"
+   * - f3740ab
+     - worst paths by class, func and shift at SS and FF, on the release run's extraction with the SDCs of daf67a7: scan_en paths appear in shift (1,476 ps at SS), the half-cycle classes lose 17.4 ps of hold, the worst of each mode equals sign-off's
+     - +25.5
+     - 0
+     - +7.4
+     - -
+     - -
+     - -
+     - -
+     - "Worst paths by class"
+   * - d8047a0
+     - CI run (.ci/run) on a clean checkout with an empty home, after the release runs of daf67a7: passed in 9.8 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - "Whole sign-off runs"
