@@ -498,4 +498,4 @@ the paths, causes and fixes.
      - -
      - -
      - -
-     - "Whole sign-off runs"
+     - -
