@@ -193,7 +193,12 @@ stand first in chains 3 to 7. Shift runs on ``clk`` at 100 MHz with
 ``test_mode`` and ``scan_en`` high; ``test_mode`` holds every clock gate
 open, the register clock's divider included. In functional use both are
 held low. The chains invert, since the scan flip-flop has only an inverted
-output. ``make scan-shift`` flushes every chain of the routed netlist.
+output. ``make scan-shift`` flushes every chain of the routed netlist. The
+shift SDCs hold ``test_mode`` at 1 and leave ``scan_en`` free, so they also
+time a capture cycle at 10 ns and the switch of ``scan_en`` itself, whose
+worst setup is 1.476 ns at SS into a falling-edge SRAM input flop. The
+tester must keep ``scan_en`` to the 3 ns budget of the shift mode
+("SUTTON-RDC interface", section "Port timing").
 
 The kit's clock gate gives its arc to ``GCLK`` a ``when`` condition. OpenSTA
 evaluates it under case analysis, so with ``test_mode`` at 1 the gate passes
