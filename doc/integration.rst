@@ -196,7 +196,7 @@ held low. The chains invert, since the scan flip-flop has only an inverted
 output. ``make scan-shift`` flushes every chain of the routed netlist. The
 shift SDCs hold ``test_mode`` at 1 and leave ``scan_en`` free, so they also
 time a capture cycle at 10 ns and the switch of ``scan_en`` itself, whose
-worst setup is 1.476 ns at SS into a falling-edge SRAM input flop. The
+worst setup slack is 1.476 ns at SS, into a falling-edge SRAM input flop. The
 tester must keep ``scan_en`` to the 3 ns budget of the shift mode
 ("SUTTON-RDC interface", section "Port timing").
 
