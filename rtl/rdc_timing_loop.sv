@@ -378,6 +378,7 @@ module rdc_timing_loop (
     logic signed [20:0] difference_rounded;
     logic signed [19:0] frequency_preset;
     logic [19:0]        step_total;
+    logic signed [19:0] frequency_q;
 
     assign take_difference = zero_active & after_window & (stage == STAGE_DIFFERENCE);
     assign take_frequency = zero_active & after_window & (stage == STAGE_FREQUENCY);
@@ -420,7 +421,6 @@ module rdc_timing_loop (
     logic               loop_active;
     logic signed [11:0] gain_sum_q;
     logic [19:0]        proportional_q;
-    logic signed [19:0] frequency_q;
 
     assign loop_active = state_next == ACQUISITION || state_next == TRACKING;
 
