@@ -237,6 +237,32 @@ extraction, with setup at SS at +16.5 ps after it. Sign-off read +7.4 ps of
 hold at FF and +25.6 ps of setup at SS on the same layout; its fast
 extraction of the scan hops reads lower than the stage's, as at release 1.0.
 
+Corners in one session
+----------------------
+
+A divided clock can get the slow corner's latency up to its divider at the
+fast corner too when the three corners are loaded in one session, which
+would make the stage pad hold misses that sign-off, one corner at a time,
+does not see. We read the released layout (``6_final.def`` of the release
+run of daf67a7, sign-off's SPEF of each corner, ``rdc_func.sdc`` at
+1.076 ns) in OpenROAD's timer both ways:
+
+==========================================  ==========  ===========
+fast corner                                 FF alone    three corners
+==========================================  ==========  ===========
+``reg_clk`` capture latency, one register   178.68 ps   238.22 ps
+worst hold, ``reg_clk`` group               +13.49 ps   -47.72 ps
+worst hold, ``core_clk`` group              +7.39 ps    +7.39 ps
+==========================================  ==========  ===========
+
+So OpenROAD's timer shows the fault on ``reg_clk``, behind the divider's
+clock gate. The flow's own timer, with the same three corners, layout and
+SPEFs, gave that register 178.69 ps and read +9.8 ps for the ``reg_clk``
+group and +7.3 ps in all, close to sign-off's +7.4 ps, so the ECO stage
+does not pad false misses (``tools/README.rst`` names the program). A flow
+moved to OpenROAD's timer would need the fast corner in a session of its
+own for hold repair.
+
 Other inputs
 ------------
 

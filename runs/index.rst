@@ -499,3 +499,23 @@ the paths, causes and fixes.
      - -
      - -
      - -
+   * - 33c4648
+     - synthesis only, after moving the declaration of ``frequency_q``: the netlist equals the release build's byte for byte; CI run (.ci/run) on a clean checkout with an empty home passed in 9.4 minutes, with the placed DEF equal to the release build's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 6e9b744
+     - timing of the release layout with sign-off's SPEFs and the three corners in one session: OpenROAD's timer reads -47.7 ps of hold on ``reg_clk`` at FF (slow latency up to the divider's gate), the flow's timer +9.8 ps, FF alone +13.5 ps
+     - -
+     - -
+     - +7.3
+     - -
+     - -
+     - -
+     - -
+     - "Post-route ECO stage"

@@ -33,70 +33,41 @@ signed off under both configurations, since a layout that meets 1.076 ns meets
 
 ## Status
 
-Release 1.1 (see below) closes the 1.076 ns grade. One layout, built by
-`make gds` at 1.076 ns, passes `signoff run` under both configurations with
-**SIGNOFF PASS**, and the project's own checks pass on it. The figures below
-come from the release runs of commit daf67a7 in clean clones (run record
-"Whole sign-off runs", section "Release runs of daf67a7"), on the routed DEF of
-commit 7ff8251, byte for byte. No item is pending, so there is no
-`signoff/pending`.
+Release 1.1 is commit daf67a7. It closes the 1.076 ns grade: one layout,
+built by `make gds` at 1.076 ns, passes `signoff run` under both
+configurations with **SIGNOFF PASS**, and the project's own checks pass on
+it. No item is pending, so there is no `signoff/pending`. The figures below
+come from the release runs of daf67a7 in clean clones, on the routed DEF of
+commit 7ff8251, byte for byte (run records "Whole sign-off runs", section
+"Release runs of daf67a7", and "Hand-off views").
 
-What changed for the grade, with its run records:
+Commit 33c4648 moves one declaration in the timing loop. Synthesis writes
+the same netlist for it as for the release, byte for byte, so the layout and
+its figures do not change.
 
-- The lost setup margin of release 1.0 came from the place-and-route
-  repairs, which swapped tens of thousands of cells to slower threshold
-  voltages on paths that met, and from synthesis, which counted the output
-  budgets from the clock source and aimed all the logic at a port path it
-  could not meet. The repairs now keep the threshold voltage that synthesis
-  chose, and synthesis times the ports from the registers' edge. The
-  add-compare-select recursions, the CORDIC step and the crossing from
-  `reg_clk` went from 26 to 33 ps to 98 to 144 ps at 1.111 ns (run record
-  "Setup margin of the deep paths").
+How the 1.076 ns grade was closed, with the records that hold the paths:
+
+- The place-and-route repairs keep the threshold voltage that synthesis
+  chose, and synthesis times the ports from the registers' edge. The deep
+  paths went from 26 to 33 ps to 98 to 144 ps at 1.111 ns ("Setup margin of
+  the deep paths").
 - A 16-code phase step at one sampling edge shortens that half of `clk` by
-  P/62 (17.4 ps at 1.076 ns). The constraints of both grades carry it as
-  setup and hold uncertainty between opposite edges of `core_clk` (review
-  row R20).
+  P/62 (17.4 ps at 1.076 ns). Both grades carry it as setup and hold
+  uncertainty between opposite edges of `core_clk` (review row R20).
 - Each scan chain starts at the falling-edge SRAM input flop nearest its
-  pin, and three of the five heads get an SLVT buffer in front of their
-  clock pin, so the scan input keeps its half cycle at 1.076 ns.
-- Gated register groups that stand early are delayed after the tree, which
-  keeps the skew at 63.0 ps at SS.
-- The ECO stage pads only the ends under its 12 ps hold margin. On the
-  release 1.0 layout that is 76 buffers where 1,485 went before (run record
-  "Post-route ECO stage").
-- M7 straps every 4.992 um (28.3% of the tracks) keep the drop under 3% at
-  the 87 mW that the block draws at 1.076 ns.
-- Sign-off and the hand-off SPEF extract with the stack's seven-level
-  rules. The extractor finds a table between two levels by its place in the
-  rules file, counted over the technology's levels, so the kit's ten-level
-  rules, which sign-off took until commit 48df40c, gave the wires of the
-  release layout 4.2% too little capacitance (77.07 against 80.43 pF). The
-  worst setup moved from +25.6 to +25.5 ps (run record "Hand-off views",
-  section "Extraction rules of the cut stack").
-- The hand-off folder holds the SDCs, timing models and reports of both
-  grades, and its SPEF is sign-off's extraction, so the chip reads the
-  block's signed-off timing (run record "Hand-off views"). The shift
-  reports time all 7,425 registers, those behind clock gates that
-  `test_mode` holds open included.
-
-What changed in this cut of the release, with the same layout:
-
-- The shift mode leaves `scan_en` free, so sign-off also times the paths
-  from `scan_en` into the scan-enable pins of all 7,417 flip-flops in one
-  10 ns cycle. The flow's multicycle on `scan_en` rests on that timing.
-  Before, the shift mode held `scan_en` at 1 and no mode timed these paths,
-  although the specification said that one did. Sign-off now times 39,523
-  ends against 32,106, and the worst shift setup is +1.476 ns at SS, from
-  `scan_en` (run record "Worst paths by class", section "Release 1.1 at
-  1.076 ns").
-- The layout scripts keep to OpenROAD's commands and options. The four
-  repair and extraction calls that use options of the place-and-route
-  program stand in procedures under `tools/`, and the layout came out the
-  same.
-- The interface document gives the outcomes that the RTL has where requests
-  meet, each reset alone, the tap count, the port budgets and the
-  `reg_clk_phase` relation to the edge. They were checked against the RTL
-  and short simulations.
+  pin, so the scan input keeps its half cycle ("Worst paths by class").
+- Gated register groups that stand early are delayed after the tree ("Clock
+  tree: trunk, taps and balance").
+- The ECO stage pads only the ends under its 12 ps hold margin: 76 buffers
+  on the release 1.0 layout, where 1,485 went before ("Post-route ECO
+  stage").
+- M7 straps every 4.992 um (28.3% of the tracks) hold the drop under 3% at
+  87 mW.
+- Sign-off and the hand-off SPEF extract with the stack's seven-level rules
+  ("Hand-off views", section "Extraction rules of the cut stack").
+- The shift mode leaves `scan_en` free, so sign-off times its paths into all
+  7,417 scan-enable pins in one 10 ns cycle, and the flow's multicycle on
+  `scan_en` rests on that timing.
 
 Open and left alone:
 
@@ -105,79 +76,53 @@ Open and left alone:
 - The block's own static drop on VDD, 2.91% at 1.076 ns, leaves the chip
   grid 0.09% of the 3% limit.
 - The worst setup path at 1.076 ns is the scan input into a falling-edge
-  SRAM input flop, at +25.5 ps. It has half a cycle less the turned-phase
-  loss against the locked 400 ps input budget, so a faster grade needs that
-  budget or the head flop moved, not logic.
+  SRAM input flop, at +25.5 ps. A faster grade needs a larger input budget
+  or the head flop moved, not logic.
 - A CONTROL.REPLAY request taken at the `reg_clk` edge right after `rst_n`
   is first captured low starts a replay that the core reset then clears,
-  with no frame and no REFUSED. No ready can be held on a reset that the
-  block first sees one core edge before the handshake, under the 1.1 ns
-  output budget (review row R21). The interface document states it.
-- The 1% frequency offset locks from every start phase with the model's scan
-  seeds, but 7 of 980 starts over seven seed sets were lost, and 4 to 6 of 60
-  when the gain is 20% low or the noise is 0.07 of the peak (run record
-  "Reference model runs").
+  with no frame and no REFUSED (review row R21). The interface document
+  states it.
+- 7 of 980 lock starts over seven seed sets of the model were lost at the 1%
+  frequency offset, and 4 to 6 of 60 with the gain 20% low or the noise at
+  0.07 of the peak ("Reference model runs").
 - Only EPR4 and 1 2 -2 -1 0 lock among the targets tried with the EPR4
   tentative detector. The review's 1 2 0 -2 -1 does not.
-- Sign-off still counts the proved LMS mutant as a survivor (19 of 20 caught
-  in control logic). The RTL still holds two constructs that default to x,
-  the unassigned arms of if chains and in-range indexed reads, and the
-  equivalence proof with x free shows that neither reaches a register or a
-  port.
+- Sign-off counts the LMS mutant that `make lms-reset-proof` shows
+  unobservable as a survivor (19 of 20 caught in control logic).
 - The equivalence run on an x in the reference (`make
   equivalence-x-fault`) ends on its time budget without a pass, so it
   counts as the fault found, but the planted x on `axi_rresp` is not shown
-  to be the cause. A trial with every other output taken off, one on a quiet
-  machine and one with three times the budget ended the same way (see
-  `tools/`).
-- The flow's own timing after routing reads the router's extraction, which
-  gives the release layout 86.48 pF of wire capacitance against sign-off's
-  80.43 pF with the same rules. The flow's setup is therefore a little
-  pessimistic and its hold a little optimistic against sign-off (see
-  `tools/`).
-- Synthesis warns that `frequency_q` in the timing loop is used ahead of its
-  declaration. The RTL was left as it is.
+  to be the cause (see `tools/`).
+- The router's extraction gives the release layout 86.48 pF of wire
+  capacitance against sign-off's 80.43 pF with the same rules, so the
+  flow's own setup after routing is a little pessimistic and its hold a
+  little optimistic against sign-off (see `tools/`).
 - A layout built with `GRADE=rdc` alone is signed off as the variant
-  `rdc-alone` of the 1.111 ns configuration, with record rows of its own.
-  It is not the release layout (run record "Whole sign-off runs", section
-  "The 1.111 ns build").
+  `rdc-alone` of the 1.111 ns configuration. It is not the release layout
+  ("Whole sign-off runs", section "The 1.111 ns build").
 
 ## Release
 
-Release 1.1 is commit daf67a7. Its layout is that of commit 7ff8251, one
-layout closed at 1.076 ns and signed off under both grades: `rdc_929`
-(1.076 ns, for a PHY reference of up to 900 MHz) and `rdc` (1.111 ns, up to
-871.9 MHz). The release runs ran on that commit in two clean clones beside
-the locked limits (run records "Whole sign-off runs" and "Hand-off views"):
+Release 1.1 (commit daf67a7) holds the layout of commit 7ff8251, closed at
+1.076 ns and signed off under `rdc_929` (1.076 ns, a PHY reference of up to
+900 MHz) and `rdc` (1.111 ns, up to 871.9 MHz). Its release runs ran on that
+commit in two clean clones beside the locked limits:
 
 - `make signoff SIGNOFF_FLAGS=--release THREADS=8` ran from the RTL in 86
-  minutes and wrote the routed DEF of 7ff8251, byte for byte. It gave
-  SIGNOFF PASS with 29 checks under `rdc_929` and under `rdc`, with the
-  figures of the table below. Every own check passed and failed on its bad
-  input. The placed netlist proved equal to the RTL, the XNOR fault gave a
-  difference, and the x fault ended without a pass, its cause not shown.
-- `make gds THREADS=8` wrote the same routed DEF, and `make -k -j2 THREADS=3
-  handoff handoff-checks` then ran in 58 minutes. It wrote the views of the
-  layout and of both grades. The SPEFs equal sign-off's extraction, the
-  twelve stand-alone SDCs give the project's slacks to 0.001 ps, the six
-  timing models lie within 1.30 ps of flat timing, and the four bad-input
-  runs failed as they must.
+  minutes, wrote the routed DEF of 7ff8251 and gave SIGNOFF PASS with 29
+  checks under both configurations. Every own check passed and failed on its
+  bad input. The placed netlist proved equal to the RTL, the XNOR fault gave
+  a difference, and the x fault ended without a pass, its cause not shown.
+- `make gds THREADS=8` wrote the same DEF, and `make -k -j2 THREADS=3
+  handoff handoff-checks` then ran in 58 minutes. The SPEFs equal
+  sign-off's extraction, the twelve stand-alone SDCs give the project's
+  slacks to 0.001 ps, the six timing models lie within 1.30 ps of flat
+  timing, and the four bad-input runs failed as they must.
 
-Earlier cuts of release 1.1 had the same layout and passed their release
-runs. Each was replaced for a fault in what it held, and the run record
-"Whole sign-off runs" gives each one's runs:
-
-- cb74d97 held the shift mode with `scan_en` at 1, used options of the
-  place-and-route program in the layout scripts, and left the interface
-  document short of the outcomes above.
-- 8740127 stopped `make ci` and `make handoff` on a clean checkout.
-- ed319da extracted with the kit's ten-level rules, which the extractor
-  misreads against the seven-level technology.
-- 74a743d wrote the hand-off views of the 1.076 ns grade alone, with the
-  router's extraction as SPEF.
-- The candidate f4012e3 passed its sign-off, but its `make handoff` stopped.
-
-Release 1.0 is commit 2d686e0, the 1.111 ns layout of commit ee696a8.
+Earlier cuts of release 1.1 (74a743d, ed319da, 8740127, cb74d97, and the
+candidate f4012e3) had the same layout and were replaced for faults in what
+they held; the run record "Whole sign-off runs" gives each one's runs and
+fault. Release 1.0 is commit 2d686e0, the 1.111 ns layout of commit ee696a8.
 
 ## Targets and results
 
