@@ -29,13 +29,15 @@ equivalence-fault: $(PLACED_NETLIST)
 # the job, with the x free, must not pass. eqcheck gives a plain difference
 # as exit 1, and one that rests on an x of the reference as no answer
 # (exit 2) with the line 'Found difference'. On the whole block that line
-# has so far read 'NOT VERIFIED' at the end of the budget, with no trace and
-# a diagnosis that lists every compare point: the job then did not pass, but
-# the planted output was not shown to be the cause. The target reports which
-# of the two it saw. Exit 2 without that line, and any other outcome, fail
-# the target. With golden_x: dont_care the same job passes.
+# has so far read 'NOT VERIFIED' at the end of the budget, with no trace.
+# Its diagnosis in report.json then lists a few differing points with the
+# values that part them. Exit 2 passes only where that list holds
+# axi_rresp[0] with an open net of the reference as its one cause, the
+# planted x; the others rest on registers that the search left unpaired.
+# Any other outcome fails. With golden_x: dont_care the same job passes.
 EQCHECK_X_DIR = $(EQCHECK_DIR)/x_fault
 EQCHECK_X_RTL = $(EQCHECK_X_DIR)/rdc_regs.sv
+EQCHECK_X_CAUSE = .diagnosis.failing[] | select(.golden == \"axi_rresp[0]\" and .values == [1, 0] and (.leaves | length > 0 and (keys | all(startswith(\"open net\"))))) | .leaves
 equivalence-x-fault: EQCHECK_BUDGET_S = 600
 equivalence-x-fault: $(PLACED_NETLIST)
 	@mkdir -p $(EQCHECK_X_DIR)
@@ -45,8 +47,8 @@ equivalence-x-fault: $(PLACED_NETLIST)
 	jq '.files |= map(if . == "rtl/rdc_regs.sv" then "$(EQCHECK_X_RTL)" else . end)' $(DESIGN_JSON) > $(EQCHECK_X_DIR)/design.json
 	@status=0; DESIGN_JSON=$(EQCHECK_X_DIR)/design.json $(eqcheck_command) $(PLACED_NETLIST) $(EQCHECK_X_DIR)/run || status=$$?; \
 	    if [ $$status -eq 1 ]; then echo "x of the reference found: eqcheck exit 1"; \
-	    elif [ $$status -eq 2 ] && grep -q 'Found difference: NOT VERIFIED' $(EQCHECK_X_DIR)/run/run.log; then \
-	        echo "no pass on the x of the reference, cause not shown: eqcheck exit 2, $$(grep -o 'Found difference.*' $(EQCHECK_X_DIR)/run/run.log)"; \
-	    elif [ $$status -eq 2 ] && grep -q 'Found difference' $(EQCHECK_X_DIR)/run/run.log; then \
-	        echo "x of the reference found: eqcheck exit 2, $$(grep -o 'Found difference.*' $(EQCHECK_X_DIR)/run/run.log)"; \
+	    elif [ $$status -eq 2 ] && grep -q 'Found difference' $(EQCHECK_X_DIR)/run/run.log \
+	        && jq -e "$(EQCHECK_X_CAUSE)" $(EQCHECK_X_DIR)/run/report.json > /dev/null; then \
+	        echo "no pass, and the diagnosis names the planted x: eqcheck exit 2, $$(grep -o 'Found difference.*' $(EQCHECK_X_DIR)/run/run.log)"; \
+	        echo "diagnosis: $$(jq -c "$(EQCHECK_X_CAUSE)" $(EQCHECK_X_DIR)/run/report.json)"; \
 	    else echo "x of the reference not found: eqcheck exit $$status"; exit 1; fi
