@@ -117,7 +117,7 @@ status gives the result of its last run.
      - Synthesis warned that the retry buffer's indexed unpack read could pass the end of its 21 samples, where simulation gives x and the netlist any value, and the reference for equivalence named x sources there and in the zero-phase half select. The equivalence check therefore took an x of the RTL as any value, so a netlist that differed from the RTL wherever the RTL gives x still proved equal.
      - Both reads are plain selects with no x: the unpack slot selects from the two-word buffer slot by slot, and the half select masks. Equivalence now takes an x of the RTL as free, so an x that reaches a register or a port fails, and names both resets. Every bench run asserts that the unpack slot never passes 20.
      - ``make equivalence`` with x free; ``make equivalence-x-fault`` (an x on ``axi_rresp``) must not pass; ``make unpack-slot-fault`` (a slot that steps from 19 to 21) must stop the ``partial`` run on the assertion; all twelve bench runs.
-     - fixed: the placed netlist proves equal with x free; the x on ``axi_rresp`` gives no pass, as a difference that rests on an x of the RTL; the slot fault stops on the assertion. Weakness: on the whole block the x-fault job ends on its budget without a pass and without a trace, and its diagnosis lists every compare point with ``axi_arready`` first, so the planted ``axi_rresp`` is not shown to be the cause. The target says so and counts the run as the fault found, since the job does not pass.
+     - fixed: the placed netlist proves equal with x free; the x on ``axi_rresp`` gives no pass, as a difference that rests on an x of the RTL; the slot fault stops on the assertion. Weakness: on the whole block the x-fault job ends on its budget without a pass and without a trace. Its diagnosis, which no trace checks, lists ``axi_rresp[0]`` as the one point that parts on an open net of the reference, and the target requires that since commit 819e1f9; the other listed points part on registers that the search left unpaired.
    * - R18
      - low
      - Sign-off's mutant check left one control survivor, mutant 94: the reset of entry 36 of the LMS input-sign line lost, so that the entry keeps a sample sign from before ``rst_n``. No test caught it, and its proof in sign-off was undecided.

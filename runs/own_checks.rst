@@ -256,7 +256,9 @@ above on its routed layout, and these as well:
        resets named
      - ``equivalence-fault`` (one XOR turned to XNOR) and
        ``equivalence-x-fault`` (an x on ``axi_rresp``)
-     - proved; the XNOR gives a difference, the x no pass
+     - proved; the XNOR gives a difference; the x gives no pass, and the
+       diagnosis names ``axi_rresp[0]`` as parting on an open net of the
+       reference
    * - ``make handoff-checks``
      - stand-alone SDCs give the project's worst slacks; timing models agree
        with flat timing within 1.5 ps (run record "Hand-off views")

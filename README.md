@@ -90,9 +90,10 @@ Open and left alone:
 - Sign-off counts the LMS mutant that `make lms-reset-proof` shows
   unobservable as a survivor (19 of 20 caught in control logic).
 - The equivalence run on an x in the reference (`make
-  equivalence-x-fault`) ends on its time budget without a pass, so it
-  counts as the fault found, but the planted x on `axi_rresp` is not shown
-  to be the cause (see `tools/`).
+  equivalence-x-fault`) ends on its time budget without a pass and without
+  a trace. Its diagnosis names `axi_rresp[0]`, the planted x, as the one
+  point that parts on an open net of the reference, and the target requires
+  that, but no trace confirms it (see `tools/`).
 - The router's extraction gives the release layout 86.48 pF of wire
   capacitance against sign-off's 80.43 pF with the same rules, so the
   flow's own setup after routing is a little pessimistic and its hold a
@@ -112,7 +113,8 @@ commit in two clean clones beside the locked limits:
   minutes, wrote the routed DEF of 7ff8251 and gave SIGNOFF PASS with 29
   checks under both configurations. Every own check passed and failed on its
   bad input. The placed netlist proved equal to the RTL, the XNOR fault gave
-  a difference, and the x fault ended without a pass, its cause not shown.
+  a difference, and the x fault ended without a pass (the target then did
+  not yet read the diagnosis).
 - `make gds THREADS=8` wrote the same DEF, and `make -k -j2 THREADS=3
   handoff handoff-checks` then ran in 58 minutes. The SPEFs equal
   sign-off's extraction, the twelve stand-alone SDCs give the project's
