@@ -519,3 +519,13 @@ the paths, causes and fixes.
      - -
      - -
      - "Post-route ECO stage"
+   * - 0ba821c
+     - make signoff with --release in a clean clone (67 minutes): the release's routed DEF byte for byte, SIGNOFF PASS under rdc_929 and rdc with the release figures, own checks passed; hand-off views and checks of both grades passed in 49 minutes
+     - +25.5
+     - 0
+     - +7.4
+     - -
+     - 0
+     - 19,647
+     - 56,838
+     - "Whole sign-off runs"

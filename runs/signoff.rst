@@ -340,6 +340,31 @@ to 0.001 ps (the shift cases now carry 16 figures each, with the paths from
 ``scan_en``), the six timing models lie within 1.30 ps of flat timing at
 0 ps and 5 fF, and the four bad-input runs failed as they must.
 
+Runs of 0ba821c
+~~~~~~~~~~~~~~~
+
+Commit 33c4648 moved the declaration of ``frequency_q`` ahead of its first
+use, and synthesis wrote the release's netlist byte for byte. On commit
+0ba821c, in a clean clone beside the locked limits, ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` ran from the RTL in 67 minutes and wrote
+the routed DEF of 7ff8251 (MD5 325056b6...) again. Both configurations
+passed with the figures of the release runs::
+
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=87.081 period_ns=1.076 setup_slack_ns=0.025532 hold_slack_ns=0.007392 timed_endpoints=39523 exceptions=3 excepted_endpoints=0
+   SIGNOFF PASS rdc_929: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... power_mw=85.383 period_ns=1.111 setup_slack_ns=0.042467 hold_slack_ns=0.007392 timed_endpoints=39523 exceptions=3 excepted_endpoints=0
+   SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks gave the figures of the release run and failed on their bad
+inputs. The x fault ended on its budget as before, and its diagnosis listed
+``axi_rresp[0]`` parting on an open net of the reference alone, which the
+x-fault target now requires (tools README, section "Equivalence check").
+``make -k -j2 THREADS=3 handoff handoff-checks`` then ran in the same clone
+in 49 minutes and passed as in the release run: the SPEFs equal sign-off's,
+the twelve SDC cases agree to 0.001 ps, the models lie within 1.30 ps
+(``axi_awaddr[8]``, setup), and the four bad inputs failed.
+
 The 1.111 ns build
 ~~~~~~~~~~~~~~~~~~
 

@@ -42,8 +42,11 @@ commit 7ff8251, byte for byte (run records "Whole sign-off runs", section
 "Release runs of daf67a7", and "Hand-off views").
 
 Commit 33c4648 moves one declaration in the timing loop. Synthesis writes
-the same netlist for it as for the release, byte for byte, so the layout and
-its figures do not change.
+the same netlist for it as for the release, byte for byte. On commit 0ba821c
+in a clean clone, `make signoff SIGNOFF_FLAGS=--release` wrote the release's
+routed DEF again and gave SIGNOFF PASS under both configurations with the
+same figures, and the hand-off views and their checks passed ("Whole
+sign-off runs", section "Runs of 0ba821c").
 
 How the 1.076 ns grade was closed, with the records that hold the paths:
 
