@@ -420,6 +420,8 @@ SHIFT_SDC = constraints/rdc_shift.sdc
 TIMING_SDC = constraints/rdc_timing.sdc
 PROJECT_SDC_func = $(FUNC_SDC)
 PROJECT_SDC_shift = $(SHIFT_SDC)
+# Sequential views without the clock gate's condition, as sign-off reads them.
+GATE_VIEWS = scripts/open_gate_views.tcl
 STA ?= sta
 # A file of the place-and-route program's own timer settings for the timing
 # models, named by the tools' make include.
@@ -479,7 +481,8 @@ standalone_sdc = RDC_GRADE=$(3) HANDOFF_CORNER=$(2) HANDOFF_VERILOG=$(HANDOFF_NE
 # clock and port interface that the project's SDC gives at the same grade, on
 # the hand-off netlist and parasitics, to 0.001 ps. The project's SDC is read
 # in openroad with the LEFs, as sign-off reads it, and the stand-alone SDC in
-# sta with the netlist, the parasitics and the kit's Liberty alone. A copy of
+# sta with the netlist, the parasitics and the Liberty alone, both with the
+# clock gate's condition taken out of the sequential views. A copy of
 # the functional SDC at SS whose scan_in budget is 10 ps longer must fail.
 #
 # The timing model of each corner is checked against the flat timing of the
@@ -493,7 +496,7 @@ MODEL_POINTS = 0 5 40 0
 MODEL_POINT = 0ps/5fF
 MODEL_TOLERANCE = 1.5
 # $(call sdc_slacks,PROGRAM,SDC,CORNER,EXTRA)
-sdc_slacks = TOP=$(TOP) SLACK_CORNER=$(3) SLACK_LIBERTY=$(PLATFORM_DIR)/lib/$(3).list SLACK_NETLIST=$(HANDOFF_NETLIST) \
+sdc_slacks = TOP=$(TOP) SLACK_CORNER=$(3) SLACK_LIBERTY=$(PLATFORM_DIR)/lib/$(3).list SLACK_NETLIST=$(HANDOFF_NETLIST) SLACK_WORK=$(HANDOFF_WORK) \
     SLACK_SPEF=$(HANDOFF_DIR)/$(TOP)_$(3).spef SLACK_SDC=$(2) $(4) \
     $(1) -no_init -no_splash -threads $(THREADS) -exit scripts/sdc_slacks.tcl
 # $(call port_slacks,DESIGN,CORNER,MODEL,TABLE,GRADE)
@@ -505,11 +508,11 @@ port_slacks = TOP=$(TOP) PORT_DESIGN=$(1) PORT_CORNER=$(2) PORT_MODEL=$(3) PORT_
 # GRADE RULES
 # $(call handoff_grade,GRADE) gives the rules of one grade's views and checks.
 define handoff_grade
-$(HANDOFF_DIR)/$(1)/$(TOP)_func_%.sdc: $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(TOP)_%.spef $(FUNC_SDC) $(TIMING_SDC) flow/handoff_sdc.tcl
+$(HANDOFF_DIR)/$(1)/$(TOP)_func_%.sdc: $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(TOP)_%.spef $(FUNC_SDC) $(TIMING_SDC) flow/handoff_sdc.tcl $(GATE_VIEWS)
 	@mkdir -p $$(dir $$@) $(HANDOFF_WORK)/$(1) $(LOG_DIR)
 	$$(call standalone_sdc,$(FUNC_SDC),$$*,$(1))
 
-$(HANDOFF_DIR)/$(1)/$(TOP)_shift_%.sdc: $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(TOP)_%.spef $(SHIFT_SDC) $(TIMING_SDC) flow/handoff_sdc.tcl
+$(HANDOFF_DIR)/$(1)/$(TOP)_shift_%.sdc: $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(TOP)_%.spef $(SHIFT_SDC) $(TIMING_SDC) flow/handoff_sdc.tcl $(GATE_VIEWS)
 	@mkdir -p $$(dir $$@) $(HANDOFF_WORK)/$(1) $(LOG_DIR)
 	$$(call standalone_sdc,$(SHIFT_SDC),$$*,$(1))
 
@@ -529,7 +532,7 @@ $(HANDOFF_DIR)/$(1)/$(TOP)_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/$(TOP)_%.spef $(
 
 # Timing of the hand-off netlist and parasitics under each stand-alone SDC,
 # in a session of the open timer that has nothing else.
-$(HANDOFF_DIR)/$(1)/reports/$(TOP)_%.rpt: $(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) scripts/handoff_reports.tcl
+$(HANDOFF_DIR)/$(1)/reports/$(TOP)_%.rpt: $(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) scripts/handoff_reports.tcl $(GATE_VIEWS)
 	@mkdir -p $$(dir $$@) $(LOG_DIR)
 	corner=$$(lastword $$(subst _, ,$$*)); \
 	REPORT_MODE=$$(firstword $$(subst _, ,$$*)) REPORT_CORNER=$$$$corner REPORT_MACROS="$(HANDOFF_MACROS)" \
@@ -539,12 +542,12 @@ $(HANDOFF_DIR)/$(1)/reports/$(TOP)_%.rpt: $(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc $(HAN
 	    $(STA) -no_init -no_splash -threads $$(THREADS) -exit scripts/handoff_reports.tcl \
 	    2>&1 | tee $(LOG_DIR)/7_report_$(1)_$$*.log
 
-$(HANDOFF_WORK)/$(1)/checks/project_%.slacks: $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(FUNC_SDC) $(SHIFT_SDC) $(TIMING_SDC) scripts/sdc_slacks.tcl
+$(HANDOFF_WORK)/$(1)/checks/project_%.slacks: $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(FUNC_SDC) $(SHIFT_SDC) $(TIMING_SDC) scripts/sdc_slacks.tcl $(GATE_VIEWS)
 	@mkdir -p $$(dir $$@)
 	RDC_GRADE=$(1) $$(call sdc_slacks,$(OPENROAD),$$(PROJECT_SDC_$$(firstword $$(subst _, ,$$*))),$$(lastword $$(subst _, ,$$*)),SLACK_PLATFORM=$(PLATFORM_DIR)/platform.tcl) > $$@.log 2>&1
 	mv $$@.log $$@
 
-$(HANDOFF_WORK)/$(1)/checks/handoff_%.slacks: $(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) scripts/sdc_slacks.tcl
+$(HANDOFF_WORK)/$(1)/checks/handoff_%.slacks: $(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) scripts/sdc_slacks.tcl $(GATE_VIEWS)
 	@mkdir -p $$(dir $$@)
 	$$(call sdc_slacks,$(STA),$$<,$$(lastword $$(subst _, ,$$*))) > $$@.log 2>&1
 	mv $$@.log $$@

@@ -7,7 +7,8 @@ set as_read [file join $::env(HANDOFF_WORK) [file rootname [file tail $target_sd
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
-foreach liberty_file $liberty($corner) { read_liberty $liberty_file }
+source [file join [file dirname [info script]] .. scripts open_gate_views.tcl]
+read_liberty_open_gates $liberty($corner) $::env(HANDOFF_WORK)
 read_verilog $::env(HANDOFF_VERILOG)
 link_design $::env(TOP)
 read_spef $::env(HANDOFF_SPEF)

@@ -10,26 +10,8 @@ proc file_lines {path} {
 }
 
 # DESIGN
-# The clock gate's arc to GCLK has a when condition, which the timer takes
-# under case analysis, so a gate that test_mode holds open passes no edge and
-# its registers go untimed in shift mode. The sequential views are read from
-# copies without that condition, as sign-off reads them.
-file mkdir $::env(REPORT_WORK)
-foreach liberty_file [file_lines $::env(REPORT_LIBERTY)] {
-    if {[string match *_SEQ_* $liberty_file]} {
-        set source [open $liberty_file]
-        set text [read $source]
-        close $source
-        if {![regsub -all {\n *when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]} {
-            error "no clock-gate condition found in $liberty_file"
-        }
-        set liberty_file [file join $::env(REPORT_WORK) [file tail $liberty_file]]
-        set copy [open $liberty_file w]
-        puts -nonewline $copy $text
-        close $copy
-    }
-    read_liberty $liberty_file
-}
+source [file join [file dirname [info script]] open_gate_views.tcl]
+read_liberty_open_gates [file_lines $::env(REPORT_LIBERTY)] $::env(REPORT_WORK)
 read_verilog $::env(REPORT_NETLIST)
 link_design $::env(TOP)
 read_spef $::env(REPORT_SPEF)

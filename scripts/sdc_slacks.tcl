@@ -15,7 +15,8 @@ if {[info exists ::env(SLACK_PLATFORM)]} {
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
 }
-foreach liberty_file [file_lines $::env(SLACK_LIBERTY)] { read_liberty $liberty_file }
+source [file join [file dirname [info script]] open_gate_views.tcl]
+read_liberty_open_gates [file_lines $::env(SLACK_LIBERTY)] $::env(SLACK_WORK)
 read_verilog $::env(SLACK_NETLIST)
 link_design $::env(TOP)
 read_spef $::env(SLACK_SPEF)

@@ -17,27 +17,10 @@ foreach file [list $def_file $spef_file $sdc_file] {
     if {![file readable $file]} { fail_now "$file cannot be read" }
 }
 if {![info exists liberty($corner)]} { fail_now "corner $corner has no Liberty list" }
-file mkdir $out_dir/liberty
 
 # LIBERTY
-# The clock gate's arc to GCLK has a when condition, which the timer takes
-# under case analysis: a gate that test_mode holds open then passes no edge and
-# its registers go untimed in shift mode. The sequential views are read from
-# copies without that condition.
-foreach liberty_file $liberty($corner) {
-    if {[string match *_SEQ_* $liberty_file]} {
-        set source [open $liberty_file]
-        set text [read $source]
-        close $source
-        set count [regsub -all {\n *when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
-        if {!$count} { fail_now "no clock-gate condition found in $liberty_file" }
-        set liberty_file $out_dir/liberty/[file tail $liberty_file]
-        set copy [open $liberty_file w]
-        puts -nonewline $copy $text
-        close $copy
-    }
-    read_liberty $liberty_file
-}
+source [file join [file dirname [info script]] open_gate_views.tcl]
+if {[catch {read_liberty_open_gates $liberty($corner) $out_dir/liberty} message]} { fail_now $message }
 
 # DESIGN
 read_lef $tech_lef
