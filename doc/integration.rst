@@ -204,7 +204,9 @@ The kit's clock gate gives its arc to ``GCLK`` a ``when`` condition. OpenSTA
 evaluates it under case analysis, so with ``test_mode`` at 1 the gate passes
 no edge, and flat shift timing of the block leaves the 429 registers behind
 clock gates untimed. Shift timing must read the sequential Liberty files
-without that condition, as the hand-off reports do.
+without that condition. The hand-off SDCs were written, checked and reported
+that way, so the shift SDC's reference register for the port budgets is
+chosen from all 7,425 registers, as in sign-off.
 
 Timing models
 -------------

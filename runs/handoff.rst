@@ -519,7 +519,7 @@ FF       1931.1           1931.6           7.4              7.4
 The setup figures stand up to 0.5 ps from sign-off's. The stand-alone shift
 SDCs, the SDC writer and the SDC check still read the kit's views, so their
 reference registers for the port budgets were chosen without the 429
-registers; that this causes the difference was not checked. Every
+registers (section "Reference registers of the shift SDCs"). Every
 functional figure equals sign-off's.
 
 Shift mode with ``scan_en`` free
@@ -545,7 +545,56 @@ FF       1701.0           1701.5           7.4              7.4
 =======  ===============  ===============  ===============  ===============
 
 The reports still stand up to 0.5 ps from sign-off's on shift setup, as
-before, and that cause was not traced.
+before. The next section gives the cause.
+
+Reference registers of the shift SDCs
+-------------------------------------
+
+The stand-alone shift SDC takes its port budgets from one register, the one
+whose clock arrival lies nearest the mean of every register's, as the
+project's SDC does in sign-off. The SDC writer, and the SDC check that
+compares both files, still read the kit's sequential views. With
+``test_mode`` held at 1 they clock 6,996 registers, so the writer chose its
+reference among those, while sign-off and the reports, which read the views
+with the clock gate's condition taken out, average over all 7,425. The
+budgets of every shift port then counted from a register a fraction of a
+picosecond off sign-off's, and the check could not see it, because both of
+its sides read the same views.
+
+Commit 4725a76 moves the copying of the sequential views into one procedure
+(``scripts/open_gate_views.tcl``), which the SDC writer, the SDC check, the
+reports and the worst-path script now share. On this machine's build of the
+release layout at that commit (``make gds``, routed DEF MD5 325056b6...,
+then ``make -k -j2 THREADS=3 handoff handoff-checks``, 48 minutes, exit 0),
+the shift SDCs of both grades name sign-off's reference registers, every
+functional SDC is unchanged, and the shift reports give sign-off's setup.
+The references before were found by running the writer of the previous
+commit on the same build:
+
+=======  ======================================  ======================================
+corner   reference before                        reference now (sign-off's)
+=======  ======================================  ======================================
+SS       ``u_tentative_vd.branch_q[29][3]``      ``u_timing_loop.cordic_x_q[0][16]``
+TT       ``u_final_vd.decision[13][17]``         ``u_final_vd.reliability[4][25]``
+FF       ``u_final_vd.decision[15][18]``         ``u_retry_buffer.u_sram_7.wdata_q[111]``
+=======  ======================================  ======================================
+
+Worst shift setup of ``core_clk`` (ps), the same in both grades:
+
+=======  ===============  ===============  ===============
+corner   report before    report now       sign-off
+=======  ===============  ===============  ===============
+SS       1476.3           1476.0           1476.0
+TT       1628.9           1629.2           1629.2
+FF       1701.0           1701.5           1701.5
+=======  ===============  ===============  ===============
+
+The other figures of the run are those of the release run of daf67a7: all
+twelve SDC cases within 0.001 ps (18 figures in each functional case, 16 in
+each shift case), both SDC faults failed as they must (``FAIL: SS setup
+scan_in ports: 25.5317 against 15.5317 ps`` under ``rdc_929``), and every
+model arc within 1.5 ps of flat timing (worst +1.30 ps, ``axi_awaddr[8]``
+setup at SS), with the model fault failing on ``adc_read_gate``.
 
 Not checked
 -----------
@@ -556,5 +605,3 @@ Not checked
 - The 96 nets whose capacitance differs by more than 1% between the kit's
   ten-level technology with its rules and the seven-level technology with
   the stack's rules.
-- The shift SDCs, their writer and their check with the 429 registers
-  behind open clock gates timed.

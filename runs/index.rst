@@ -529,3 +529,13 @@ the paths, causes and fixes.
      - 19,647
      - 56,838
      - "Whole sign-off runs"
+   * - 4725a76
+     - hand-off views and checks of both grades on the release layout (routed DEF MD5 325056b6, 48 minutes, exit 0): the shift SDCs name sign-off's reference registers and the shift reports give sign-off's setup, 1476.0 ps at SS
+     - +25.5
+     - 0
+     - +7.4
+     - -
+     - -
+     - -
+     - -
+     - "Hand-off views"
