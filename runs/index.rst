@@ -539,3 +539,13 @@ the paths, causes and fixes.
      - -
      - -
      - "Hand-off views"
+   * - 4725a76
+     - make signoff with --release in a clean clone on a new machine (73 minutes): the release's routed DEF byte for byte, SIGNOFF PASS under rdc_929 and rdc with the release figures, own checks passed and failed on their bad inputs
+     - +25.5
+     - 0
+     - +7.4
+     - -
+     - 0
+     - 19,647
+     - 56,838
+     - "Whole sign-off runs"

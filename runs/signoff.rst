@@ -365,6 +365,33 @@ in 49 minutes and passed as in the release run: the SPEFs equal sign-off's,
 the twelve SDC cases agree to 0.001 ps, the models lie within 1.30 ps
 (``axi_awaddr[8]``, setup), and the four bad inputs failed.
 
+Runs of 4725a76
+~~~~~~~~~~~~~~~
+
+Commit 4725a76 changes only the hand-off's SDC writer, SDC check and reports
+(run record "Hand-off views", section "Reference registers of the shift
+SDCs"). On a new machine, in a clean clone of that commit beside the locked
+limits, ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran from the RTL
+in 73 minutes, wrote the release's routed DEF again (MD5 325056b6...) and
+exited 0. Both configurations passed with the figures of the release runs::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=87.081 period_ns=1.076 setup_slack_ns=0.025532 hold_slack_ns=0.007392 timed_endpoints=39523 exceptions=3 excepted_endpoints=0
+   SIGNOFF PASS rdc_929: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... power_mw=85.383 period_ns=1.111 setup_slack_ns=0.042467 hold_slack_ns=0.007392 timed_endpoints=39523 exceptions=3 excepted_endpoints=0
+   SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks of the same call passed, and each failed on its bad input:
+``core_clk`` insertion 315.4, 252.0 and 219.7 ps at SS, TT and FF and
+``reg_clk`` 275.9 ps at SS, skew over registers and SRAM clock pins 63.0,
+55.5 and 53.2 ps, SLVT 20.5%, M7 28.3% (28.4% in the worst window), M6 13.8%
+(15.6%), loop 10 register stages, scan shift through all eight chains with
+0 wrong bits, no unknown control output after reset, the LMS reset proof,
+and no shape on a removed layer. The placed netlist proved equal to the RTL,
+and the x fault ended on its budget with the planted ``axi_rresp[0]`` named
+in its diagnosis (``{"open net 8538":1}``), as the target requires.
+
 The 1.111 ns build
 ~~~~~~~~~~~~~~~~~~
 

@@ -46,7 +46,13 @@ the same netlist for it as for the release, byte for byte. On commit 0ba821c
 in a clean clone, `make signoff SIGNOFF_FLAGS=--release` wrote the release's
 routed DEF again and gave SIGNOFF PASS under both configurations with the
 same figures, and the hand-off views and their checks passed ("Whole
-sign-off runs", section "Runs of 0ba821c").
+sign-off runs", section "Runs of 0ba821c"). Commit 4725a76 has the hand-off
+SDCs choose their shift reference register as sign-off does. The same
+`make signoff` on it, in a clean clone on a new machine, again wrote the
+release's DEF and gave SIGNOFF PASS under both configurations with the same
+figures ("Runs of 4725a76"), and its hand-off views and checks passed with
+the shift reports now equal to sign-off ("Hand-off views", section
+"Reference registers of the shift SDCs").
 
 How the 1.076 ns grade was closed, with the records that hold the paths:
 
