@@ -549,3 +549,13 @@ the paths, causes and fixes.
      - 19,647
      - 56,838
      - "Whole sign-off runs"
+   * - 18a06d4
+     - CI run (.ci/run) on a clean checkout with an empty home passed in 9.1 minutes: lock, design, bench, coverage and mutants, the flow through global placement with the early sign-off, the equivalence of the placed netlist and the floorplan check with its bad input; the placed DEF equals the build of the sign-off runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
