@@ -134,13 +134,15 @@ Both resets are synchronous and active low, and each acts alone.
 - ``rst_n`` (core clock), at least one core cycle: clears the datapath, the
   loops, both detectors, the retry buffer's controller and the output
   stream, three core edges after the pin, and pulses ``ldpc_abort`` if a
-  frame is open. It also clears STATUS, LENGTH and LOOP_STATE, so a
-  recording cannot be replayed after it. The RW registers and the taps keep
+  frame is open. It also clears STATUS but CUT, LENGTH and LOOP_STATE, so
+  a recording cannot be replayed after it. From release 1.2 it sets
+  STATUS.CUT when it ends a replay that is in flight, so firmware can tell
+  a replay request that the reset cut from one that ran. The RW registers and the taps keep
   their values. The AXI ready outputs are held low while the core is in
   reset.
 - ``axi_aresetn`` (register clock), at least one ``reg_clk`` cycle: returns
-  every RW register and every tap to its default and clears STATUS bits FULL
-  and REFUSED, three ``reg_clk`` edges after the pin. The core keeps
+  every RW register and every tap to its default and clears STATUS bits
+  FULL, REFUSED and CUT, three ``reg_clk`` edges after the pin. The core keeps
   running.
 
 The exact cycles, and the first access after each reset, are in the

@@ -213,10 +213,10 @@ Where requests meet:
   second core edge after the handshake. A tap read accepted at the same or the
   next ``reg_clk`` edge returns the value before the write, and a read issued
   after ``axi_bvalid`` returns the new value.
-- A clear of FULL or REFUSED written at ``reg_clk`` edge ``E`` acts at core
-  edge ``E + 1``. If the core sets the same bit at that edge, the bit stays
-  set. A FULL set at a core edge at which ``axi_aresetn`` clears the sticky
-  bits (Resets) is lost.
+- A clear of FULL, REFUSED or CUT written at ``reg_clk`` edge ``E`` acts at
+  core edge ``E + 1`` and at no other edge. If the core sets the same bit at
+  that edge, the bit stays set. A FULL or CUT set at a core edge at which
+  ``axi_aresetn`` clears the sticky bits (Resets) is lost.
 - With ``E`` the ``reg_clk`` edge of its handshake, a CONTROL.REPLAY request
   is refused when ``adc_read_gate`` is captured high at core edge ``E`` (an
   ignored gate too), or when RECORDING or REPLAYING is high or LENGTH is zero
@@ -242,8 +242,14 @@ handshake, the core domain takes the request at core edge ``S = E + 1``.
 STATUS.REPLAYING is high after edges ``S`` to ``S + L + 4`` for a LENGTH of
 ``L``. The FIR takes five zero pairs with no flag after edges ``S + 1`` to
 ``S + 5``, so its delay line is clear, and then replayed pair ``j`` at edge
-``S + 6 + j``. The first replayed ``ldpc_valid`` follows 26 core edges after
-``E``.
+``S + 6 + j``. The replayed frame's pair ``j`` is on the ``ldpc_*`` outputs
+after edge ``S + 25 + j``, so its ``ldpc_last`` is high after edge
+``S + L + 24``, 20 edges after REPLAYING falls.
+
+A replay is in flight from edge ``S`` until the edge after which its frame's
+``ldpc_last`` is high. Since the next request can be taken once REPLAYING has
+fallen, a short recording can be replayed again while the frame of the last
+replay is still on its way, so up to four replays can be in flight at once.
 
 Resets
 ------
@@ -254,13 +260,16 @@ reset               minimum width     effect
 ``rst_n``           1 core cycle      datapath, loops, detectors, retry-buffer
                                       controller and output stream cleared,
                                       with STATUS (FULL and REFUSED
-                                      included), LENGTH and LOOP_STATE.
+                                      included, CUT kept), LENGTH and
+                                      LOOP_STATE. Sets STATUS.CUT if a
+                                      replay is in flight.
                                       ``ldpc_abort`` for an open frame. Acts
                                       three core edges after the pin, two on
                                       the ``ldpc_*`` outputs. AXI readies low
                                       while the core is in reset.
 ``axi_aresetn``     1 ``reg_clk``     every RW register and every tap to its
-                    cycle             default, STATUS.FULL and REFUSED to 0.
+                    cycle             default, STATUS.FULL, REFUSED and CUT
+                                      to 0.
                                       AXI ready and valid outputs low from the
                                       first registered stage until the last
                                       releases. Acts three ``reg_clk`` edges
@@ -270,8 +279,8 @@ reset               minimum width     effect
 Each reset acts alone. ``rst_n`` keeps the RW registers and the taps.
 Because it clears LENGTH, a recording cannot be replayed after it, although
 the SRAMs keep their data. The core keeps running through ``axi_aresetn``,
-and the read-only fields other than FULL and REFUSED keep following it. The
-taps, FULL and REFUSED are reset on the core clock. They clear at the core
+and the read-only fields other than FULL, REFUSED and CUT keep following it.
+The taps, FULL, REFUSED and CUT are reset on the core clock. They clear at the core
 edge before the ``reg_clk`` edge at which the other registers clear, and are
 released one core edge earlier too. With ``Q`` the first ``reg_clk`` edge at
 which the ``axi_aresetn`` pin is sampled high, the ready and valid outputs
@@ -293,9 +302,20 @@ earlier still reaches the core at the next core edge, and unless it is
 refused its replay starts and STATUS.REPLAYING rises. The core reset ends a
 replay that is still running at edge ``p + 3``. A request
 taken at ``p - 24`` or later has put no pair on the ``ldpc_*`` outputs by
-then, so its replay ends with no frame, no ``ldpc_abort`` and no
-STATUS.REFUSED. A replay whose frame has begun ends with ``ldpc_abort``, as
-any open frame cut by a core reset does. A tap write taken at an edge up to
+then, so its replay ends with no frame and no ``ldpc_abort``. A replay whose
+frame has begun ends with ``ldpc_abort``, as any open frame cut by a core
+reset does.
+
+STATUS.CUT tells firmware that a core reset ended a replay. It is set at edge
+``p + 3`` when a replay is in flight before that edge (Replay timing), that is
+when the request was taken at core edge ``S`` up to ``p + 2`` and the frame's
+``ldpc_last`` was not high after any edge up to ``p + 1``. The output stream
+is reset from edge ``p + 2``, so a frame that has not closed by then is cut. A
+replay whose frame closed after edge ``p + 1`` or earlier is not cut and
+leaves CUT as it was, and so does a core reset with no replay in flight. The
+longer the core reset, the later ``p + 3`` is, but CUT is set at that edge
+alone. CUT is not cleared by ``rst_n``, so it reads 1 after the core reset
+until ``axi_aresetn`` or a write of 1 clears it. A tap write taken at an edge up to
 ``p + 1`` still lands, because the taps are on the register reset.
 ``axi_bvalid`` and ``axi_rvalid`` are not held, so a response already owed
 completes during the core reset. With ``q`` the first core edge at which
@@ -316,7 +336,8 @@ address     name          access  fields                                      de
 ``0x004``   CONTROL       RW      [0] RECORD, [1] LMS, [8] REPLAY (write 1    ``0x00000001``
                                   to request, reads 0)
 ``0x008``   STATUS        RO/W1C  [0] RECORDING, [1] REPLAYING, [2] FULL      ``0x00000000``
-                                  (W1C), [3] REFUSED (W1C), [27:16] WORDS
+                                  (W1C), [3] REFUSED (W1C), [4] CUT (W1C),
+                                  [27:16] WORDS
 ``0x00C``   LENGTH        RO      [14:0] recorded length in cycles            ``0x00000000``
 ``0x010``   TARGET        RW      [3:0] g0, [7:4] g1, [11:8] g2, [15:12] g3,  ``0x0000FF11``
                                   [19:16] g4, each signed
@@ -339,6 +360,6 @@ The FIR has eight taps (``FIR_TAPS`` is 8), so TAP0 to TAP7 lie at
 ``0x100`` to ``0x11C`` and the addresses from ``0x120`` up read as zero. Tap
 defaults are 0 except the main tap, TAP3 at ``0x10C``, at ``0x4000`` (1.0).
 The defaults of STATUS, LENGTH and LOOP_STATE are those after ``rst_n``,
-since they show the core domain (Resets). STATUS bits FULL and REFUSED are
-sticky and cleared by writing 1. Writing STATUS has no other effect.
+since they show the core domain (Resets), except CUT, which ``rst_n`` keeps.
+STATUS bits FULL, REFUSED and CUT are sticky and cleared by writing 1. Writing STATUS has no other effect.
 RECORDING and REPLAYING show the retry buffer's state in the core domain.

@@ -592,7 +592,7 @@ clock after the pin.
   and ``ldpc_abort`` closes an open frame. The RW registers and the taps keep
   their values. The SRAM contents are not cleared.
 - ``axi_aresetn`` alone returns every RW register and every tap to its
-  default, and clears STATUS bits FULL and REFUSED.
+  default, and clears STATUS bits FULL, REFUSED and CUT.
   ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
   ``axi_rvalid`` are low from the first registered stage of the reset until
   the last stage releases, so no transfer is accepted or answered while any
@@ -606,9 +606,20 @@ clock after the pin.
   and the core is then never in reset. The hold cannot act before ``rst_n``
   is captured at its port, so a replay request taken at the ``reg_clk`` edge
   at or right after that capture starts and is then cleared by the core
-  reset, with no frame and no REFUSED. A tap write taken at that edge is
-  kept, because the taps are on the register reset. The responses are not
-  held. The exact cycles are in the interface document.
+  reset, with no frame and no REFUSED. From release 1.2 such a replay sets
+  STATUS.CUT (below). A tap write taken at that edge is kept, because the
+  taps are on the register reset. The responses are not held. The exact
+  cycles are in the interface document.
+- STATUS.CUT reports a replay that the core reset ended. The retry buffer
+  counts the replays in flight, each from the edge that accepts it to the
+  edge that registers its frame's last pair at the ``ldpc_*`` outputs while
+  the output stream is out of reset. A count is needed because a short
+  recording can be replayed again before the last replay's frame has left,
+  and with one accept every seven edges at most, four replays can be open.
+  CUT is set at the first edge at which the core reset acts with the count
+  above zero. It sits on the register reset alone, so ``rst_n`` keeps it.
+  A write of 1 clears it at one core edge through the same toggle as FULL
+  and REFUSED, and a set at that edge wins.
 
 Timing constraints
 ------------------
