@@ -52,3 +52,12 @@ equivalence-x-fault: $(PLACED_NETLIST)
 	        echo "no pass, and the diagnosis names the planted x: eqcheck exit 2, $$(grep -o 'Found difference.*' $(EQCHECK_X_DIR)/run/run.log)"; \
 	        echo "diagnosis: $$(jq -c "$(EQCHECK_X_CAUSE)" $(EQCHECK_X_DIR)/run/report.json)"; \
 	    else echo "x of the reference not found: eqcheck exit $$status"; exit 1; fi
+
+# ECO 1
+# The netlist of the ECO's final database against the patched RTL, guided by
+# the stages and hints of the patched RTL's synthesis.
+.PHONY: eco1-equivalence
+eco1-equivalence: DESIGN_JSON = $(ECO1_DESIGN_JSON)
+eco1-equivalence: SYNTH_DIR = $(ECO1_SYNTH_DIR)
+eco1-equivalence: $(ECO1_SYNTH_NETLIST) $(ECO1_NETLIST)
+	$(eqcheck_command) $(ECO1_NETLIST) $(EQCHECK_DIR)/eco1
