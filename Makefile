@@ -25,6 +25,18 @@ SDC_FILES = $(SDC) constraints/rdc_timing.sdc
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 PLACED_NETLIST = $(PNR_DIR)/3_place.v
 
+# The ECO of release 1.2 works in a folder of its own (FUNCTIONAL ECO 1).
+ECO1_DIR = $(BUILD)/eco1
+ECO1_SRC = $(ECO1_DIR)/src
+ECO1_DESIGN_JSON = $(ECO1_SRC)/design.json
+ECO1_SYNTH_DIR = $(ECO1_DIR)/synth
+ECO1_SYNTH_NETLIST = $(ECO1_SYNTH_DIR)/$(TOP).v
+ECO1_PNR_DIR = $(ECO1_DIR)/pnr
+ECO1_PATCHES = eco/rtl.patch eco/tb.patch
+ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_OWN_DIR = $(ECO1_DIR)/own_checks
+ECO1_NETLIST = $(ECO1_OWN_DIR)/6_final.v
+
 read_design = $(if $(wildcard $(DESIGN_JSON)),$(shell jq -r '$(1)' $(DESIGN_JSON)),$(error $(DESIGN_JSON) not found))
 RTL_FILES = $(call read_design,.files[])
 RTL_INCLUDES = $(call read_design,(.inc // [])[])
@@ -202,30 +214,111 @@ picture: $(PNR_DIR)/3_place.odb $(PNR_DIR)/6_final.odb
 	    openroad -no_init -no_splash -exit flow/picture.tcl
 	cp $(PNR_DIR)/6_final.png doc/images/layout_routed.png
 
-ci: bench place netlist equivalence early check-floorplan check-floorplan-fault
+ci: bench eco1-bench place netlist equivalence early check-floorplan check-floorplan-fault
 
 # SIGN-OFF
 # Every result from the RTL to the GDS, then the whole sign-off run of each
 # configuration in SIGNOFF_CONFIGS on this build's layout, and the project's
 # own checks with their bad-input runs, the equivalence of the placed netlist
-# and its two bad-input runs. Each part runs even when an earlier one fails,
-# and the target fails if any did. SIGNOFF_FLAGS takes --record when the
-# figures are to be renewed in runs/signoff.csv, or --release. A layout built
-# for 1.076 ns meets 1.111 ns as well, so it is signed off under both grades.
+# and its two bad-input runs. The ECO of release 1.2 follows on the release
+# database, with the sign-off run of each configuration in ECO1_CONFIGS, the
+# own checks on its layout and its equivalence with the patched RTL. Each
+# part runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS takes --record when the figures are to be renewed in
+# runs/signoff.csv, or --release. A layout built for 1.076 ns meets 1.111 ns
+# as well, so it is signed off under both grades.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS ?= $(if $(filter rdc_929,$(GRADE)),rdc_929 rdc,$(GRADE))
-signoff: gds
+signoff: gds eco1-gds eco1-synth eco1-src
 	@mkdir -p $(LOG_DIR)
 	@failed=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(SIGNOFF_CONFIGS) $(ECO1_CONFIGS); do \
 	    signoff run signoff/$$config.toml $(SIGNOFF_LAYOUT) --out $(SIGNOFF_DIR)/full_$$config $(SIGNOFF_FLAGS) 2>&1 \
 	        | tee $(LOG_DIR)/signoff_$$config.log || failed="$$failed signoff:$$config"; \
 	done; \
 	$(MAKE) -k own-checks own-faults check-gds check-gds-fault equivalence equivalence-fault equivalence-x-fault 2>&1 | tee $(LOG_DIR)/own_checks.log || failed="$$failed own-checks"; \
+	$(MAKE) -k eco1-checks eco1-equivalence 2>&1 | tee $(LOG_DIR)/eco1_checks.log || failed="$$failed eco1-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 clean:
-	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(PNR_DIR) $(LOG_DIR) $(STAMP_DIR)
+	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(PNR_DIR) $(LOG_DIR) $(STAMP_DIR) $(ECO1_DIR)
+
+# FUNCTIONAL ECO 1
+# Release 1.2 adds STATUS.CUT as an ECO on the routed database of release
+# 1.1. The release's RTL, bench and scripts stay as they are, so the stages
+# above still rebuild its database. The RTL and bench changes are patches in
+# eco/, applied to a copy under the build folder, which the ECO's synthesis,
+# bench, mutants, coverage, equivalence and sign-off read. flow/eco1.tcl makes
+# the change on the release's 6_final.odb.
+ECO1_CONFIGS ?= $(addsuffix _eco1,$(SIGNOFF_CONFIGS))
+ECO1_SRC_INPUTS = $(ECO1_PATCHES) $(DESIGN_JSON) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv)
+ECO1_SYNTH_INPUTS = $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FILES) $(ECO1_DESIGN_JSON) $(PLATFORM_DIR)/lib/SS.list
+ECO1_LAYOUT_INPUTS = flow/eco1.tcl flow/checks.tcl $(SDC_FILES) $(PNR_DIR)/6_final.odb
+ECO1_GDS_INPUTS = flow/gds.py $(ECO1_PNR_DIR)/6_final.def $(PLATFORM_DIR)/asap7.lyt
+
+.PHONY: eco1 eco1-src eco1-synth eco1-gds
+eco1: $(ECO1_PNR_DIR)/6_final.gds
+eco1-src: $(ECO1_DESIGN_JSON)
+eco1-synth: $(ECO1_SYNTH_NETLIST)
+eco1-gds: $(ECO1_PNR_DIR)/6_final.gds
+
+$(STAMP_DIR)/eco1_src.sum: FORCE
+	$(call content_stamp,$(ECO1_SRC_INPUTS))
+$(STAMP_DIR)/eco1_synth.sum: $(ECO1_DESIGN_JSON) $(PLATFORM_DIR)/platform.tcl FORCE
+	$(call content_stamp,$(ECO1_SYNTH_INPUTS) $(ECO1_RTL_FILES),$(TOP) $(GRADE))
+$(STAMP_DIR)/eco1_layout.sum: $(PNR_DIR)/6_final.odb FORCE
+	$(call content_stamp,$(ECO1_LAYOUT_INPUTS),$(GRADE))
+$(STAMP_DIR)/eco1_gds.sum: $(ECO1_PNR_DIR)/6_final.odb FORCE
+	$(call content_stamp,$(ECO1_GDS_INPUTS),$(FLOW_HOME) $(TOP))
+
+# The copy holds the whole rtl/ and tb/ with both patches applied, and a
+# design description that names the copy's files and bench.
+$(ECO1_DESIGN_JSON): $(STAMP_DIR)/eco1_src.sum
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	patch -p1 -d $(ECO1_SRC) < eco/rtl.patch
+	patch -p1 -d $(ECO1_SRC) < eco/tb.patch
+	jq --arg src $(ECO1_SRC) '.files |= map($$src + "/" + .) | .bench.files |= map($$src + "/" + .)' $(DESIGN_JSON) > $@.new
+	mv $@.new $@
+
+$(ECO1_SYNTH_NETLIST): SYNTH_DIR = $(ECO1_SYNTH_DIR)
+$(ECO1_SYNTH_NETLIST): SYNTH_NETLIST = $(ECO1_SYNTH_NETLIST)
+$(ECO1_SYNTH_NETLIST): $(STAMP_DIR)/eco1_synth.sum
+	@mkdir -p $(ECO1_SYNTH_DIR)/reports $(LOG_DIR)
+	RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDES="" SYNTH_REPORTS=$(ECO1_SYNTH_DIR)/reports \
+	    $(synth_command) 2>&1 | tee $(LOG_DIR)/8_eco1_synth.log
+
+# The layout stage reads only the release's final database; the patched RTL
+# reaches it through the functions that the script builds, which the
+# equivalence check holds to the patched RTL.
+$(ECO1_PNR_DIR)/6_final.odb: $(STAMP_DIR)/eco1_layout.sum
+	@mkdir -p $(ECO1_PNR_DIR) $(LOG_DIR)
+	ECO_START_ODB=$(PNR_DIR)/6_final.odb ECO_DIR=$(ECO1_PNR_DIR) $(pnr_command) flow/eco1.tcl 2>&1 | tee $(LOG_DIR)/8_eco1.log
+
+$(ECO1_PNR_DIR)/6_final.def: $(ECO1_PNR_DIR)/6_final.odb ;
+
+$(ECO1_PNR_DIR)/6_final.gds: $(STAMP_DIR)/eco1_gds.sum
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO1_PNR_DIR)/6_final.def -rd gds_file=$@ -rd top=$(TOP) \
+	    2>&1 | tee $(LOG_DIR)/8_eco1_gds.log
+
+# CHECKS OF THE ECO
+# The project's own checks run on the ECO layout and the patched RTL, and
+# the equivalence check proves the ECO's final netlist equal to the patched
+# RTL. The bad-input runs of the own checks stay on the release layout.
+.PHONY: eco1-bench eco1-checks
+eco1-bench: $(ECO1_DESIGN_JSON) | $(PLATFORM_DIR)/platform.tcl
+	signoff run signoff/$(firstword $(ECO1_CONFIGS)).toml $(SIGNOFF_LAYOUT) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/eco1_function
+
+eco1-checks: $(ECO1_PNR_DIR)/6_final.gds $(ECO1_DESIGN_JSON)
+	@status=0; $(GDS_LAYER_CHECK) $(ECO1_PNR_DIR)/6_final.gds || status=1; \
+	$(MAKE) -k final-netlist $(OWN_CHECKS) PNR_DIR=$(ECO1_PNR_DIR) OWN_DIR=$(ECO1_OWN_DIR) DESIGN_JSON=$(ECO1_DESIGN_JSON) || status=1; \
+	exit $$status
+
+# The netlist of the ECO's final database, for the equivalence check.
+$(ECO1_NETLIST): $(ECO1_PNR_DIR)/6_final.odb flow/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	NETLIST_ODB=$< NETLIST_VERILOG=$@ $(pnr_command) flow/write_netlist.tcl 2>&1 | tee $(dir $@)eco1_netlist.log
 
 # OWN CHECKS
 # Figures that sign-off does not measure. Each check has a run on a bad input
@@ -397,9 +490,10 @@ lms-reset-proof-fault:
 # layout. The SDCs, timing models and reports are written for each grade that
 # the layout is signed off under, in a folder named after the grade.
 # HANDOFF_FROM names another folder holding a copy of 6_final.odb,
-# 6_final.def and 6_final.gds.
+# 6_final.def and 6_final.gds. Release 1.2 is the ECO database, whose LEF
+# must equal the one written from the release 1.1 database.
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_FROM ?= $(PNR_DIR)
+HANDOFF_FROM ?= $(ECO1_PNR_DIR)
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_GRADES ?= $(SIGNOFF_CONFIGS)
 HANDOFF_CORNERS = SS TT FF
@@ -448,6 +542,32 @@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_NETLIST) &: $(HANDOFF_ODB) flow/handoff_bloc
 	python3 flow/handoff_lef.py $(HANDOFF_WORK)/$(TOP)_pins.txt --tech-lef $(TECH_LEF) --top $(TOP) \
 	    --out $(HANDOFF_DIR)/$(TOP).lef | tee $(HANDOFF_WORK)/$(TOP)_lef.txt
 
+# LEF AGAINST RELEASE 1.1
+# The LEF of the release 1.1 database is written the same way, and the two
+# files must be equal byte for byte. A copy of the 1.1 LEF with the first pin
+# rectangle moved by one manufacturing grid step must fail the same compare.
+HANDOFF_LEF_BEFORE = $(HANDOFF_WORK)/release_1.1/$(TOP).lef
+$(HANDOFF_LEF_BEFORE): $(PNR_DIR)/6_final.odb flow/handoff_block.tcl flow/handoff_lef.py | $(PLATFORM_DIR)/platform.tcl
+	@mkdir -p $(dir $@) $(LOG_DIR)
+	HANDOFF_ODB=$< HANDOFF_PINS=$(dir $@)$(TOP)_pins.txt HANDOFF_VERILOG=$(dir $@)$(TOP).v \
+	    $(pnr_command) flow/handoff_block.tcl 2>&1 | tee $(LOG_DIR)/7_handoff_block_1.1.log
+	python3 flow/handoff_lef.py $(dir $@)$(TOP)_pins.txt --tech-lef $(TECH_LEF) --top $(TOP) --out $@
+
+.PHONY: check-handoff-lef check-handoff-lef-fault
+check-handoff-lef: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LEF_BEFORE)
+	@if cmp $(HANDOFF_LEF_BEFORE) $(HANDOFF_DIR)/$(TOP).lef; then echo "LEF equal to release 1.1"; \
+	else diff $(HANDOFF_LEF_BEFORE) $(HANDOFF_DIR)/$(TOP).lef | head -20; echo "FAIL: the LEF differs from release 1.1"; exit 1; fi
+
+check-handoff-lef-fault: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LEF_BEFORE)
+	@mkdir -p $(HANDOFF_WORK)/release_1.1/faults
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    changed = re.sub(r"(RECT\s+)(-?[\d.]+)", lambda found: found[1] + format(float(found[2]) + 0.001, ".3f"), text, count=1); \
+	    open(sys.argv[2], "w").write(changed)' $(HANDOFF_LEF_BEFORE) $(HANDOFF_WORK)/release_1.1/faults/$(TOP).lef
+	@if cmp -s $(HANDOFF_LEF_BEFORE) $(HANDOFF_WORK)/release_1.1/faults/$(TOP).lef; then echo "FAIL: no rectangle was moved"; exit 1; fi
+	@if cmp -s $(HANDOFF_WORK)/release_1.1/faults/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef; then \
+	    echo "FAIL: the compare passed a moved pin"; exit 1; \
+	else echo "the compare failed on the moved pin, as it must"; fi
+
 # The router's own extraction gave 8% more capacitance than the open
 # extractor with the same rules, so the parasitics come from the open
 # extractor, with the seven-level rules that sign-off reads.
@@ -488,13 +608,19 @@ standalone_sdc = RDC_GRADE=$(3) HANDOFF_CORNER=$(2) HANDOFF_VERILOG=$(HANDOFF_NE
 # The timing model of each corner is checked against the flat timing of the
 # hand-off netlist and parasitics: with every port delay at 0, a port's slack
 # in a wrapper around the model must equal its slack in the flat netlist, at
-# the SDC's conditions (ideal input slew, 5 fF on outputs). Slacks at 40 ps of
-# input slew, clock included, are shown but not judged. A copy of the SS
-# model whose setup arc of adc_read_gate is 20 ps longer must fail.
+# the SDC's conditions (ideal input slew, 5 fF on outputs), and again with
+# the slew that the PHY's clock driver gives at clk (integration notes,
+# section "Timing models"). Slacks at 40 ps of input slew, clock included,
+# are shown but not judged. A copy of the SS model whose setup arc of
+# adc_read_gate is 20 ps longer must fail.
 SDC_TOLERANCE = 0.001
-MODEL_POINTS = 0 5 40 0
+# Points: data input slew (ps), output load (fF), clk slew (ps).
+MODEL_POINTS = 0 5 0 40 0 40
 MODEL_POINT = 0ps/5fF
 MODEL_TOLERANCE = 1.5
+CLOCK_SLEW_SS = 21
+CLOCK_SLEW_TT = 15
+CLOCK_SLEW_FF = 12
 # $(call sdc_slacks,PROGRAM,SDC,CORNER,EXTRA)
 sdc_slacks = TOP=$(TOP) SLACK_CORNER=$(3) SLACK_LIBERTY=$(PLATFORM_DIR)/lib/$(3).list SLACK_NETLIST=$(HANDOFF_NETLIST) SLACK_WORK=$(HANDOFF_WORK) \
     SLACK_SPEF=$(HANDOFF_DIR)/$(TOP)_$(3).spef SLACK_SDC=$(2) $(4) \
@@ -503,7 +629,7 @@ sdc_slacks = TOP=$(TOP) SLACK_CORNER=$(3) SLACK_LIBERTY=$(PLATFORM_DIR)/lib/$(3)
 port_slacks = TOP=$(TOP) PORT_DESIGN=$(1) PORT_CORNER=$(2) PORT_MODEL=$(3) PORT_TABLE=$(4) \
     PORT_LIBERTY=$(PLATFORM_DIR)/lib/$(2).list PORT_NETLIST=$(HANDOFF_NETLIST) PORT_SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef \
     PORT_SDC=$(HANDOFF_WORK)/$(5)/$(TOP)_func_$(2)_model.sdc PORT_WORK=$(HANDOFF_WORK)/$(5)/checks PORT_MACROS="$(HANDOFF_MACROS)" \
-    PORT_POINTS="$(MODEL_POINTS)" $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/port_slacks.tcl
+    PORT_POINTS="$(MODEL_POINTS) 0 5 $(CLOCK_SLEW_$(2))" $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/port_slacks.tcl
 
 # GRADE RULES
 # $(call handoff_grade,GRADE) gives the rules of one grade's views and checks.
@@ -577,7 +703,8 @@ $(HANDOFF_WORK)/$(1)/checks/model_%.ports: $(HANDOFF_DIR)/$(1)/$(TOP)_%.lib $(HA
 
 $(addprefix check-handoff-lib-$(1)-,$(HANDOFF_CORNERS)): check-handoff-lib-$(1)-%: $(HANDOFF_WORK)/$(1)/checks/flat_%.ports \
         $(HANDOFF_WORK)/$(1)/checks/model_%.ports scripts/compare_port_slacks.py
-	python3 scripts/compare_port_slacks.py $$(word 1,$$^) $$(word 2,$$^) --tolerance $(MODEL_TOLERANCE) --point $(MODEL_POINT) \
+	python3 scripts/compare_port_slacks.py $$(word 1,$$^) $$(word 2,$$^) --tolerance $(MODEL_TOLERANCE) \
+	    --point $(MODEL_POINT) --point $(MODEL_POINT)/clk$$(CLOCK_SLEW_$$*)ps \
 	    | tee $(HANDOFF_WORK)/$(1)/checks/lib_$$*.txt
 
 check-handoff-lib-fault-$(1): $(HANDOFF_WORK)/$(1)/checks/flat_SS.ports $(HANDOFF_DIR)/$(1)/$(TOP)_SS.lib
@@ -609,4 +736,4 @@ check-handoff-sdc: $(SDC_CHECKS)
 check-handoff-sdc-fault: $(addprefix check-handoff-sdc-fault-,$(HANDOFF_GRADES))
 check-handoff-lib: $(LIB_CHECKS)
 check-handoff-lib-fault: $(addprefix check-handoff-lib-fault-,$(HANDOFF_GRADES))
-handoff-checks: check-handoff-sdc check-handoff-sdc-fault check-handoff-lib check-handoff-lib-fault
+handoff-checks: check-handoff-sdc check-handoff-sdc-fault check-handoff-lib check-handoff-lib-fault check-handoff-lef check-handoff-lef-fault

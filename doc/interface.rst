@@ -223,7 +223,9 @@ Where requests meet:
   after that edge. The request is then dropped and STATUS.REFUSED is set.
   RECORDING rises at the core edge after the first pair of a recorded gate is
   captured. It falls at the edge after the gate's fall is captured, or at the
-  edge that writes the last word of a full buffer.
+  edge that writes the last word of a full buffer. With the gate's first pair
+  captured at core edge ``c``, that word is written and STATUS.FULL set at
+  edge ``c + 21504``.
 - A replay that starts right after a gate never joins the live frame. A
   request taken at the edge at which the gate's fall is captured is accepted
   after a gate that was not recorded, and refused after a recorded one,

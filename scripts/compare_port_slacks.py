@@ -33,18 +33,19 @@ def main():
     parser.add_argument("flat", help="port slacks of the routed netlist")
     parser.add_argument("model", help="port slacks of the Liberty model")
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
-    parser.add_argument("--point", required=True, help="the operating point that is judged, e.g. 0ps/5fF")
+    parser.add_argument("--point", required=True, action="append", help="an operating point that is judged, e.g. 0ps/5fF")
     args = parser.parse_args()
 
     flat = read_table(args.flat)
     model = read_table(args.model)
-    points = sorted({key[0] for key in flat}, key=lambda point: point != args.point)
-    if args.point not in points:
-        sys.exit(f"FAIL: {args.flat} has no rows at {args.point}")
+    points = sorted({key[0] for key in flat}, key=lambda point: point not in args.point)
+    for point in args.point:
+        if point not in points:
+            sys.exit(f"FAIL: {args.flat} has no rows at {point}")
 
     failures = []
     for point in points:
-        judged = point == args.point
+        judged = point in args.point
         print(f"{point} ({'judged' if judged else 'shown only'})")
         print(f"  {'arc':24} {'count':>5} {'model - flat (ps)':>18}  worst port")
         for (side, check), (name, sign) in ARCS.items():
@@ -76,7 +77,7 @@ def main():
         print(f"FAIL: {failure}")
     if failures:
         return 1
-    print(f"PASS: every arc at {args.point} within {args.tolerance} ps of flat timing")
+    print(f"PASS: every arc at {' and '.join(args.point)} within {args.tolerance} ps of flat timing")
     return 0
 
 

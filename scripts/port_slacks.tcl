@@ -94,10 +94,19 @@ proc touches_macro {end} {
 # the difference in its clock-to-output delay.
 set out [open $::env(PORT_TABLE) w]
 puts $out [join {point port side data_edge check slack_ps macro path_end} \t]
-foreach {slew load} $::env(PORT_POINTS) {
+# A point is a slew at the data inputs, a load on the outputs and a slew at
+# the clock port. Its name leaves out the clock slew where it equals the
+# data slew.
+foreach {slew load clock_slew} $::env(PORT_POINTS) {
     set point "${slew}ps/${load}fF"
-    set_input_transition $slew [all_inputs]
+    if {$clock_slew != $slew} { append point "/clk${clock_slew}ps" }
+    set_input_transition $slew $data_inputs
+    set_input_transition $clock_slew [get_ports $clock_ports]
     set_load $load [all_outputs]
+    # Time every point from scratch. After a new slew on clk, the timer
+    # recomputes the clock tree's delays but keeps the arrivals of the
+    # first point, which moved flat port slacks by up to 5.3 ps at 21 ps.
+    sta::delays_invalid
     foreach side {from to} ports [list $data_inputs [all_outputs]] {
         foreach port $ports {
             foreach data {rise fall} {
@@ -114,7 +123,7 @@ foreach {slew load} $::env(PORT_POINTS) {
             }
         }
     }
-    puts "$design slacks at $corner, $slew ps slew and $load fF load"
+    puts "$design slacks at $corner, $slew ps slew, $load fF load and $clock_slew ps at the clock"
 }
 puts $out "complete"
 close $out
