@@ -55,9 +55,10 @@ equivalence-x-fault: $(PLACED_NETLIST)
 
 # ECO 1
 # The netlist of the ECO's final database against the patched RTL, guided by
-# the stages and hints of the patched RTL's synthesis.
+# the stages and hints of the patched RTL's synthesis. The patched inputs are
+# given in the recipe, since target variables would reach the release's own
+# stages through the prerequisites.
 .PHONY: eco1-equivalence
-eco1-equivalence: DESIGN_JSON = $(ECO1_DESIGN_JSON)
-eco1-equivalence: SYNTH_DIR = $(ECO1_SYNTH_DIR)
 eco1-equivalence: $(ECO1_SYNTH_NETLIST) $(ECO1_NETLIST)
-	$(eqcheck_command) $(ECO1_NETLIST) $(EQCHECK_DIR)/eco1
+	DESIGN_JSON=$(ECO1_DESIGN_JSON) SYNTH_HINTS=$(ECO1_SYNTH_DIR)/hints EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) \
+	    tools/eqcheck.sh $(ECO1_NETLIST) $(EQCHECK_DIR)/eco1

@@ -1,7 +1,9 @@
 # SYNTHESIS
 SYNTH_TOOL ?= gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
-synth_command = SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_HINTS=$(SYNTH_DIR)/hints $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+# $(call synth_in,DIR): synthesis that writes its stages and hints under DIR
+synth_in = SYNTH_STAGES=$(1)/stages SYNTH_HINTS=$(1)/hints $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+synth_command = $(call synth_in,$(SYNTH_DIR))
 
 # PLACE AND ROUTE
 PNR_TOOL ?= laypnr
