@@ -282,12 +282,12 @@ $(ECO1_DESIGN_JSON): $(STAMP_DIR)/eco1_src.sum
 	jq --arg src $(ECO1_SRC) '.files |= map($$src + "/" + .) | .bench.files |= map($$src + "/" + .)' $(DESIGN_JSON) > $@.new
 	mv $@.new $@
 
-$(ECO1_SYNTH_NETLIST): SYNTH_DIR = $(ECO1_SYNTH_DIR)
-$(ECO1_SYNTH_NETLIST): SYNTH_NETLIST = $(ECO1_SYNTH_NETLIST)
+# The patched inputs are given in the recipe, not as target variables, which
+# would reach the release's stages through the prerequisites.
 $(ECO1_SYNTH_NETLIST): $(STAMP_DIR)/eco1_synth.sum
 	@mkdir -p $(ECO1_SYNTH_DIR)/reports $(LOG_DIR)
-	RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDES="" SYNTH_REPORTS=$(ECO1_SYNTH_DIR)/reports \
-	    $(synth_command) 2>&1 | tee $(LOG_DIR)/8_eco1_synth.log
+	SYNTH_NETLIST=$@ RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDES="" SYNTH_REPORTS=$(ECO1_SYNTH_DIR)/reports \
+	    $(call synth_in,$(ECO1_SYNTH_DIR)) 2>&1 | tee $(LOG_DIR)/8_eco1_synth.log
 
 # The layout stage reads only the release's final database; the patched RTL
 # reaches it through the functions that the script builds, which the
