@@ -139,9 +139,33 @@ status gives the result of its last run.
    * - R21
      - low
      - ``rst_n`` first captured low at core edge ``p``, with a CONTROL.REPLAY write whose handshake completes at ``reg_clk`` edge ``p + 1``. The readies were last set before ``p``, so the write is taken, the replay starts at ``p + 2`` and the core reset clears it at ``p + 3``. The master gets OKAY, and the block gives no frame, no ``ldpc_abort`` and no STATUS.REFUSED, which the core reset clears anyway.
-     - None in the logic. A ready that the master samples at ``p + 1`` must be driven before ``p`` to keep the 1.1 ns output budget, so no hold can act on a reset first seen at ``p``. The interface document now states the outcome, and that a core reset clears LENGTH, so no replay can follow it.
-     - None in the project's tests, since the bench is locked. A simulation of the RTL outside them, with ``rst_n`` captured low at edge 164 and the handshake at 165, showed REPLAYING high at 166 and low at 167, with no ``ldpc_valid`` and no REFUSED.
-     - open, listed as a weakness: found by reading the RTL against the interface document after release 1.1
+     - The ECO of release 1.2: STATUS.CUT is set at the edge at which the core reset acts on a replay in flight, and ``rst_n`` keeps it. A ready that the master samples at ``p + 1`` must still be driven before ``p`` to keep the 1.1 ns output budget, so the request itself is still taken.
+     - Patched bench run ``core_axi``: the handshake at ``p + 1`` with one-cycle and four-cycle resets, STATUS read in the first cycle after the reset.
+     - closed by the ECO: the patched bench passes, and the same run fails on the release RTL (STATUS reads 0x00000000, expected 0x00000010)
+   * - R22
+     - high
+     - CUT set only while REPLAYING is high misses replays that the reset cuts later. With an 8-cycle recording, a request taken at ``p - 20`` has REPLAYING from about ``p - 19`` to ``p - 11``, and the reset acts at ``p + 3`` with REPLAYING low and no pair out yet. A replay whose frame tail is cut after REPLAYING falls gives ``ldpc_abort`` but no CUT.
+     - A replay is in flight from the edge that accepts it to the edge that registers its frame's last pair at the ``ldpc_*`` outputs while the output stream is out of reset, and CUT is set when the reset acts on any replay in flight.
+     - Patched bench run ``core_axi``: a 4-cycle recording cut after REPLAYING fell with no pair out, and with one pair out; a 20-cycle replay cut in its tail; a 60-cycle replay cut with REPLAYING high; the edges on both sides of the frame's close.
+     - closed by the ECO: each case passes on the patched RTL and fails on the release RTL; a copy whose in-flight term is REPLAYING alone fails 11 checks
+   * - R23
+     - medium
+     - A clear mask bit held for a whole ``reg_clk`` cycle would clear a core-clock sticky bit at two core edges, so a CUT set at the first edge and cleared at the second is lost.
+     - CUT's clear is a third bit of the released one-edge toggle clear of FULL and REFUSED, and a set at the clear's edge wins.
+     - Patched bench run ``resets``: a clear one edge ahead of CUT's set, clears after it, writes that must keep CUT, ``axi_aresetn`` against a set CUT. A clear at the very edge of CUT's set, or of REFUSED's, cannot be made from the pins, since the core reset holds every handshake from ``p + 2`` and two write handshakes lie at least four core edges apart.
+     - closed by the ECO: the clear one edge ahead and the writes that keep CUT fail on the release RTL and pass on the patched one
+   * - R24
+     - low
+     - The frozen ``placement`` key fails on every start cell removed, and the fillers under the new cells are start cells if the check counts fill.
+     - The ECO takes out only the fillers under its new cells and refills the gaps, and the ECO configurations name every new clock sink under the frozen table's exceptions with their reason. Sign-off's placement key does not count fill, so the 260 removed fillers need no entry.
+     - The first ECO sign-off run's frozen report.
+     - closed: ``frozen`` passes 7 of 7 items with 5 clock-tree changes allowed, the five new flops
+   * - R25
+     - medium
+     - A single in-flight flag, set at the accept and cleared with the frame's ``ldpc_last``, as first planned, is cleared by the last pair of an earlier replay. A 4-cycle recording replayed twice, the second request taken after the first REPLAYING falls, has both replays in flight, and the first frame's last pair ends the flag while the second is still on its way, so a reset then sets no CUT.
+     - The retry buffer counts the open replays (up to four, with one accept every seven edges at most), and CUT is set when the count is above zero.
+     - Patched bench run ``core_axi``: two replays in flight, reset after the first frame closed.
+     - closed by the ECO: the case passes on the patched RTL; a copy with a single flag fails only this case
 
 Rows R13 to R16 come from a second reading of the plan against the
 requirements after the RTL freeze. Each case was first run on the design as it
@@ -155,7 +179,10 @@ builds what the plan describes (buffers in the clock tree, the order of the
 scan chain heads, the M7 strap pitch within the plan's 30% share), so no
 further review was held.
 Row R21 comes from a reading of the RTL against the interface document after
-release 1.1. The cut of release 1.1 at commit daf67a7 also leaves ``scan_en``
+release 1.1. Rows R22 to R24 come from one reviewer who had the requirements
+and the plan with its ECO section, and row R25 from the ECO's own design
+work, where the single flag of the plan was worked through with two replays
+of one short recording. The cut of release 1.1 at commit daf67a7 also leaves ``scan_en``
 free in the shift mode's SDC, where the plan's test section held it at 1, so
 that sign-off times the paths from it. That changes no unit, clock or part of
 the floorplan, and no further review was held for it.

@@ -8,7 +8,63 @@
  
    localparam int MAX_TAPS = 16;
    localparam int FULL_CYCLES = 21504;
-@@ -2159,6 +2160,7 @@
+@@ -1288,6 +1289,55 @@
+     axi_write(ADDR_STATUS, STATUS_FULL);
+     axi_read(ADDR_STATUS, data);
+     check(!data[2], "STATUS.FULL not cleared by writing 1");
++    full_clear_race(-1, 1'b1);
++    full_clear_race(0, 1'b1);
++    full_clear_race(1, 1'b0);
++  endtask
++
++  // FULL CLEARED AROUND ITS SET
++  // A gate whose first pair is captured at edge c sets FULL at c + 21504, and
++  // a clear written at reg_clk edge E acts at core edge E + 1. Each case
++  // fills the buffer once, about 21,500 cycles.
++
++  task automatic full_clear_race(input int offset, input logic want);
++    logic [31:0] data;
++    longint first_edge;
++    longint clear_edge;
++    longint handshake_edge;
++    string what;
++    what = $sformatf("clear of FULL acting at c+%0d", FULL_CYCLES + offset);
++    axi_write(ADDR_CONTROL, CONTROL_RECORD);
++    source_reset(120 + offset);
++
++    // E = c + 21503 + offset must be a reg_clk edge
++    reg_align();
++    if (offset % 2 == 0)
++      @(posedge drive_clk);
++    first_edge = core_edge + 2;
++    clear_edge = first_edge + FULL_CYCLES + offset;
++    handshake_edge = -1;
++    fork
++      sector(FULL_CYCLES + 4);
++      begin
++        while (core_edge < clear_edge - 5)
++          @(posedge drive_clk);
++        axi_write_strobe(ADDR_STATUS, STATUS_FULL, 4'hF, handshake_edge);
++      end
++    join
++    check(sector_first_edge == first_edge && handshake_edge == clear_edge - 1,
++          $sformatf("%s: gate from edge %0d, clear taken at c+%0d", what, sector_first_edge,
++                    handshake_edge - sector_first_edge), "late schedule");
++    cycles(30);
++
++    axi_read(ADDR_STATUS, data);
++    check(data[2] == want && data[4:3] == 2'b00,
++          $sformatf("%s: STATUS 0x%08h, expected FULL %0d", what, data, want), "FULL clear race");
++    expect_register(ADDR_LENGTH, FULL_CYCLES, {what, ": LENGTH"});
++    if (data[2]) begin
++      axi_write(ADDR_STATUS, STATUS_FULL);
++      axi_read(ADDR_STATUS, data);
++      check(!data[2], {what, ": FULL not cleared by writing 1"});
++    end
+   endtask
+ 
+   // pairs of zero-phase start for a LOOP_TIME window field
+@@ -2159,6 +2209,7 @@
      expect_register(ADDR_LOOP_TIME, 32'h0000_3333, "write accepted after the reset pulse");
      expect_register(ADDR_TARGET, TARGET_DEFAULT, "TARGET after the reset pulse");
  
@@ -16,7 +72,7 @@
      test_detector_model();
      test_lms_after_reset();
    endtask
-@@ -2683,6 +2685,273 @@
+@@ -2683,6 +2734,353 @@
          pulse_with_owed_responses(widths[i], phase[0], 32'(7 - 2 * i - phase));
      replay_request_across_reset(1'b0);
      replay_request_across_reset(1'b1);
@@ -190,6 +246,41 @@
 +    clear_cut("after two replays");
 +  endtask
 +
++  // the first frame is cut after two pairs with the second replay waiting
++  // behind it, so two replays are in flight
++  task automatic two_replays_open_cut();
++    logic [31:0] data;
++    logic [31:0] status;
++    longint first_accept;
++    longint second_accept;
++    longint pulse_start;
++    int frames_before;
++    int aborts_before;
++    record_gate(4, 103);
++    frames_before = frame_count;
++    aborts_before = abort_count;
++    start_replay(CONTROL_RECORD, 4);
++    first_accept = replay_handshake_edge + 1;
++    while (core_edge < first_accept + 6)
++      @(posedge drive_clk);
++    start_replay(CONTROL_RECORD, 4);
++    second_accept = replay_handshake_edge + 1;
++    axi_read(ADDR_STATUS, data);
++    check(data[1] && !data[3], $sformatf("second replay taken at S+%0d of the first, STATUS 0x%08h",
++                                         second_accept - first_accept, data), "second replay in flight");
++    pulse_start = first_accept + 25;
++    wait_edge_before(pulse_start, "two replays open");
++    rst_n = 1'b0;
++    @(posedge drive_clk);
++    rst_n = 1'b1;
++    reg_align();
++    axi_read(ADDR_STATUS, status);
++    cycles(60);
++    replay_window = 1'b0;
++    check_cut("two replays open at rst_n", 4, first_accept, pulse_start, frames_before, aborts_before, status);
++    clear_cut("after two open replays");
++  endtask
++
 +  task automatic reset_without_replay();
 +    logic [31:0] data;
 +    record_gate(4, 98);
@@ -202,6 +293,7 @@
 +
 +  task automatic test_replay_cut();
 +    replay_into_core_reset(1);
++    reset_without_replay();
 +    replay_into_core_reset(4);
 +    replay_cut(4, 12, 1, "short replay cut after REPLAYING fell");
 +    replay_cut(4, 23, 2, "short replay cut before its first pair left");
@@ -211,6 +303,7 @@
 +    replay_cut(8, 30, 1, "replay cut one edge before its frame closed");
 +    replay_cut(8, 31, 1, "replay closed at edge p+1");
 +    two_replays_cut();
++    two_replays_open_cut();
 +    reset_without_replay();
 +  endtask
 +
@@ -286,7 +379,50 @@
 +    check(read_edge == first_high_edge + 8,
 +          $sformatf("STATUS read after axi_aresetn completed %0d core edges after the pin was sampled high, expected 8",
 +                    read_edge - first_high_edge));
++
++    // CUT set at the last sticky clear of a one-cycle axi_aresetn, then one edge later
++    cut_at_register_reset(6, 32'h0);
++    cut_at_register_reset(7, STATUS_CUT);
 +    axi_write(ADDR_LOOP_TIME, 32'h0000_3333);
++  endtask
++
++  // With axi_aresetn sampled low at reg_clk edge R alone, the sticky bits are
++  // cleared at core edges R + 5 and R + 6. The core reset is timed so that it
++  // acts (p + 3) at R + set_offset on a replay in flight.
++  task automatic cut_at_register_reset(input int set_offset, input logic [31:0] want);
++    logic [31:0] data;
++    longint accept_edge;
++    longint reset_edge;
++    longint pulse_start;
++    int aborts_before;
++    string what;
++    what = $sformatf("CUT set at core edge R+%0d of a one-cycle axi_aresetn", set_offset);
++    record_gate(8, 102 + set_offset);
++    aborts_before = abort_count;
++    start_replay(CONTROL_RECORD, 8);
++    accept_edge = replay_handshake_edge + 1;
++
++    reg_align();
++    axi_aresetn = 1'b0;
++    reset_edge = core_edge + 2;
++    while (core_edge < reset_edge)
++      @(posedge drive_clk);
++    axi_aresetn = 1'b1;
++    while (core_edge < reset_edge + set_offset - 4)
++      @(posedge drive_clk);
++    rst_n = 1'b0;
++    pulse_start = core_edge + 1;
++    @(posedge drive_clk);
++    rst_n = 1'b1;
++    check(pulse_start + 3 - accept_edge < 25, $sformatf("%s: replay taken at p+3-%0d", what,
++                                                        pulse_start + 3 - accept_edge), "late schedule");
++    cycles(40);
++    replay_window = 1'b0;
++
++    check(abort_count == aborts_before, {what, ": ldpc_abort for a replay with no pair out"}, "abort of a cut replay");
++    expect_register(ADDR_STATUS, want, {what, ": STATUS"});
++    if (want != 32'h0)
++      clear_cut(what);
    endtask
  
    // MAIN
