@@ -215,21 +215,23 @@ Timing models
 
 Each corner's model is written from that corner's stand-alone functional SDC
 without driving cells. ``make check-handoff-lib`` compares it with flat timing
-of the hand-off netlist and parasitics: with every port delay at 0 and the
-SDC's conditions (an ideal edge at every input, the clock included, and 5 fF
-on every output), each port's slack through the model must equal its flat
-slack within 1.5 ps. The model holds its values to 0.01 ps. On the layout of
-commit f6672be, clock-to-output delays at 5 fF were seen within 0.6 ps, the
-two timers' delay calculations differed by up to 1.1 ps on AXI address
-inputs, and at 40 ps of slew on ``clk`` the model read up to 10 ps apart from
-flat timing, on the optimistic side for setup (run record "Hand-off views",
-section "Timing models"). 1.5 ps is 0.14% of the period and a sixth of the
-10 ps hold uncertainty, so with an ideal edge at every input, the clock
-included, and 5 fF on every output, a top that meets timing with the model
-meets it flat within 1.5 ps. The chip should keep the slew at ``clk`` small
-or keep the margin that 40 ps of slew costs. The
-setup and hold constraints include the block's derates and no clock
-uncertainty. No port path passes through an SRAM.
+of the hand-off netlist and parasitics: with every port delay at 0, each
+port's slack through the model must equal its flat slack within 1.5 ps at two
+points. The first is the SDC's condition, an ideal edge at every input and
+5 fF on every output. The second keeps the data inputs ideal and gives
+``clk`` the slew of the PHY's clock driver. The SDCs take that driver as
+BUFx2_ASAP7_75t_R, and on the hand-off netlist and parasitics it gives
+25.6 ps rising and 21.3 ps falling at SS (17.0 and 14.7 ps at TT, 12.9 and
+11.6 ps at FF) at the root buffer's input, through 0.35 fF and about 140 ohm
+of wire. The check takes the rising figure, rounded up to 26, 17 and 13 ps.
+The model holds its values to 0.01 ps. Clock-to-output delays at 5 fF differ
+by up to 0.6 ps, and the two timers' delay calculations by up to 1.1 ps on AXI
+address inputs. 1.5 ps is 0.14% of the period and a sixth of the 10 ps hold
+uncertainty, so a top that meets timing with the model at either point meets
+it flat within 1.5 ps. At 40 ps of slew on every input, ``clk`` included, the
+model also lies within 1.2 ps of flat timing; that point is shown but not
+judged. The setup and hold constraints include the block's derates and no
+clock uncertainty. No port path passes through an SRAM.
 
 The stand-alone SDCs name, for each port budget, the register clock pin that
 sign-off's timer takes as the mean arrival at that corner, so there is one

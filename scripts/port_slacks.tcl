@@ -103,10 +103,10 @@ foreach {slew load clock_slew} $::env(PORT_POINTS) {
     set_input_transition $slew $data_inputs
     set_input_transition $clock_slew [get_ports $clock_ports]
     set_load $load [all_outputs]
-    # Time every point from scratch. After a new slew on clk, the timer
-    # recomputes the clock tree's delays but keeps the arrivals of the
-    # first point, which moved flat port slacks by up to 5.3 ps at 21 ps.
-    sta::delays_invalid
+    # Once the flat design has been timed, the timer keeps the clock tree's
+    # arrivals after a new slew at clk and the parasitics reduced with the
+    # first output load, so the parasitics are read again for every point.
+    if {$design eq "flat"} { read_spef $::env(PORT_SPEF) }
     foreach side {from to} ports [list $data_inputs [all_outputs]] {
         foreach port $ports {
             foreach data {rise fall} {
