@@ -305,14 +305,16 @@ $(ECO1_PNR_DIR)/6_final.gds: $(STAMP_DIR)/eco1_gds.sum
 # CHECKS OF THE ECO
 # The project's own checks run on the ECO layout and the patched RTL, and
 # the equivalence check proves the ECO's final netlist equal to the patched
-# RTL. The bad-input runs of the own checks stay on the release layout.
+# RTL. The bad-input runs of the own checks stay on the release layout, and
+# so does the LMS reset proof, since the ECO leaves that unit as it was.
+ECO1_OWN_CHECKS = $(filter-out lms-reset-proof,$(OWN_CHECKS))
 .PHONY: eco1-bench eco1-checks
 eco1-bench: $(ECO1_DESIGN_JSON) | $(PLATFORM_DIR)/platform.tcl
 	signoff run signoff/$(firstword $(ECO1_CONFIGS)).toml $(SIGNOFF_LAYOUT) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/eco1_function
 
 eco1-checks: $(ECO1_PNR_DIR)/6_final.gds $(ECO1_DESIGN_JSON)
 	@status=0; $(GDS_LAYER_CHECK) $(ECO1_PNR_DIR)/6_final.gds || status=1; \
-	$(MAKE) -k final-netlist $(OWN_CHECKS) PNR_DIR=$(ECO1_PNR_DIR) OWN_DIR=$(ECO1_OWN_DIR) DESIGN_JSON=$(ECO1_DESIGN_JSON) || status=1; \
+	$(MAKE) -k final-netlist $(ECO1_OWN_CHECKS) PNR_DIR=$(ECO1_PNR_DIR) OWN_DIR=$(ECO1_OWN_DIR) DESIGN_JSON=$(ECO1_DESIGN_JSON) || status=1; \
 	exit $$status
 
 # The netlist of the ECO's final database, for the equivalence check.

@@ -559,3 +559,23 @@ the paths, causes and fixes.
      - -
      - -
      - -
+   * - cc12ac6
+     - make eco1-synth eco1-equivalence with target variables on the ECO rules: the release's synthesis and layout were rebuilt from the patched RTL, and the ECO stage stopped on it; fixed in 445512f and cdda2e0, after which make gds wrote the release DEF again (MD5 325056b6) in under four minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - "Functional ECO 1"
+   * - cdda2e0
+     - functional ECO 1 on the release database (make eco1, 56 s on eight threads, DEF MD5 8dd78ff8, the same on four): 47 cells and 2 delay cells in filler sites, 0 router DRC; SIGNOFF PASS under rdc_929_eco1 (bench of cc12ac6) and rdc_eco1 (bench of a8db17f), frozen 7 of 7 with the five new clock sinks, 49 cells added and 116 nets rerouted; own checks passed on the ECO layout; the ECO netlist proved equal to the patched RTL
+     - +25.5
+     - 0
+     - +7.4
+     - -
+     - 0
+     - 19,653
+     - 56,887
+     - "Functional ECO 1"

@@ -47,3 +47,35 @@ rdc_929,setup_slack_ns,0.025532
 rdc_929,synth_cells,52529
 rdc_929,timed_endpoints,39523
 rdc_929,wire_length_um,489322
+rdc_929_eco1,bench_cycles,38095
+rdc_929_eco1,bench_decisions_per_cycle,2
+rdc_929_eco1,bench_loop_latency_cycles,12
+rdc_929_eco1,bench_replay_decisions_per_cycle,2
+rdc_929_eco1,cell_area_um2,8417.65
+rdc_929_eco1,core_area_um2,34849.6
+rdc_929_eco1,die_area_um2,36578.9
+rdc_929_eco1,excepted_endpoints,0
+rdc_929_eco1,exceptions,3
+rdc_929_eco1,hold_slack_ns,0.007388
+rdc_929_eco1,period_ns,1.076
+rdc_929_eco1,power_mw,87.0885
+rdc_929_eco1,setup_slack_ns,0.025537
+rdc_929_eco1,synth_cells,55092
+rdc_929_eco1,timed_endpoints,39548
+rdc_929_eco1,wire_length_um,489735
+rdc_eco1,bench_cycles,38095
+rdc_eco1,bench_decisions_per_cycle,2
+rdc_eco1,bench_loop_latency_cycles,12
+rdc_eco1,bench_replay_decisions_per_cycle,2
+rdc_eco1,cell_area_um2,8417.65
+rdc_eco1,core_area_um2,34849.6
+rdc_eco1,die_area_um2,36578.9
+rdc_eco1,excepted_endpoints,0
+rdc_eco1,exceptions,3
+rdc_eco1,hold_slack_ns,0.007388
+rdc_eco1,period_ns,1.111
+rdc_eco1,power_mw,85.3897
+rdc_eco1,setup_slack_ns,0.042472
+rdc_eco1,synth_cells,55092
+rdc_eco1,timed_endpoints,39548
+rdc_eco1,wire_length_um,489735
