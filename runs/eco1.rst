@@ -134,6 +134,66 @@ The ECO adds 8 uW, and the block's drop on VDD stays at 2.91% of the 3%
 limit, which still leaves the chip grid 0.09%. The worst paths of both
 modes are those of the release.
 
+Worst paths by class
+--------------------
+
+``scripts/worst_paths.tcl`` (run record "Worst paths by class") timed both
+layouts at 1.076 ns in the functional mode, setup at SS and hold at FF, each
+with sign-off's extraction of its own DEF: the release DEF with the SPEFs of
+the release run's ``rdc_929`` sign-off and the ECO DEF with those of the
+first ``rdc_929_eco1`` run. Slack in ps; classes that moved by less than
+0.5 ps are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup, SS
+     - hold, FF
+     - limiter after the ECO
+   * - all
+     - 25.53 / 25.54
+     - 7.39 / 7.39
+     - the release's paths
+   * - AXI in
+     - 491.81 / 474.92
+     - 24.74 / 24.89
+     - setup from ``axi_araddr[10]``, which now also feeds the STATUS decode of bit 4
+   * - AXI out
+     - 669.83 / 660.12
+     - 47.92 / 47.78
+     - ``axi_awready``, whose internal net now also feeds the clear decode
+   * - clock gate enables
+     - 329.61 / 319.98
+     - 82.35 / 82.36
+     - REPLAYING's next state, which now also feeds the replay count
+   * - register block
+     - 1336.06 / 1329.49
+     - 23.25 / 23.25
+     - the register reset into the patched clear
+   * - register to core
+     - 125.06 / 125.05
+     - 25.36 / 24.07
+     - ``tap_write_data[14]``
+   * - core to register
+     - 482.06 / 482.73
+     - 44.28 / 45.12
+     - ``words[8]``
+   * - timing loop
+     - 142.99 / 140.95
+     - 18.64 / 18.64
+     - ``loop_state[1]``
+   * - FIR
+     - 155.43 / 154.84
+     - 20.69 / 20.69
+     - an LMS accumulator
+
+Each cell gives release 1.1, then the ECO. The classes of the new logic are
+the retry-buffer and register classes, whose worst paths are the release's:
+retry buffer 151.78 ps of setup and 11.81 ps of hold, unchanged. The ECO's
+own ends have 161.5 ps of setup and 12.2 ps of hold at least in the layout
+script's timing.
+
 Equivalence
 -----------
 

@@ -596,12 +596,52 @@ scan_in ports: 25.5317 against 15.5317 ps`` under ``rdc_929``), and every
 model arc within 1.5 ps of flat timing (worst +1.30 ps, ``axi_awaddr[8]``
 setup at SS), with the model fault failing on ``adc_read_gate``.
 
+Timing models at the PHY's clock slew
+-------------------------------------
+
+The model check now also judges the slew that the PHY's clock driver gives at
+``clk`` (integration notes, section "Timing models"), with ideal data
+inputs. Its first run, on the release 1.1 layout at SS with 21 ps on
+``clk``, failed by up to 6.0 ps: model minus flat -4.85 ps on input setup
+constraints (``axi_wdata[21]``), +5.39 ps on input hold (``axi_araddr[10]``),
++5.97 ps on late clock to output (``axi_bvalid``) and +4.75 ps on early clock
+to output (``axi_rdata[25]``).
+
+The flat side was wrong. ``scripts/port_slacks.tcl`` times its points one
+after another in one sta session, and once the flat design has been timed,
+sta keeps the clock tree's arrivals after a new slew at ``clk`` and the
+parasitics reduced with the first output load. The arrival at ``axi_bvalid``
+stayed 556.176 ps after 21 ps was set on ``clk``, where a session that starts
+at 21 ps gives 561.486 ps, and the root buffer's delay in ``report_dcalc``
+grows by the same 5.3 ps once derated. After ``set_load 0`` the arrival at
+``scan_out[2]`` stayed 441.479 ps, and only a new ``read_spef`` gave the
+432.022 ps of a session that starts at 0 fF. The model session has no SPEF
+and gave the same figures to 0.00 ps with one point a session. The script now
+reads the SPEF again before every flat point, and its flat tables then equal
+the one-point sessions to 0.00 ps.
+
+On the release 1.1 layout after the fix, largest model minus flat in ps
+(setup constraint, hold constraint, late and early clock to output):
+
+=======  ============================  ============================  ============================
+corner   ideal ``clk``                 ``clk`` at the PHY's slew     40 ps on every input
+=======  ============================  ============================  ============================
+SS       +1.30, +0.10, +0.91, -0.45    +1.31, +0.09, +0.66, -0.66    +1.19, +0.14, +0.99, +0.23
+TT       +0.93, +0.12, +0.58, -0.17    +0.94, -0.10, +0.51, -0.24    +0.83, +0.12, +0.64, +0.17
+FF       +1.01, +0.10, +0.45, -0.26    +1.01, +0.08, +0.38, -0.33    +0.91, +0.11, +0.49, +0.12
+=======  ============================  ============================  ============================
+
+These runs took 21, 15 and 12 ps at ``clk``, the falling slews. The check now
+takes the rising ones, 26, 17 and 13 ps. The earlier statements of this
+record and of the integration notes that the model parts from flat timing by
+up to 10 ps at 40 ps of input slew came from the same stale flat timing, and
+the model fault still fails on ``adc_read_gate`` at +20.05 ps.
+
 Not checked
 -----------
 
 - The LEF was not routed to from a top, and it carries no antenna figures.
-- The timing models at clock slews other than 0, and their minimum period,
-  pulse width and clock tree arcs.
+- The timing models' minimum period, pulse width and clock tree arcs.
 - The 96 nets whose capacitance differs by more than 1% between the kit's
   ten-level technology with its rules and the seven-level technology with
   the stack's rules.
