@@ -134,6 +134,48 @@ The ECO adds 8 uW, and the block's drop on VDD stays at 2.91% of the 3%
 limit, which still leaves the chip grid 0.09%. The worst paths of both
 modes are those of the release.
 
+Tests
+-----
+
+The bench patch adds its cases to three of the twelve runs, so the run list
+stays as released. Each case reads STATUS in the first cycle after the reset
+that it applies, checks the frame count, length and ``ldpc_abort``, and
+clears CUT again with a write of 1.
+
+- ``core_axi``: the R21 handshake at ``reg_clk`` edge ``p + 1`` with one- and
+  four-cycle resets; a 4-cycle recording cut after REPLAYING fell, with no
+  pair out and with one pair out; a 20-cycle replay cut in its tail; a
+  60-cycle replay cut with REPLAYING high; an 8-cycle replay cut one edge
+  before its frame closes and one whose frame closed at ``p + 1`` (CUT
+  stays 0); two replays of one recording in flight, cut after the first
+  frame closed; two replays open at the reset; a core reset with no replay
+  in flight.
+- ``resets``: a clear acting one edge ahead of CUT's set, clears after it,
+  writes of 0 and of other bits that must keep CUT, a write without byte 0,
+  ``axi_aresetn`` against a set CUT, and a CUT set at the edge at which the
+  register reset clears the sticky bits (lost) and one edge later (kept).
+- ``full``: a clear of FULL acting at the edge before, at and after the edge
+  that sets it (kept, kept, cleared).
+
+On the release RTL ``core_axi`` fails 19 checks and ``resets`` 6, for example
+``BENCH FAIL replay taken at p+1 of a 1-cycle rst_n: STATUS in the first
+cycle after rst_n: read 0x00000000, expected 0x00000010``. The FULL cases
+pass there too, since that rule is released; copies of the RTL whose clear
+acts two edges late, one edge early or wins over the set each fail one or
+two of them. All twelve runs took 13.1 s on the loaded machine.
+
+Fifteen hand mutants of the changed logic were run on the patched bench.
+Thirteen fail a run. A count that reads only its low bit and a count
+without its reset survived the first version of the bench, which then
+gained the cases with two replays open and the plain reset after a cut. Two
+survive and cannot show at the pins: CUT's clear winning over its set, since
+a clear and a set of CUT never meet at one edge (the set comes at ``p + 3``,
+while the core reset holds every handshake from ``reg_clk`` edge ``p + 2``),
+and the third mask bit reset to 1, since every clear loads the whole mask.
+Sign-off's own draw on the patched design caught 30 of 30 and 19 of 20, the
+survivor being the LMS mutant of review row R18, and coverage reached 99.6%
+of lines and 99.4% of branches.
+
 Worst paths by class
 --------------------
 
@@ -230,3 +272,19 @@ places: about 25 between the register block and the retry buffer (x 41 to
 detector's output flags (x 120 um, y 30 um). Their clock, scan input and
 scan enable would then be joined in metal, so the clock leaves would be
 rerouted anyway.
+
+Not checked
+-----------
+
+- The 11 neighbour nets whose wires the router shifted were not held.
+- A set of CUT or of REFUSED at the edge of its clear cannot be made from
+  the pins, so the rule that the set wins is tested on FULL alone.
+- The bad-input runs of the own checks ran on the release layout, not on the
+  ECO layout, and the LMS reset proof on the release, whose unit the ECO
+  does not change.
+- Synthesis of the patched RTL gives 55,092 cells against the release's
+  52,529, since a small change moves its whole optimization. That netlist
+  serves only as the reference of sign-off's ``equiv`` check; the ECO layout
+  is the release layout and its 49 cells.
+- The SRAM views are typical only, so the power and drop figures are
+  estimates.

@@ -579,3 +579,23 @@ the paths, causes and fixes.
      - 19,653
      - 56,887
      - "Functional ECO 1"
+   * - 52a55bb
+     - CI run (.ci/run) on a clean checkout with an empty home passed in 21.9 minutes on a loaded machine: lock, design, bench, coverage and mutants of the released and the patched bench, the flow through global placement with the early sign-off, the equivalence of the placed netlist and the floorplan check with its bad input
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - d38ce15
+     - release 1.2: make signoff with --release in a clean clone (148 minutes): the release 1.1 DEF byte for byte and the ECO DEF of the development build, SIGNOFF PASS under rdc_929, rdc, rdc_929_eco1 and rdc_eco1, own checks passed on both layouts, both netlists proved equal to their RTL; hand-off views of release 1.2 and their checks passed in 74 minutes, LEF equal to release 1.1
+     - +25.5
+     - 0
+     - +7.4
+     - -
+     - 0
+     - 19,653
+     - 56,887
+     - "Whole sign-off runs"

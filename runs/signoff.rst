@@ -1,6 +1,60 @@
 Whole sign-off runs
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with the functional ECO of STATUS.CUT
+(run record "Functional ECO 1"). It was cut on commit d38ce15, in two steps
+in one clean clone beside the locked limits, on a machine that was also
+running other jobs:
+
+- ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran from the RTL. It
+  wrote the release 1.1 routed DEF again (MD5 325056b6...) and the ECO DEF of
+  the development build (MD5 8dd78ff8...), and signed off all four
+  configurations with ``--release``, one after the other::
+
+     SIGNOFF PASS rdc_929: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     PASS  frozen       7 of 7 items passed, 554 s
+     PASS  record       18 of 18 items passed, 0 s
+     SIGNOFF PASS rdc_929_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+     SIGNOFF PASS rdc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  The call took 148 minutes and exited 0. The own checks passed on the
+  release layout, and each failed on its bad input (nine runs of the own
+  checks, and ``FAIL: shapes on removed layers`` for a GDS with one M8
+  shape). The LMS reset proof passed in 781 s of its 900 s budget, on a
+  loaded machine. On the ECO layout the own checks passed: ``core_clk``
+  insertion 315.4, 252.0 and 219.7 ps at SS, TT and FF, ``reg_clk`` 276.0 ps
+  at SS, skew 63.0, 55.5 and 53.2 ps, SLVT 20.5%, M7 28.3% (28.4%), M6 13.8%
+  (15.6%), loop 10 register stages, utilization 56.8%, scan shift through
+  eight chains of 921 to 932 flops with 0 wrong bits, no unknown control
+  output after reset in the patched RTL, and no shape on a removed layer.
+  The release's placed netlist proved equal to the release RTL, the XNOR
+  fault gave a difference and the x fault ended on its budget with the
+  planted x named. The ECO netlist proved equal to the patched RTL
+  (``Verdict: EQUIVALENT (exit 0)``).
+- ``make -k -j2 THREADS=3 handoff handoff-checks`` ran beside it, from the
+  ECO database, in 74 minutes with exit 0. The LEF equals the one written from
+  the release 1.1 database byte for byte, and a copy with one pin moved by
+  0.001 um fails the compare. The twelve SDC cases of each grade give the
+  project's slacks to 0.001 ps, and both SDC faults fail. Every model arc lies
+  within 1.27 ps of flat timing both at an ideal ``clk`` and at the PHY's clock
+  slew (26, 17 and 13 ps at SS, TT and FF), the worst being ``axi_awaddr[8]``
+  setup at SS, and the model fault fails on ``adc_read_gate``.
+
+=============================  ==============  ==============  ==============  ==============
+figure                         rdc_929         rdc             rdc_929_eco1    rdc_eco1
+=============================  ==============  ==============  ==============  ==============
+layout                         release 1.1     release 1.1     ECO             ECO
+setup, SS                      +25.532 ps      +42.467 ps      +25.537 ps      +42.472 ps
+hold, FF                       +7.392 ps       +7.392 ps       +7.388 ps       +7.388 ps
+power, TT, workload            87.081 mW       85.383 mW       87.089 mW       85.390 mW
+static drop, VDD               2.912%          2.836%          2.913%          2.837%
+placed cells                   56,838          56,838          56,887          56,887
+=============================  ==============  ==============  ==============  ==============
+
 Release 1.1
 -----------
 

@@ -44,14 +44,15 @@ layout is signed off under `signoff/rdc_929_eco1.toml` and
 `signoff/rdc_eco1.toml`, each with the grade's locked limits and a frozen
 table against the release database (run record "Functional ECO 1").
 
-On the development build, `make eco1` wrote the ECO layout in 56 s with 0
-router DRC markers, and both ECO configurations gave SIGNOFF PASS with 29
-checks: `rdc_929_eco1` on the bench patch of commit cc12ac6 and `rdc_eco1`
-on that of commit a8db17f. The own checks passed on the ECO layout, and the
-ECO netlist proved equal to the patched RTL. Release 1.2 is cut once
-`make signoff`, `make handoff handoff-checks` and the ECO configurations'
-`--release` runs pass on one commit in a clean clone; runs/signoff.rst
-records them.
+Release 1.2 is commit d38ce15. In a clean clone of it beside the locked
+limits, `make signoff SIGNOFF_FLAGS=--release THREADS=8` rebuilt the release
+database (routed DEF MD5 325056b6, as released), applied the ECO (DEF MD5
+8dd78ff8) and gave **SIGNOFF PASS** under `rdc_929`, `rdc`, `rdc_929_eco1`
+and `rdc_eco1`, with the own checks passing on both layouts and both netlists
+proved equal to their RTL. `make handoff handoff-checks` wrote the views of
+release 1.2 from the ECO database, with the LEF equal to release 1.1's, and
+passed ("Whole sign-off runs", section "Release 1.2"). No item is pending, so
+there is no `signoff/pending`. Later commits change documents only.
 
 Open and left alone:
 
@@ -66,7 +67,8 @@ Open and left alone:
   clear, cannot be made from the pins, so the rule that the set wins is
   tested on FULL alone. Two of fifteen hand mutants of the ECO's logic
   survive for that reason (run record "Functional ECO 1").
-- The hand-off LEF has not been routed to from a top.
+- The hand-off LEF has not been routed to from a top, and the timing
+  models' minimum period, pulse width and clock-tree arcs are not checked.
 - The equivalence run on an x in the reference (`make
   equivalence-x-fault`) ends on its time budget without a pass and without
   a trace; its diagnosis names the planted x.
@@ -89,7 +91,8 @@ included, are in `runs/` (`runs/index.rst`, "Whole sign-off runs").
 SS is 0.63 V and 100 C. The block is one flat level, so sign-off's own
 timing is flat. The figures are those of the ECO layout of release 1.2:
 `rdc_929_eco1` is its sign-off run at 1.076 ns and `rdc_eco1` the run of the
-same layout at 1.111 ns, and the own checks ran once on it (development runs, run record "Functional ECO 1").
+same layout at 1.111 ns, and the own checks ran once on it, in the release
+runs of commit d38ce15.
 The release 1.1 layout gave the same figures within 1 ps and 0.01 mW except
 where a row says otherwise ("Functional ECO 1").
 
@@ -120,7 +123,7 @@ where a row says otherwise ("Functional ECO 1").
 | coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | 99.6%, 99.4% | `signoff run` |
 | equivalence with the RTL | proved, x free | ECO netlist with the patched RTL proved; release placed netlist with the release RTL proved | same netlists | `make eco1-equivalence`, `make equivalence` |
 | scan shift, every chain | 0 wrong bits | 0 wrong in 8 chains of 921 to 932 flops | same layout | `make eco1-checks` |
-| hand-off views | stand alone | release 1.1: SPEF equal to sign-off's, SDCs at the project's slacks to 0.001 ps, models within 1.30 ps of flat timing; release 1.2 adds the LEF compare and the model at the PHY's clock slew | the same, with the 1.111 ns SDCs | `make handoff-checks` |
+| hand-off views | stand alone | LEF equal to release 1.1's, SDCs at the project's slacks to 0.001 ps, models within 1.27 ps of flat timing at an ideal clk and at the PHY's clock slew | the same, with the 1.111 ns SDCs (setup +42.47 ps at SS) | `make handoff-checks` |
 | power at TT, workload | (no limit) | 87.1 mW, 53.0 mW of it SRAM (estimate) | 85.4 mW, 52.4 mW of it SRAM (estimate) | `signoff run` |
 
 ## Repository
