@@ -157,7 +157,7 @@ The stream has no back-pressure: the decoder takes a pair in every cycle with
 - A frame is a run of cycles with ``ldpc_valid`` high, closed by
   ``ldpc_last``, which is high with the last pair of the frame. Each read gate
   of ``G`` cycles gives one frame of ``G`` pairs, and each replay of it another
-  frame of ``G`` pairs.
+  frame of LENGTH pairs, which is ``G`` up to 21,504.
 - ``ldpc_abort`` is high for exactly one cycle, with ``ldpc_valid`` low, when
   a core reset cuts an open frame. The decoder drops that frame. The next
   frame starts clean.
@@ -184,17 +184,21 @@ the request is seen.
   handshake completes, and no read response is pending or the pending one
   completes at that edge, ``axi_arready`` is high in the next cycle.
   ``axi_rvalid`` with the data rises in the cycle after the handshake and
-  stays high until ``axi_rready``.
+  stays high until ``axi_rready``. The data are the register's value just
+  before the ``reg_clk`` edge of the handshake, for the core-domain fields
+  too (STATUS, LENGTH, LOOP_STATE and the taps).
 - The readies are low for at least one cycle after each handshake, so the
   slave accepts at most one write and one read every two ``reg_clk`` cycles.
 - While the core is in reset the three ready outputs are held low, and a
   request waits (Resets below). Responses already owed are not held.
 - ``axi_bresp`` and ``axi_rresp`` are always OKAY. Unmapped addresses read as
   zero and ignore writes. Byte strobes are honoured for every register. A tap
-  written with some strobes low keeps the other bytes as they stood at the
-  handshake, so an LMS update of those bytes in the next two core cycles is
-  lost. A write to a read-only register (ID, LENGTH, LOOP_STATE) or with
-  every strobe low completes with OKAY and has no effect.
+  written with ``axi_wstrb[0]`` or ``axi_wstrb[1]`` low keeps that byte as it
+  stood before the handshake edge ``E``. The LMS updates of that tap at core
+  edges ``E`` and ``E + 1`` are therefore lost, and at ``E + 2`` the write wins.
+  A write to a read-only register (ID, LENGTH, LOOP_STATE), a tap write with
+  only ``axi_wstrb[3:2]`` high, and a write with every strobe low complete
+  with OKAY and have no effect. Such a tap write costs no LMS update.
 
 Where requests meet:
 
@@ -238,6 +242,13 @@ Where requests meet:
   frame and are not recorded, and the loops hold through them.
 - Recording starts with the first pair of a gate. Clearing CONTROL.RECORD in
   mid-gate does not stop a recording in progress.
+- A LOOP_TIME write that changes A while a gate's pairs are in the loop acts
+  from the next core edge, and the loop state follows the new A
+  (specification, section "Timing and gain loop"). A change of the zero-phase
+  window Z while a gate is in the loop, by a LOOP_TIME write or by the
+  register reset, which returns Z to 32, can skip or repeat a step of the
+  zero-phase schedule. The frequency preset and the phase step of that gate
+  are then free.
 
 Replay timing. With ``E`` the ``reg_clk`` edge of the CONTROL.REPLAY
 handshake, the core domain takes the request at core edge ``S = E + 1``.
@@ -282,14 +293,16 @@ Each reset acts alone. ``rst_n`` keeps the RW registers and the taps.
 Because it clears LENGTH, a recording cannot be replayed after it, although
 the SRAMs keep their data. The core keeps running through ``axi_aresetn``,
 and the read-only fields other than FULL, REFUSED and CUT keep following it.
-The taps, FULL, REFUSED and CUT are reset on the core clock. They clear at the core
-edge before the ``reg_clk`` edge at which the other registers clear, and are
-released one core edge earlier too. With ``Q`` the first ``reg_clk`` edge at
-which the ``axi_aresetn`` pin is sampled high, the ready and valid outputs
-stay low until edge ``Q + 2``, the registers work normally from edge ``Q + 3``, and a request
-that is valid in the first cycle after the reset ends completes its handshake
-at edge ``Q + 4``. After ``rst_n`` rises, the core runs normally from the third
-core edge.
+The taps, FULL, REFUSED and CUT are reset on the core clock. They clear at
+every core edge from the one before the first ``reg_clk`` edge at which the
+other registers clear through the last such ``reg_clk`` edge. A register reset
+of one ``reg_clk`` cycle therefore clears them at two core edges, and an LMS
+update or a CUT set at either edge is lost. With ``Q`` the first ``reg_clk``
+edge at which the ``axi_aresetn`` pin is sampled high, the ready and valid
+outputs stay low until edge ``Q + 2``, the registers work normally from edge
+``Q + 3``, and a request that is valid in the first cycle after the reset
+ends completes its handshake at edge ``Q + 4``. After ``rst_n`` rises, the
+core runs normally from the third core edge.
 
 The core reset holds ``axi_awready``, ``axi_wready`` and ``axi_arready`` low
 in every ``reg_clk`` cycle that begins at a ``reg_clk`` edge ``k`` at which
@@ -339,7 +352,12 @@ address     name          access  fields                                      de
                                   to request, reads 0)
 ``0x008``   STATUS        RO/W1C  [0] RECORDING, [1] REPLAYING, [2] FULL      ``0x00000000``
                                   (W1C), [3] REFUSED (W1C), [4] CUT (W1C),
-                                  [27:16] WORDS
+                                  [27:16] WORDS, the words that the
+                                  recording has written: floor(2 x LENGTH
+                                  / 21) while RECORDING is high, ceil(2 x
+                                  LENGTH / 21) after the recording ends
+                                  (2,048 for a full buffer), 0 after
+                                  ``rst_n``
 ``0x00C``   LENGTH        RO      [14:0] recorded length in cycles            ``0x00000000``
 ``0x010``   TARGET        RW      [3:0] g0, [7:4] g1, [11:8] g2, [15:12] g3,  ``0x0000FF11``
                                   [19:16] g4, each signed
@@ -351,7 +369,8 @@ address     name          access  fields                                      de
                                   pairs)
 ``0x020``   LMS           RW      [2:0] mu                                    ``0x00000000``
 ``0x024``   LOOP_STATE    RO      [7:0] ``phy_phase``, [13:8] ``phy_gain``,   ``0x00002000``
-                                  [17:16] state (0 idle, 1 zero-phase start
+                                  [17:16] state registered with the pair
+                                  at edge 11 (0 idle, 1 zero-phase start
                                   including its step and coast, 2
                                   acquisition, 3 tracking)
 ``0x100``   TAP0          RW      [15:0] accumulator, tap value in [15:8]     see below

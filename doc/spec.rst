@@ -92,7 +92,7 @@ gate, which gives the live flag, follows::
     gate = pin and (gate or (not gate_pin and not replaying and not replay_start))
 
 where ``replaying`` is the retry buffer's state before the edge and
-``replay_start`` is high at the edge where a replay request is taken. Reset
+``replay_start`` is high at the edge where a replay request is accepted. Reset
 clears ``gate``. A gate that is already high when the core reset ends, or that
 rises during a replay or at the edge where one starts, therefore stays
 ignored until the pin falls. Its pairs are not live, so they are not recorded,
@@ -245,8 +245,8 @@ sample, ``ldpc_decision[1]`` and ``ldpc_reliability[7:4]`` to the later one.
   ``ldpc_last``.
 
 So a live read gate held for ``G`` cycles gives one frame of ``G`` pairs, 21
-cycles after the gate, and the replay of it gives another frame of ``G``
-pairs.
+cycles after the gate, and the replay of it gives another frame of LENGTH
+pairs, which is ``G`` for a gate of up to 21,504 cycles.
 
 Timing and gain loop
 --------------------
@@ -282,7 +282,10 @@ register):
 - ``t >= S + A``: tracking, with the gains of LOOP_TRACK, until the flag
   falls.
 
-``t`` saturates once tracking is reached. During a replay the live flag is
+``t`` counts up to ``S + A`` and stays there, following A when A changes. It
+is held to the ``S + A`` of the current edge, so a smaller A brings it down to
+the new bound, and a larger A returns the gate to acquisition until ``t``
+reaches it. During a replay the live flag is
 low, so the loop holds its codes. The pair's *adapt flag* for the LMS is set
 when the pair is live and in tracking, or when it is a replayed pair at or
 after the recording's tracking point (Retry buffer).
@@ -481,12 +484,15 @@ valid or not, and reset clears them. ``e`` is not clipped.
   ``v[M-1] + v[M+1]``. A sampling shift would otherwise be absorbed there as an
   odd change of these two taps.
 - Update: ``acc[k] = sat(acc[k] - v[k] * 2**mu, 16)`` with ``mu`` from the LMS
-  register.
+  register. The update at edge 22 uses CONTROL.LMS and ``mu`` as they stand
+  before that edge.
 - The update is applied for a pair only when LMS is enabled (CONTROL) and the
   pair's adapt flag is set, so LMS is frozen through zero-phase start and
   acquisition, live or replayed. A replay has no acquisition of its own, since
   the loops hold, so it adapts only on the pairs that were recorded after the
   live loop reached tracking.
+- No update is applied at an edge at which the core reset clears the core, so
+  the update of the pair then at edge 22 is dropped.
 - An AXI write of a tap in the cycle of an LMS update of the same tap wins, and
   that update is lost.
 - The taps are registers of the register map: ``axi_aresetn`` sets them to
@@ -506,21 +512,28 @@ fills macros 0 to 7 in order, one macro enabled at a time.
 Recording.
 
 - Recording starts with the first live pair at edge 1 when RECORD is enabled
-  in CONTROL, no replay is running and the previous gate has ended.
+  in CONTROL, no replay is running and the previous gate has ended. RECORD is
+  read as it stands before the edge after the pair is captured, the edge at
+  which RECORDING rises, so a write of RECORD taken at the capture edge
+  decides whether the gate is recorded.
 - Every live pair is packed. A word is written when its 21st sample arrives,
   every 10 or 11 cycles.
 - When the gate falls, the partial last word is written with its unused
   samples as zero, and recording stops.
-- When word 2047 is written (exactly 21,504 cycles), recording stops and the
-  FULL status bit is set. Later pairs of that gate are not recorded.
+- When the 21,504th pair completes word 2047, recording stops and the FULL
+  status bit is set. Later pairs of that gate are not recorded. A gate of
+  21,503 pairs writes word 2047 as a partial word at its fall and leaves FULL
+  at 0, LENGTH at 21,503 and WORDS at 2,048.
 - LENGTH counts the recorded cycles. It is cleared when a new recording starts.
 - The tracking point is the index (0 for the first recorded pair) of the first
   pair that the loop took in tracking. The loop decides a pair's state at
   edge 11, ten edges after the pair was recorded, so at the next edge the index
   is LENGTH less ten, and it is kept only while the recording still runs and
-  LENGTH is at least ten. A gate that reaches tracking in its last ten pairs,
-  or a full buffer in its last eleven, keeps no tracking point. A new recording
-  and the core reset clear it.
+  LENGTH is at least ten. Since RECORDING falls at the edge after the gate's
+  fall is captured, a gate of ``G`` pairs can keep pair ``G - 10`` at the
+  latest and a full buffer pair 21,493. A gate that reaches tracking in its
+  last nine pairs, or a full buffer in its last ten, keeps no tracking point.
+  A new recording and the core reset clear it.
 
 Replay.
 
@@ -538,8 +551,10 @@ Replay.
   next word when the slot is 20. Slots 21 to 31 never occur and select zero,
   so no x reaches the netlist's reference, and every bench run asserts the
   bound. Replay feeds exactly LENGTH pairs, one a cycle and without a gap, into the FIR
-  with the replay flag. The replayed stream therefore has the live stream's
-  length, and ``ldpc_last`` falls on the same decision.
+  with the replay flag. For a gate that fits the buffer the replayed stream
+  therefore has the live stream's length, and ``ldpc_last`` falls on the same
+  decision. A longer gate gives a live frame of its own length and a replayed
+  frame of 21,504 pairs.
 - The macros take one access a cycle, and the controller never reads and
   writes in one cycle.
 - AXI has no path into the macros.
@@ -581,13 +596,27 @@ clock after the pin.
   buffer's controller (LENGTH and status included) and the output stream.
   The value of ``rst_n`` captured at core edge ``k`` decides whether these
   registers are cleared at edge ``k + 3``. Every register of the core domain
-  but the taps is cleared, the sample input, the FIR delay line and the
-  branch metric registers included. The output stream alone is cleared from
-  edge ``k + 2``, one edge ahead of the rest, through the last edge at which
-  the core is cleared, so a pair left in the pipeline by a one-cycle reset
-  never follows the abort. After a power-up
-  with ``rst_n`` low, its registers are then known before the first edge at
-  which the abort flag reads them, so ``ldpc_abort`` is never unknown.
+  is cleared, the sample input, the FIR delay line and the branch metric
+  registers included, except these:
+
+  - the taps, CUT and the receivers of the register domain's toggles, which
+    are on the register reset (FULL and REFUSED are on both resets)
+  - ``gate_pin``, ``phase_q`` and the core reset's own stages, which have no
+    reset
+  - the final detector's table of ideal levels, which has no reset and
+    follows TARGET one edge behind at every edge, so the first step metrics
+    after the reset already use the programmed target
+  - the retry buffer's memory address, command and write data registers, its
+    read-ahead words and its replay counters, which are loaded before each
+    use, and the SRAM wrappers' input flops, which take the cleared enables
+    at the next falling edge
+
+  The output stream alone is cleared from edge ``k + 2``, one edge ahead of
+  the rest, through the last edge at which the core is cleared, so a pair
+  left in the pipeline by a one-cycle reset never follows the abort. After a
+  power-up with ``rst_n`` low, its registers are then known before the first
+  edge at which the abort flag reads them, so ``ldpc_abort`` is never
+  unknown.
   ``phy_phase`` and ``phy_gain`` return to 0 and 32, ``ldpc_valid`` stays low,
   and ``ldpc_abort`` closes an open frame. The RW registers and the taps keep
   their values. The SRAM contents are not cleared.
@@ -735,9 +764,10 @@ The supply enters from the chip grid as M7 straps on the north and south
 edges. Rails on M1 and M2 follow the rows, vertical M5 straps reach the SRAMs'
 M4 supply pins, horizontal M6 straps take at most 20% of the M6 tracks and
 vertical M7 straps at most 30% of the M7 tracks. A track counts as taken when a
-grid shape or its required spacing blocks it, so a 0.544 um M7 strap takes 10
-tracks of 0.064 um. The M7 straps stand in pairs every 4.992 um, 28.3% of the
-tracks: at 1.076 ns the block draws 87 mW, and with pairs every 5.12 um
+grid shape or its required spacing blocks it, so a 0.544 um M7 strap takes 11
+tracks of 0.064 um. The M7 straps stand in pairs every 4.992 um. A pair
+takes 22 of the 78 tracks under it, and the straps take 28.3% of the core's
+M7 tracks. At 1.076 ns the block draws 87 mW, and with pairs every 5.12 um
 (27.5%) the drop on VDD was 3.0014% in the sign-off run of commit 11c7835
 (run record "Whole sign-off runs", section "Release 1.1").
 
