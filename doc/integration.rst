@@ -5,19 +5,23 @@ SUTTON-RDC is one hard block of 268.272 x 136.35 um on the seven-metal ASAP7
 stack. It is placed in the north orientation (R0), with the SRAM row along
 its north edge and the clock entry at its southwest corner, next to the ADC
 and PHY. The chip has no metal above M7, so no chip wire crosses the block:
-the abstract blocks M1 to M7 over the whole outline outside the pins. Unless
-stated otherwise, the figures below come from the release run of release
-1.1, commit daf67a7, under the ``rdc_929`` configuration, with the own checks
-of the same call (run record "Whole sign-off runs", section "Release runs of
-daf67a7"). Its layout is that of commit 7ff8251, built for 1.076 ns. The same layout is
-signed off under ``rdc`` at 1.111 ns, so the views serve both speed grades.
+the abstract blocks M1 to M7 over the whole outline outside the pins.
+
+These notes describe release 1.2, commit d38ce15. Its views are written from
+the ECO layout, which is the 1.076 ns layout of release 1.1 with the
+functional ECO of STATUS.CUT. Unless stated otherwise, the figures below come
+from that layout under the ``rdc_929`` configuration, in the release runs of
+d38ce15 and in the runs of 2026-12-22 on the same layout (run record "Whole
+sign-off runs", sections "Release 1.2" and "Figures of the delivered
+layout"). The same layout is signed off under ``rdc_eco1`` at
+1.111 ns, so the views serve both speed grades.
 
 Hand-off folder
 ---------------
 
-``make handoff`` writes the folder ``build/rdc_929/handoff`` from the routed
-database, and ``make handoff-checks`` checks it. The layout's own views stand
-in the folder itself. The SDCs, timing models and reports depend on the
+``make handoff`` writes the folder ``build/rdc_929/handoff`` from the ECO
+layout's database, and ``make handoff-checks`` checks it. The layout's own
+views stand in the folder itself. The SDCs, timing models and reports depend on the
 period, so each grade that the layout is signed off under has a subfolder of
 its own: ``rdc_929`` for 1.076 ns and a PHY reference of up to 900 MHz, and
 ``rdc`` for 1.111 ns and up to 871.9 MHz. The chip takes the subfolder of the
@@ -90,17 +94,17 @@ complete the grid; the block's grid takes 28.3% of the M7 tracks and 13.8% of
 the M6 tracks (``make grid-share``).
 
 The block's own static drop, fed at its M7 pins with ideal supplies, is 2.91%
-on VDD (20.4 mV at TT, 0.7 V) and 2.40% on VSS at the workload's power at
+on VDD (20.4 mV at TT, 0.7 V) and 2.41% on VSS at the workload's power at
 1.076 ns. The chip grid's drop up to these pins adds to it, so the chip has
-0.09% of VDD and 0.60% of VSS left under the 3% limit. These figures rest on the SRAMs'
-power as a typical view and 4 mW a macro, and are estimates.
+0.09% of VDD and 0.59% of VSS left under the 3% limit. These figures rest on
+the SRAMs' power as a typical view and 4 mW a macro, and are estimates.
 
 Clocks
 ------
 
 ``clk`` enters at the southwest corner on M4. The tree runs east along the
 south strip as a trunk on M6 and M7. Insertion delay from the ``clk`` pin
-(``make clock-tree`` on the sign-off parasitics of the release run) is given
+(``make eco1-checks`` on the sign-off parasitics of the ECO layout) is given
 below.
 
 =======  ===========================  ====================  ===========
@@ -108,7 +112,7 @@ corner   ``core_clk`` min / mean /    SRAM clock pins       ``reg_clk``
          max (ps)                     (ps)                  mean (ps)
 =======  ===========================  ====================  ===========
 SS       252.4 / 272.4 / 315.4        279.6 to 295.9        274.7
-TT       196.5 / 217.6 / 252.0        225.5 to 240.3        212.1
+TT       196.5 / 217.6 / 252.0        225.5 to 240.3        212.2
 FF       166.5 / 188.3 / 219.7        196.1 to 210.6        179.3
 =======  ===========================  ====================  ===========
 
@@ -189,14 +193,16 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop, in eight chains from ``scan_in[k]`` to
-``scan_out[k]`` on the south edge: seven of 928 flip-flops and one of 921
-(7,417 in all). The falling-edge flip-flops that launch the SRAM inputs
-stand first in chains 3 to 7. Shift runs on ``clk`` at 100 MHz with
-``test_mode`` and ``scan_en`` high; ``test_mode`` holds every clock gate
-open, the register clock's divider included. In functional use both are
-held low. The chains invert, since the scan flip-flop has only an inverted
-output. ``make scan-shift`` flushes every chain of the routed netlist. The
-shift SDCs hold ``test_mode`` at 1 and leave ``scan_en`` free, so they also
+``scan_out[k]`` on the south edge. Chain 0 holds 929 flip-flops, chain 1
+932, chains 2 to 6 928 each and chain 7 921, 7,422 in all. The falling-edge
+flip-flops that launch the SRAM inputs stand first in chains 3 to 7. Shift
+runs on ``clk`` at 100 MHz with ``test_mode`` and ``scan_en`` high;
+``test_mode`` holds every clock gate open, the register clock's divider
+included. In functional use both are held low. Each scan flip-flop inverts,
+since it has only an inverted output, so chains 0 and 7, whose lengths are
+odd, invert. ``make eco1-checks`` flushes every chain of the ECO layout's
+routed netlist.
+The shift SDCs hold ``test_mode`` at 1 and leave ``scan_en`` free, so they also
 time a capture cycle at 10 ns and the switch of ``scan_en`` itself, whose
 worst setup slack is 1.476 ns at SS, into a falling-edge SRAM input flop. The
 tester must keep ``scan_en`` to the 3 ns budget of the shift mode
@@ -204,11 +210,11 @@ tester must keep ``scan_en`` to the 3 ns budget of the shift mode
 
 The kit's clock gate gives its arc to ``GCLK`` a ``when`` condition. OpenSTA
 evaluates it under case analysis, so with ``test_mode`` at 1 the gate passes
-no edge, and flat shift timing of the block leaves the 429 registers behind
+no edge, and flat shift timing of the block leaves the 430 registers behind
 clock gates untimed. Shift timing must read the sequential Liberty files
 without that condition. The hand-off SDCs were written, checked and reported
 that way, so the shift SDC's reference register for the port budgets is
-chosen from all 7,425 registers, as in sign-off.
+chosen from all 7,430 registers, the eight SRAMs included, as in sign-off.
 
 Timing models
 -------------
@@ -221,8 +227,8 @@ points. The first is the SDC's condition, an ideal edge at every input and
 5 fF on every output. The second keeps the data inputs ideal and gives
 ``clk`` the slew of the PHY's clock driver. The SDCs take that driver as
 BUFx2_ASAP7_75t_R, and on the hand-off netlist and parasitics it gives
-25.6 ps rising and 21.3 ps falling at SS (17.0 and 14.7 ps at TT, 12.9 and
-11.6 ps at FF) at the root buffer's input, through 0.35 fF and about 140 ohm
+25.6 ps rising and 21.4 ps falling at SS (17.0 and 14.8 ps at TT, 12.9 and
+11.7 ps at FF) at the root buffer's input, through 0.35 fF and about 140 ohm
 of wire. The check takes the rising figure, rounded up to 26, 17 and 13 ps.
 The model holds its values to 0.01 ps. Clock-to-output delays at 5 fF differ
 by up to 0.6 ps, and the two timers' delay calculations by up to 1.1 ps on AXI

@@ -599,3 +599,13 @@ the paths, causes and fixes.
      - 19,653
      - 56,887
      - "Whole sign-off runs"
+   * - bf2178d
+     - figures of the delivered layout: make eco1 (both DEFs as released), signoff run of rdc_929_eco1 (SIGNOFF PASS, 30 checks, record equal), make eco1-checks and make handoff handoff-checks passed, for the integration notes
+     - +25.5
+     - 0
+     - +7.4
+     - -
+     - 0
+     - 19,653
+     - 56,887
+     - "Whole sign-off runs"

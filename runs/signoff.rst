@@ -55,6 +55,67 @@ static drop, VDD               2.912%          2.836%          2.913%          2
 placed cells                   56,838          56,838          56,887          56,887
 =============================  ==============  ==============  ==============  ==============
 
+Figures of the delivered layout
+-------------------------------
+
+The integration notes describe the ECO layout, from which the views of
+release 1.2 are written, but their clock table, scan chains and clock slew
+had been taken on release 1.1's layout. They were taken again on 2026-12-22
+on commit bf2178d, whose build inputs are those of d38ce15, in a fresh build
+of this repository on an idle machine:
+
+- ``make eco1 THREADS=8`` wrote the release DEF (MD5 325056b6...) and the
+  ECO DEF (MD5 8dd78ff8...) again.
+- ``signoff run signoff/rdc_929_eco1.toml`` on that build, without
+  ``--record``, took about 26 minutes::
+
+     PASS  frozen       7 of 7 items passed, 348 s
+     PASS  record       18 of 18 items passed, 0 s
+     SIGNOFF PASS rdc_929_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  Its drop reports give 2.91% (20.4 mV) on VDD and 2.41% (16.8 mV) on VSS,
+  and its shift timing 1.476 ns of setup slack at SS on ``scan_en``.
+- ``make eco1-checks`` on that run's parasitics passed. From its log::
+
+     SS reg_clk: 140 sinks (0 SRAM), insertion min 272.6 max 276.0 mean 274.7 ps, skew 3.3 ps
+     SS core_clk: 7290 sinks (8 SRAM), insertion min 252.4 max 315.4 mean 272.4 ps, skew 63.0 ps
+     TT reg_clk: 140 sinks (0 SRAM), insertion min 210.6 max 213.5 mean 212.2 ps, skew 3.0 ps
+     build/rdc_929/eco1/pnr/6_final.def: 551914 instances, 7430 registers and macros
+     chain 0: 929 flops, delay 930 cycles, inverted, 1137 bits compared, 0 wrong
+     chain 1: 932 flops, delay 933 cycles, not inverted, 1134 bits compared, 0 wrong
+
+- ``make -k -j2 THREADS=4 handoff handoff-checks`` passed, and a second call
+  on the same build exited 0. The model lies
+  within 1.27 ps of flat timing at both judged points and within 1.14 ps at
+  40 ps on every input (``rdc_929``, SS, ``axi_awaddr[8]``).
+- Two figures came from short sessions that are not part of the flow. An sta
+  session on the hand-off netlist, SPEF and functional SDC of each corner
+  read the slew at ``clock_root/A`` behind the SDC's driving cell: 25.62 and
+  21.35 ps rising and falling at SS, 16.99 and 14.76 ps at TT, 12.94 and
+  11.69 ps at FF, through 0.351 fF and 141 ohm of wire. A trace of the
+  hand-off netlist's clock pins back through buffers and inverters found 430
+  registers behind a clock gate and 7,000 fed from ``clk`` alone.
+
+=================================  ========================  ========================
+figure in the integration notes    before                    ECO layout
+=================================  ========================  ========================
+scan chains                        seven of 928, one of 921  929, 932, five of 928,
+                                   (7,417)                   921 (7,422)
+registers, SRAMs included          7,425                     7,430
+registers behind clock gates       429                       430
+``reg_clk`` mean at TT             212.1 ps                  212.2 ps
+drop on VSS                        2.40%                     2.41%
+``clk`` slew, falling, SS/TT/FF    21.3, 14.7, 11.6 ps       21.4, 14.8, 11.7 ps
+=================================  ========================  ========================
+
+The other figures of the notes were the same on both layouts. The earlier
+slew figures have no record, so the cause of their 0.1 ps difference was not
+found. The ECO leaves the ``clk`` net and the root buffer as they were, and
+the check's rounded slews (26, 17 and 13 ps) stand. The scan chain trace of
+``make eco1-checks`` gives chains 0 and 7 as inverted and the other six as
+not inverted. Each scan flip-flop inverts, so a chain of odd length inverts,
+where the notes had said that every chain inverts.
+
 Release 1.1
 -----------
 
