@@ -230,9 +230,12 @@ BUFx2_ASAP7_75t_R, and on the hand-off netlist and parasitics it gives
 25.6 ps rising and 21.4 ps falling at SS (17.0 and 14.8 ps at TT, 12.9 and
 11.7 ps at FF) at the root buffer's input, through 0.35 fF and about 140 ohm
 of wire. The check takes the rising figure, rounded up to 26, 17 and 13 ps.
-The model holds its values to 0.01 ps. Clock-to-output delays at 5 fF differ
-by up to 0.6 ps, and the two timers' delay calculations by up to 1.1 ps on AXI
-address inputs. 1.5 ps is 0.14% of the period and a sixth of the 10 ps hold
+The model holds its values to 0.01 ps. On release 1.1's layout, when the
+check was set up, clock-to-output delays at 5 fF differed by up to 0.6 ps,
+and the two timers' delay calculations by up to 1.1 ps on AXI address inputs
+(run record "Hand-off views", section "Timing models"). On the ECO layout the
+largest difference is 1.27 ps, on the setup constraint of ``axi_awaddr[8]``
+at SS. 1.5 ps is 0.14% of the period and a sixth of the 10 ps hold
 uncertainty, so a top that meets timing with the model at either point meets
 it flat within 1.5 ps. At 40 ps of slew on every input, ``clk`` included, the
 model also lies within 1.2 ps of flat timing; that point is shown but not
