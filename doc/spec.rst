@@ -120,9 +120,13 @@ at edge 2 are the tap registers as they stand before that edge.
 For a Lorentzian channel with PW50/T = 2.5 the firmware programs the taps
 3, -21, 7, 64, 1, -20, 5, -2 (``c[0]`` first), a least-squares fit to EPR4
 with the ADC scaled so that the main tap stays at 64. From the default taps
-(main tap only) LMS with ``mu = 3`` settles near 3, -19, 3, 64, 3, -20, 5, -2
-in about 7,000 cycles. The two taps beside the main tap end equal, because
-they move together and their difference keeps its programmed value.
+(main tap only) the timing loop does not lock reliably, so the firmware
+programs the fitted taps before a read. A start that fails to lock still
+enters tracking by its pair count, and LMS then adapts against wrong
+decisions and takes the taps away from the fit. When the loop locks, LMS with
+``mu = 3`` takes the taps near 3, -19, 3, 64, 3, -20, 5, -2 in about 7,000
+cycles. The two taps beside the main tap end equal, because they move
+together and their difference keeps its programmed value.
 
 Target and ideal samples
 ------------------------
